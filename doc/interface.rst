@@ -155,8 +155,10 @@ The AXI side of ``code_fetch`` keeps running on ``m_axi_aresetn``. An AR whose
 ``m_axi_arvalid`` is 1 stays valid until ``m_axi_arready``. R beats are
 accepted and dropped until every outstanding burst has ended, and each
 dropped beat adds one to ``RDROP``. No AR is issued for an ID while a burst of
-that ID is outstanding. After release, a block request is served as soon as
-the ID's bursts have all ended.
+that ID is outstanding. A block request that has not been presented as an
+AR when ``rst_n`` takes effect is discarded with the tile's state. After
+release, a block request is served as soon as the ID's bursts have all
+ended.
 
 2.3 m_axi_aresetn alone
 -----------------------
@@ -352,20 +354,19 @@ The state that a kernel sees is listed below. Slot ``s`` is 0 or 1. Each ALU
 slot is paired with the load/store slot, the XRF, the index registers and the
 address registers of the same number.
 
-================ ========================== ===============================================
-State            Size                       Use
-================ ========================== ===============================================
-ORF A, ORF B     4 x 32 bits each, per slot Operands of ALU ``s``, inputs A and B
-FWD              32 bits per slot           Last result of ALU ``s`` (not of a multiply)
-XRF              ``XRF_DEPTH`` x 32 per slot Indexed register file, 1R1W
-XR               32 bits per slot           Last value read from XRF ``s``
-XI0, XI1         5 bits each, per slot      XRF index registers
-AR0 to AR3       per slot, 10-bit CUR,      Data memory address registers
-                 STRIDE, START, LIMIT
-LC0, LC1         16 bits each               Loop counters
-DMEM             1024 x 32 bits             Four banks, bank = word address bits 1:0
-IRF              64 x 128 bits              Two halves of 32 words, one valid bit a word
-================ ========================== ===============================================
+================ ============================ ================================================
+State            Size                         Use
+================ ============================ ================================================
+ORF A, ORF B     4 x 32 bits each, per slot   Operands of ALU ``s``, inputs A and B
+FWD              32 bits per slot             Last result of ALU ``s`` (not of a multiply)
+XRF              ``XRF_DEPTH`` x 32 per slot  Indexed register file, 1R1W
+XR               32 bits per slot             Last value read from XRF ``s``
+XI0, XI1         5 bits each, per slot        XRF index registers
+AR0 to AR3       10 bits each field, per slot Address registers (CUR, STRIDE, START, LIMIT)
+LC0, LC1         16 bits each                 Loop counters
+DMEM             1024 x 32 bits               Four banks, bank = word address bits 1:0
+IRF              64 x 128 bits                Two halves of 32 words, one valid bit a word
+================ ============================ ================================================
 
 The IRF, ORF, XRF and register hierarchy and the indexed and post-increment
 addressing follow the ELM design of "Efficient Embedded Computing" (Dally et
@@ -461,17 +462,17 @@ op   Name    Result
 6.4 Destination codes
 ---------------------
 
-==== ================================================= ==================
-Code Destination                                       Allowed for
-==== ================================================= ==================
-0    None                                              all
-1-4  ORF A entry 0-3 of this slot                      ALU, multiply, load
-5-8  ORF B entry 0-3 of this slot                      ALU, multiply, load
-9    XRF of this slot at ``xwa``                       ALU, load
-10   XI0 of this slot (result bits 4:0)                ALU
-11   XI1 of this slot (result bits 4:0)                ALU
+===== ================================================ ===================
+Code  Destination                                      Allowed for
+===== ================================================ ===================
+0     None                                             all
+1-4   ORF A entry 0-3 of this slot                     ALU, multiply, load
+5-8   ORF B entry 0-3 of this slot                     ALU, multiply, load
+9     XRF of this slot at ``xwa``                      ALU, load
+10    XI0 of this slot (result bits 4:0)               ALU
+11    XI1 of this slot (result bits 4:0)               ALU
 12-15 CUR of AR0-AR3 of this slot (result bits 9:0)    ALU
-==== ================================================= ==================
+===== ================================================ ===================
 
 A code that the table does not allow for its source, a reserved operation and
 a word whose multiply and load in one slot name the same ORF entry are
@@ -501,21 +502,21 @@ The next address of a word at PC is PC + 1 within its half (bit 5 of PC is
 kept, bits 4:0 wrap). Branch conditions read FWD0 as it stands before the
 word.
 
-==== ========= ================================================================
-op   Name      Effect
-==== ========= ================================================================
-0    NEXT      Next address
-1    JUMP      ``target``
-2    LOOP0     If LC0 is not 0, LC0 = LC0 - 1 and branch to ``target``, else next
-3    LOOP1     The same with LC1
-4    SETLC0    LC0 = {``target``, ``aux``} (12 bits, zero-extended)
-5    SETLC1    LC1 = {``target``, ``aux``}
-6    BNZ       Branch to ``target`` if FWD0 is not 0
-7    BZ        Branch to ``target`` if FWD0 is 0
-8    PREFETCH  Start the block of descriptor ``aux`` bits 1:0 (section 6.9)
-9    HALT      Stop after this word, STATUS.halted
-other          Illegal
-==== ========= ================================================================
+===== ========= ================================================================
+op    Name      Effect
+===== ========= ================================================================
+0     NEXT      Next address
+1     JUMP      ``target``
+2     LOOP0     If LC0 is not 0, LC0 = LC0 - 1 and branch to ``target``, else next
+3     LOOP1     The same with LC1
+4     SETLC0    LC0 = {``target``, ``aux``} (12 bits, zero-extended)
+5     SETLC1    LC1 = {``target``, ``aux``}
+6     BNZ       Branch to ``target`` if FWD0 is not 0
+7     BZ        Branch to ``target`` if FWD0 is 0
+8     PREFETCH  Start the block of descriptor ``aux`` bits 1:0 (section 6.9)
+9     HALT      Stop after this word, STATUS.halted
+other           Illegal
+===== ========= ================================================================
 
 6.7 Load/store operations
 -------------------------
@@ -560,7 +561,8 @@ The hardware behaves as follows.
   (slot 1, both ALUs, both multiplies, the sequencer) in the second. Every
   effect happens exactly once.
 * A load is written at the end of the second cycle after its access. A
-  multiply is written at the end of the second cycle after the word.
+  multiply is written at the end of the second cycle after the word's last
+  cycle.
 * A word waits, with none of its effects, while any register that it reads or
   writes has a load or multiply result pending, while a result would need an
   XRF write port in the cycle in which the word's own ALU write to that XRF
@@ -659,7 +661,9 @@ is 1, except when ``rst_n`` takes effect.
 ===============================
 
 A block request of tile ``k`` becomes one AR with ``arid`` = ``k``, or two
-where the block crosses a 4 KB boundary, issued in order. R beats are routed
+where the block crosses a 4 KB boundary. No AR is issued for an ID while a
+burst of that ID is outstanding, so the second AR of a split block follows
+the end of the first burst. R beats are routed
 to the tile that ``rid`` names and reach it in order. An R beat whose ``rid``
 has no burst outstanding is dropped and adds one to ``RDROP``. ARs of
 different tiles may be outstanding together and their beats may interleave.

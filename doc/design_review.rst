@@ -1,0 +1,146 @@
+..
+   ===========================================================================
+   design_review.rst
+   Murre-KPC design review findings and their coverage
+   ===========================================================================
+
+=======================
+Murre-KPC Design Review
+=======================
+
+The table below lists each fault found in the plan with a failing case, its
+severity, the fix that the specification now carries, and the bench run,
+assertion or check that covers it.
+
+==== ==================================== ======== ==================================== ==========================
+ID   Failing case                         Severity Fix, or reason for none              Covered by
+==== ==================================== ======== ==================================== ==========================
+DR1  All tiles switch mid-stream from one serious  The IRF is used as two halves of 32  ``workload`` (all tiles
+     48-word kernel to another. With one           words. A block is at most 32 words   switch mid-stream),
+     64-word IRF only 16 words fit beside          and is prefetched into the idle      ``errors`` (a 33-word
+     the running kernel, the tiles wait            half, so a switch is a branch. The   block is refused)
+     for the refill and stop draining              sample buffers cover the credit loop
+     their buffers, and ``s_axis_tready``          and the longest normal stall.
+     stays low for 200 cycles or more.
+DR2  A load of bank 2 is in flight when   serious  A wait holds issue only, and loads   ``conflicts``
+     the next word has both slots on bank          and multiplies in flight advance. A
+     2. Holding the whole tile loses the           two-cycle word does slot 0's access
+     load data at the load register, and           in the first cycle and the rest in
+     letting a later word see a value              the second, each effect once. A word
+     that depends on the conflict makes            waits for registers with a result
+     results depend on timing.                     pending.
+DR3  The tile waits on IRF word k while   serious  A word executes only if its valid    ``fill_race``, tile
+     the fill writes k and sets its valid          bit was set at the edge that read    fill-read assertion,
+     bit at the edge that reads k. The             it, so it executes one cycle later   planned: four-state
+     old contents of k are executed.               from a fresh read. A prefetch into   simulation from a cold
+                                                   the running half is refused.         start
+DR4  ``rst_n`` falls after a tile's burst serious  The AXI side is reset by             ``rst_core``
+     was accepted, and after release the           ``m_axi_aresetn`` alone. During
+     same ID is issued again. The stale            ``rst_n`` a pending AR completes, R
+     burst fills the IRF and closes the            beats are dropped and counted until
+     new block, and ``m_axi_arvalid``              every burst has ended, and no AR is
+     falls before its handshake. A block           issued for an ID with a burst
+     is at most 32 words here, so the              outstanding.
+     case drops the reset after 10 of 32
+     beats.
+DR5  ``rst_n`` is held low for 1 ms while serious  A ready flag from the core side, 0   ``rst_core`` (``rst_n``
+     a ring write arrives. The core side           in reset, is synchronized into       edges swept across a
+     performs the stale write on freshly           ``ring_clk``. The node starts a      ``ring_clk`` period around
+     reset logic after release and                 request only while it sees the flag  a ring write)
+     answers OK.                                   at 1 and answers with an error
+                                                   otherwise. After reset the core side
+                                                   waits for the request line to fall.
+DR6  A clock gate whose enable decodes    serious  The clock gate wrapper is forced     planned: four-state
+     the IRF word stays closed during              open while its domain is in reset,   simulation from all X with
+     reset, so the flops behind it keep            and the minimum reset length is      the minimum reset
+     their power-up value and                      specified.
+     ``north_out_valid`` is unknown after
+     reset.
+DR7  The operand loop at SS with the SRAM serious  ORF read and forwarding form one mux planned: placed tile
+     derate adds up to 917 to 992 ps               level, the result select is merged   timing at SS through each
+     against about 940 ps, and only with           into the ORF write, and the slots    ORF with the SLVT count,
+     every cell SLVT.                              lie side by side at the IRF outputs. planned: flat timing in
+                                                   The IRF read clock is early by up to all eight placements
+                                                   150 ps, with hold out of the IRF
+                                                   checked at FF.
+DR8  Both slots load bank 2 while slot    serious  The bank is addressed with the       ``conflicts`` (a conflict
+     1's pointer wraps. Add, wrap, bank            address register as it stands, and   during a wrap), planned:
+     compare, arbitration and crossbar to          the post-increment and wrap update   tile timing at SS to the
+     the bank pins take about 1,047 ps,            only the register. Both paths come   bank and IRF address pins
+     and the wait path to the IRF read             to about 520 ps.
+     address as much.
+DR9  A clock trunk up the spine with a    serious  The tree splits at mid-height into   planned: flat timing clock
+     tap at each row gives 150 to 200 ps           equal, equally buffered branches to  arrival table
+     between the lowest and highest row            each pair of rows and then to each
+     at SS, before the tile's own skew.            row. Skew is shared as 40 ps in the
+                                                   tile, 30 ps between row taps and 30
+                                                   ps in the spine.
+DR10 The tile's IR check is fed along all serious  The cluster's M7 straps are          planned: tile IR run with
+     its M6 pins and the cluster's stops           symmetric about each tile's centre   M7 feed points, R0 and MY,
+     at the tile's pins, so the drop from          and run over both bank stacks and    planned: cluster IR run at
+     the M7 landing points along the               the IRF. The tile's IR check is fed  2.0%
+     tile's M6 to a bank stack (about 2%)          only at the M6 points under them.
+     falls in neither.
+DR11 An AXI error response had no defined minor    The half is marked in error, and a   ``errors``
+     outcome.                                      branch into it halts the tile with
+                                                   STATUS.fetch_error.
+DR12 No room was left north of the top    minor    A 6 um band runs along the north     ``links``
+     row for the column-end ties, and a            edge. The ties hold valid and ready
+     send past a column end was                    at 0, so such a send is never taken,
+     undefined.                                    and STATUS shows the blocked output.
+DR13 A single scan port pair cannot carry minor    ``scan_in`` and ``scan_out`` are     planned: scan shift
+     separate chains for ``clk`` and               vectors of 36 chains, each within    simulation through every
+     ``ring_clk``.                                 one domain.                          chain
+DR14 The 10% derate on the typical-only   minor    No slow-corner SRAM view exists, so  none
+     SRAM views is smaller than the                no better figure can be used. Paths
+     cells' slowdown from typical to SS            through the macros are marked as
+     (47% on a flip-flop's                         estimates.
+     clock-to-output).
+DR15 The ring node is busy for several    minor    The spacing that the ring master     ``errors``
+     ring cycles on each request.                  must keep is specified, and a
+                                                   request to a busy node gets an error
+                                                   response.
+DR16 With 24% growth from the tree and    minor    The outline is set at RTL freeze     planned: utilization check
+     repair, tile utilization reaches              from the measured area.              of the placed tile
+     about 55%.
+DR17 The tile's starting port budgets had minor    Budgets start with a minimum of 0,   planned: hold at FF in
+     no minimum, and hold into the IRF             and the tile keeps extra hold margin flat timing, all eight
+     write pins at FF is short by about            at the IRF write pins for flat       placements
+     30 ps.                                        timing.
+DR18 With synchronous resets, the port    minor    The edge at which each reset takes   ``rst_core``, ``rst_axi``,
+     handshakes stay active for the                effect at each port is specified.    ``rst_ring``
+     synchronizer's cycles after a reset
+     is asserted.
+DR19 W0 loads XRF0 entry 3, landing at    serious  The scoreboard records the edge at   ``conflicts``
+     the end of cycle 2. W1 writes XRF0            which each load in flight will use
+     entry 5 from ALU slot 0 and is                its XRF's write port, and a word
+     pushed by a bank conflict from cycle          waits, before any of its effects, if
+     1 to cycle 2, so both need XRF0's             its ALU write would need that port
+     only write port at one edge.                  at the same edge. Multiplies write
+                                                   only ORF entries, which have a port
+                                                   for each source.
+DR20 A word loads one of its own ALU      serious  Every wait is resolved before slot   ``conflicts``, ``random``
+     operands in slot 0 and meets a bank           0's access. In a two-cycle word the
+     conflict. If the load's pending mark          ALUs, multiplies, sequencer and slot
+     held the second cycle, the ALU would          1 act in the second cycle, a mark
+     read the loaded value, while the              set by the word's own slot 0 does
+     same word without a conflict reads            not hold it, and every read sees the
+     the old one.                                  state before the word.
+DR21 ``s_axis_tready`` is a register,     serious  ``s_axis_tready`` is 1 only while    ``stream_backpressure``,
+     fixed before the offered word's               every tile's buffer has an entry     ``workload``
+     ``tdest`` is seen. A ready that               that no accepted word has claimed,
+     followed the addressed tile's credit          so any word accepted next has room.
+     could accept a word for a tile with           That reserve entry is part of each
+     no room.                                      buffer's depth.
+DR22 ``m_axi_aresetn`` alone clears the   serious  When the AXI reset takes effect,     ``rst_axi``
+     bursts outstanding, and a tile whose          every requested or partly filled
+     block was requested or partly filled          block ends with an error to its
+     waits for its code for ever.                  tile. The tile marks the half in
+                                                   error, a branch into it halts with
+                                                   STATUS.fetch_error, and the tile can
+                                                   fetch again. Requests made during
+                                                   the AXI reset are issued after
+                                                   release.
+==== ==================================== ======== ==================================== ==========================
+
+Entries marked planned name a script or run that has not been built yet.

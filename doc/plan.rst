@@ -1,0 +1,934 @@
+..
+   ===========================================================================
+   plan.rst
+   Murre-KPC specification, floorplan and clocking
+   ===========================================================================
+
+==============
+Murre-KPC Plan
+==============
+
+Murre-KPC is a cluster of eight kernel processors for the baseband of a 5G
+radio unit, built in ASAP7. One tile, ``murre_tile``, is hardened once and
+placed eight times as four mirrored pairs on both sides of a vertical spine. The spine, ``murre_spine``, holds the logic
+that the tiles share and is laid out flat in the top level ``murre_cluster``.
+A tile runs kernels from a 64-word instruction register file whose words drive
+two ALU slots and two load/store slots directly. The spine fetches code over
+AXI4, carries the sample streams between the cluster's ports and the tiles,
+and gives the register ring access to the registers of both levels. The cluster is
+estimated at about 206,000 cells and 48 SRAM macros as placed.
+
+The ports, registers, instruction word, ring format and ordering rules are
+specified in the Murre-KPC Interface, which this plan does not repeat.
+
+1. Design
+=========
+
+1.1 Levels and modes
+--------------------
+
+The design is implemented and signed off at two levels, named as follows.
+
+======= ================= ======================== ===============================
+Level   Top module        Configuration            Locked limits
+======= ================= ======================== ===============================
+tile    ``murre_tile``    ``signoff/tile.toml``    ``signoff/tile.limits.toml``
+cluster ``murre_cluster`` ``signoff/cluster.toml`` ``signoff/cluster.limits.toml``
+======= ================= ======================== ===============================
+
+Both levels are timed in two modes, ``func`` and ``shift``. The clocks are
+``clk`` for the core and ``ring_clk`` for the register ring (section 7). The
+tile has only ``clk``.
+
+1.2 Targets
+-----------
+
+The design is held to the targets below. Those that the sign-off command does
+not measure are checked by short scripts of the project.
+
+============================ ======================================== ==============================
+Target                       Value                                    Checked by
+============================ ======================================== ==============================
+Core clock                   983.04 MHz, closed at SS, 0.63 V, 100 C  sign-off timing
+Timing uncertainty           30 ps setup, 8 ps hold, hold also at FF  sign-off timing
+AXI4 port budgets            510 ps in and out                        sign-off timing
+Stream port budgets          360 ps in and out                        sign-off timing
+Ring port budgets            5.0 ns in and out                        sign-off timing
+Stream throughput            one 64-bit word a cycle on each stream,  bench workload, 1000 words per
+                             also across a kernel switch              1000 cycles or more
+Sample latency               at most 5 cycles from the port to any    bench assertion
+                             tile's buffer
+Tile utilization             52%, cells and macros over the core      project script
+Plain channels between tiles at most 12 um                            project script
+SLVT share                   at most 25% of the cells of each level   project script
+Clock skew at flops          at most 100 ps across the cluster, at SS project script on flat timing
+                             and FF
+Static IR drop               3% per rail, with 3 mW per data bank and sign-off IR check of each
+                             2 mW per IRF macro                       level
+Flat timing                  clean with extracted parasitics in all   project script
+                             eight placements
+Budget revision              tile budgets revised once from the first run record
+                             flat run, worst slack per placement
+                             recorded before and after
+Floorplan rules              keep-out, pin sides, macro orientation,  project script in CI
+                             chains, routing layers
+============================ ======================================== ==============================
+
+2. Tile
+=======
+
+2.1 Units
+---------
+
+A tile contains the units listed below, each at full size from the first
+synthesis. ``XRF_DEPTH`` is 16 as planned and may be set from 8 to 32 after
+the first synthesis to bring the tile nearest its cell estimate (section 8.1).
+
+================= ======= =====================================================================
+Unit              Count   Contents
+================= ======= =====================================================================
+``tile_seq``      1       PC, next-address selection, loop counters, the wait decision and the
+                          scoreboard of results in flight
+``tile_prefetch`` 1       descriptors, block requests, fill writes into the IRF, valid bits and
+                          error flags of both halves
+``irf_ram``       1       wrapper of the two 64x64 register-file macros that hold 64 words of
+                          128 bits
+``alu_slot``      2       ORF A and ORF B, operand and forwarding selection, 32-bit ALU, FWD
+``mul16``         2       two-stage 16 x 16 multiplier beside its ALU slot
+``xrf``           2       indexed register file of ``XRF_DEPTH`` x 32 bits (1R1W), XI0, XI1 and
+                          XR
+``lsu_slot``      2       AR0 to AR3 with post-increment and wrap, load and store control, load
+                          register
+``dmem_xbar``     1       forward crossbar from the two slots to the four banks, conflict
+                          detection, return crossbar
+``dmem_bank``     4       wrapper of one 256x32 SRAM macro
+``link_port``     2       north and south link registers with the skid buffers on the inputs
+``stream_port``   1       two-entry input and output queues, their credits, the output staging
+                          word
+``tile_regs``     1       register port, control and status registers
+``clock_gate``    several wrapper of the integrated clock gate, with test enable and reset
+                          override
+================= ======= =====================================================================
+
+2.2 Data flow
+-------------
+
+The word at the IRF's output drives both ALU slots, both load/store slots and
+the sequencer in the cycle in which it executes, with no instruction register
+after the IRF. Each ALU slot selects its inputs from its ORF entries, the FWD
+of either slot, its XR or the immediate, and writes its result at the end
+of the cycle into the destination that the word names and into its FWD. A
+multiply takes the same inputs, passes the two stages of ``mul16`` and writes
+an ORF entry two cycles later.
+
+Each load/store slot addresses the data memory with its address register as it
+stands. The forward crossbar takes the address to the bank that bits 1:0
+select, and the post-increment updates only the register, in a loop of its
+own. The bank's data return through the return crossbar into the slot's load
+register and reach their destination one cycle later. LDS and STS move sample
+words between the slots and ``stream_port``, and LDL and STL move link words
+through ``link_port``. The sequencer chooses the next IRF read address from the
+word's sequencer field, and ``tile_prefetch`` writes fill beats into the half
+that is not running.
+
+3. Register hierarchy and addressing
+====================================
+
+The tile adopts the storage hierarchy and the addressing of the ELM processor
+in "Efficient Embedded Computing" (Dally et al., IEEE Computer, July 2008),
+from the sections on instruction supply and on data supply. Most operands are
+read from very small register files at the ALU inputs, arrays that need
+indirect access are kept in an indexed register file, and instructions come
+from a register file that the program fills ahead of use, so the data memory
+and the code port are used rarely. The levels are listed below from the ALU
+outward. Their fields and encodings are given in the Murre-KPC Interface,
+section 6.
+
+============ ==================== ======================== ====================================
+Level        Size                 Ports                    Access
+============ ==================== ======================== ====================================
+ORF A, ORF B 4 x 32 bits for each 1 read, 1 write each for entry named in the word, read in the
+             ALU input            ALU, multiply and load   same cycle as the operation
+FWD          32 bits per slot     read by both slots       last ALU result of the slot
+XRF          ``XRF_DEPTH`` x 32   1 read, 1 write          direct, or indexed through XI0 or
+             bits per slot                                 XI1 with post-increment and wrap
+Data memory  4 banks of 256 x 32  1 access per bank a      AR0 to AR3 with post-increment by
+             bits                 cycle                    STRIDE and wrap from LIMIT to START
+IRF          64 x 128 bits in two 1 read, 1 write          filled by block prefetch under
+             halves                                        program control
+============ ==================== ======================== ====================================
+
+The ORFs are small enough to be read and written in the same cycle as the
+operation, which keeps the operand loop to one cycle. The XRF is addressed
+either by a field of the word or through an index register that can
+post-increment and wraps at ``XRF_DEPTH``, so a kernel walks a small table
+without address instructions. The address registers post-increment by a
+stride and wrap from a limit back to a start value, which makes a circular
+buffer a single load or store. The wrap compares the register as it stands with
+LIMIT, so no adder lies ahead of the bank pins.
+
+The IRF is managed by the program, not by hardware. A PREFETCH names a block
+of up to 32 words, which is filled into the half that is not running while the
+other half executes, so a kernel switch is a branch with no wait. The word
+drives the slots directly, which is the exposed pipeline of the reference
+design. Unlike the reference design, the IRF has a fixed split into two halves
+of 32 words, and each ORF has a write port for each of its three sources.
+
+4. Execution timing
+===================
+
+The tables in this section follow the words W0, W1 and so on of one kernel,
+where Wn is at PC n and would be at the IRF's output in cycle n if nothing
+waited. A write listed in a cycle takes place at the edge that ends the cycle,
+and the IRF read address listed is the one captured at that edge. Each table
+shows only the units that its case involves.
+
+4.1 Plain issue
+---------------
+
+A word that has nothing to wait for executes in the cycle in which it is at
+the IRF's output, and the next address is captured at the end of the same
+cycle, as shown below for three words.
+
+===== ========== ================ =============== ================ =========
+Cycle IRF output IRF read address ALU slots       Load/store slots Sequencer
+===== ========== ================ =============== ================ =========
+0     W0         1                W0 operates,    W0 addresses its NEXT
+                                  results written banks
+1     W1         2                W1 operates,    W1 addresses its NEXT
+                                  results written banks
+2     W2         3                W2 operates,    W2 addresses its NEXT
+                                  results written banks
+===== ========== ================ =============== ================ =========
+
+4.2 Load and use
+----------------
+
+A load addresses its bank in the cycle of its word. The bank is read and the
+data pass the return crossbar in the next cycle, and the data are written at
+the end of the cycle after that. A word three cycles after the load reads the
+loaded value without waiting. In the example below W0 loads bank 1 into ORF A
+entry 0 of slot 0 and W3 reads it.
+
+===== ========== ================= ========== =============== ================ =============
+Cycle IRF output Load/store slot 0 Bank 1     Load register 0 ORF A0 of slot 0 ALU slot 0
+===== ========== ================= ========== =============== ================ =============
+0     W0         LD with AR0 as it address                                     W0
+                 stands, AR0       captured
+                 post-incremented
+1     W1         W1                reads W0's W0's word                        W1
+                                   word       captured
+2     W2         W2                                           W0's word        W2
+                                                              written
+3     W3         W3                                                            W3 reads W0's
+                                                                               word
+===== ========== ================= ========== =============== ================ =============
+
+4.3 Stall
+---------
+
+A word waits, with none of its effects, while a register that it reads or
+writes has a load or multiply result pending. A wait holds the PC and the IRF
+read address, and results already issued land on time. In the example below W1
+reads ORF A entry 0, which the load of W0 in section 4.2 writes at the end of
+cycle 2.
+
+===== ========== ================ ==================== ============= ================
+Cycle IRF output IRF read address Scoreboard           ALU slot 0    ORF A0 of slot 0
+===== ========== ================ ==================== ============= ================
+0     W0         1                A0 pending until the W0
+                                  end of cycle 2
+1     W1         1                W1 waits for A0      none
+2     W1         1                W1 waits for A0      none          W0's word
+                                                                     written
+3     W1         2                no mark              W1 reads W0's
+                                                       word
+4     W2         3                                     W2
+===== ========== ================ ==================== ============= ================
+
+The wait decision joins the bank compare, the XRF port check of section 4.6,
+the queue states and the valid bit of the word, and drives the IRF read
+address in the same cycle (section 8.8).
+
+4.4 Multiply
+------------
+
+A multiply captures its inputs in the cycle of its word, passes its two stages
+in the next two cycles and writes the product into an ORF entry at the end of
+the second of them. It writes no FWD. In the example below W0 multiplies in
+slot 0 into ORF B entry 1 and W2 reads that entry, so W2 waits for one cycle.
+
+===== ========== ================ ================ ============ ================
+Cycle IRF output IRF read address ALU slot 0       Multiplier 0 ORF B1 of slot 0
+===== ========== ================ ================ ============ ================
+0     W0         1                W0 selects A and inputs
+                                  B for MUL        captured
+1     W1         2                W1               stage 1
+2     W2         2                W2 waits for B1  stage 2      product written
+3     W2         3                W2 reads the
+                                  product
+===== ========== ================ ================ ============ ================
+
+4.5 Bank conflict
+-----------------
+
+A word whose two load/store slots use one bank, or one link direction, takes
+two cycles. Slot 0's access and post-increment take place in the first. Slot
+1's access and post-increment, both ALUs, both multipliers and the sequencer
+act in the second, and each effect happens once. The IRF read address is
+held for one cycle so that the word stays at the IRF's output. In the example
+below W1 loads from bank 2 in slot 0 and stores to bank 2 in slot 1.
+
+===== ========== ================ ================ ================ ================== ================
+Cycle IRF output IRF read address Load/store 0     Load/store 1     ALUs and sequencer Bank 2
+===== ========== ================ ================ ================ ================== ================
+0     W0         1                W0               W0               W0
+1     W1         1                LD address, AR   none             none               slot 0's address
+                                  post-incremented                                     captured
+2     W1         2                none             ST address and   W1 operates,       reads slot 0's
+                                                   data, AR         results written,   word, captures
+                                                   post-incremented NEXT               slot 1's write
+3     W2         3                W2               W2               W2
+4     W3         4                W3               W3               W3
+===== ========== ================ ================ ================ ================== ================
+
+Slot 0's load lands at the end of cycle 3, and a load in slot 1 would land at
+the end of cycle 4. A multiply of a two-cycle word counts its two cycles from
+the second cycle.
+
+The result of a word must not depend on whether it takes one cycle or two.
+Every wait of a two-cycle word is therefore resolved before slot 0's access,
+and the second cycle does not wait. The pending mark that slot 0's load sets
+in the first cycle does not hold the second cycle, and every read of the word
+(ALU operands, XRF, store data, branch condition) sees the state before the
+word. Without this rule, a word whose slot 0 loads one of its own ALU operands
+would add the loaded value when it meets a conflict and the old value when it
+does not. Results of earlier words cannot change a read either, because a
+word that reads a register with a result pending has waited for it before its
+first cycle.
+
+4.6 XRF write port
+------------------
+
+Each XRF has one write port, which the load of its slot and the ALU write of
+its slot share. A load that writes an XRF reserves that XRF's port, in the
+scoreboard, for the edge at which it will land. A word waits, before any of
+its effects, if its ALU write to an XRF would need the port at a reserved
+edge. The check uses the cycle in which the word's ALUs act, which is the
+second cycle of a two-cycle word. Multiplies write only ORF entries, which have
+a write port for each source, so they never need an XRF port.
+
+In the example below W0 loads XRF0 entry 3, which lands at the end of cycle 2.
+W1 has both load/store slots on one bank, and ALU slot 0 writes XRF0 entry 5.
+Executed in cycles 1 and 2, W1 would write XRF0 at the same edge as the load.
+W1 therefore waits in cycle 1 and executes in cycles 2 and 3.
+
+===== ========== ================ ================== ================ =========== ================
+Cycle IRF output IRF read address XRF0 port reserved Load/store slots ALU slot 0  XRF0 write
+===== ========== ================ ================== ================ =========== ================
+0     W0         1                end of cycle 2 by  W0's LD issued   W0
+                                  W0's load
+1     W1         1                end of cycle 2     none, W1 waits   none
+2     W1         1                                   W1 slot 0 access none        W0's load into
+                                                                                  entry 3
+3     W1         2                                   W1 slot 1 access W1 operates W1's result into
+                                                                                  entry 5
+4     W2         3                                   W2               W2
+===== ========== ================ ================== ================ =========== ================
+
+The same check holds a one-cycle word that writes XRF0 from its ALU two cycles
+after the load.
+
+4.7 Block prefetch and fill
+---------------------------
+
+A PREFETCH clears the valid bits and the error flag of its half and raises the
+block request, and the spine returns the block as fill beats (Murre-KPC
+Interface, section 6.9). A beat that reaches the tile's code port is
+registered and written into the IRF, with its valid bit, at the end of the
+next cycle, which keeps the IRF's write pins off the port's timing.
+
+A word is executed only if its valid bit was already set at the edge that read
+it. A copy of that bit is captured with each IRF read. Otherwise the word
+waits and is read again, so a word that is written and read at one edge
+executes one cycle later from a fresh read. In the example below the word at
+PC 10 prefetches a two-word block into half 1, the first beat arrives 28
+cycles after the request (the latency of the NoC is not fixed), and the kernel
+jumps to PC 32 at the edge at which word 32 is written. Word 33 meets the same
+case at the edge that ends cycle 32. In this table the cycles are counted from
+the PREFETCH and the words are named by their IRF address.
+
+===== ======================= =============== ================ ================== ===========
+Cycle Code port               IRF write       IRF read address IRF output         Sequencer
+===== ======================= =============== ================ ================== ===========
+0                                             11               PREFETCH at PC 10  half 1
+                                                                                  cleared
+1     ``code_req_valid`` and                  12               word 11            NEXT
+      ``code_req_ready`` at 1
+2-28  AR and R beats at the                                    half 0             half 0 runs
+      AXI port
+29    beat for word 32                                         half 0
+30                            word 32, valid  32               JUMP 32            branch
+                              set
+31    beat for word 33, last                  32               word 32, not valid waits
+                                                               at its read
+32                            word 33, valid  33               word 32            NEXT
+                              set, block ends
+33                                            33               word 33, not valid waits
+                                                               at its read
+34                                            34               word 33            NEXT
+===== ======================= =============== ================ ================== ===========
+
+5. Spine
+========
+
+5.1 Units
+---------
+
+The spine contains the units below. Its logic is split between the foot band
+and one row stage for each row of tiles. A row stage holds the two tiles'
+sample buffers and the row's registers of the up-bus, the down-bus, the fill
+bus, the register path and ``rst_n``.
+
+================== ============================================================================
+Unit               Contents
+================== ============================================================================
+``code_fetch``     AXI4 read master for code, one open block per tile, ARID equal to the tile
+                   index, R beats routed by RID, the drop count
+``sample_in``      ``s_axis`` port register, per-tile claim counts and ``s_axis_tready`` at the
+                   foot, four-stage up-bus, one buffer of ``SAMPLE_IN_DEPTH`` words per tile in
+                   its row stage, credits for the tile's input queue
+``sample_out``     one buffer of ``SAMPLE_OUT_DEPTH`` words per tile in its row stage, down-bus
+                   with one slot a cycle granted at the foot, ``m_axis`` port register
+``reg_master``     register accesses in the ``clk`` domain, to the spine registers and to each
+                   tile's register port
+``ring_node``      register ring node in the ``ring_clk`` domain
+``sync_handshake`` four-phase request and acknowledge crossing between ``ring_node`` and
+                   ``reg_master``
+``reset_sync``     two-stage synchronizer and fan-out register for each reset
+``clock_gate``     the clock gate wrapper that the tile uses
+================== ============================================================================
+
+5.2 Sample streams
+------------------
+
+An input word accepted at the foot is carried by the up-bus to the row stage
+of the tile that ``s_axis_tdest`` names and is written into that tile's buffer
+four cycles after acceptance. The rows nearer the foot pass the same number of
+stages, so all tiles see the same latency and the same credit loop. From the
+buffer the word moves into the tile's two-entry input queue against the
+queue's credits. Output words take the reverse path. A tile sends against the
+credits of its row buffer, the foot grants one down-bus slot a cycle in round
+robin among the tiles that have a word waiting, and the word reaches the
+``m_axis`` register. The buffer depths are derived in section 8.3.
+
+``s_axis_tready`` is a register, so its value for a cycle is fixed in the cycle
+before, when the ``tdest`` of the next word is not yet known. A ready that
+followed the credit of the addressed tile could not be registered. The foot
+therefore keeps, for each tile, the number of buffer entries that no accepted
+word has claimed. It sets ``s_axis_tready`` for the next cycle only if every
+tile still has such an entry after the word accepted in the present cycle has
+claimed an entry, so any word accepted next has room whatever its ``tdest``.
+The entry held back in this way is part of each buffer's depth. A tile whose
+buffer fills stops the input for all tiles, and the depth keeps this from
+happening in normal operation.
+
+5.3 Code fetch
+--------------
+
+A block request passes its tile's row stage to ``code_fetch`` at the foot,
+which issues the burst, or two where the block crosses a 4 KB boundary. The
+second burst of a split block is issued after the first has ended, so an ID
+never has two bursts outstanding. R beats are routed by ``m_axi_rid`` up the
+fill bus and reach the tile as fill beats, one a cycle at most.
+
+5.4 Register access
+-------------------
+
+``ring_node`` takes a request for this cluster off the ring and passes it
+through ``sync_handshake`` to ``reg_master``, which performs it on a spine
+register or, through the row stage, on a tile's register port. The response
+crosses back and leaves in the first empty slot. The handshake's data are held
+stable from before the request rises until the acknowledge returns.
+
+6. Resets
+=========
+
+6.1 Timing and length
+---------------------
+
+Every flip-flop has a synchronous reset or none, because the ASAP7 scan
+flip-flops have no asynchronous reset. Each reset enters at the foot, passes a
+two-stage synchronizer in ``reset_sync`` and one fan-out register, and reaches
+its flops as a synchronous reset. Edge 1 is the first edge at which the
+synchronizer's first stage samples the new level. The second stage follows at
+edge 2 and the fan-out register at edge 3, so the spine's flops take their
+reset value at edge 4. For the tiles, ``rst_n`` passes one more register in
+the row stage and one inside the tile, and the tile's flops are reset at edge
+6. Release is counted in the same way. A clock gate is forced open by the
+same synchronized reset as its flops, so gated flops are reset at the same
+edges.
+
+The effect at each port is listed in the Murre-KPC Interface, section 2.1.
+The outputs concerned are ``s_axis_tready`` and ``m_axis_tvalid`` for
+``rst_n``, ``m_axi_arvalid`` and ``m_axi_rready`` for ``m_axi_aresetn``, and
+``ring_out_valid`` for ``ring_rst_n``, counted in ``ring_clk``. All of them
+are spine registers, so they are 0 from edge 4.
+After release ``s_axis_tready`` rises at edge 5 at the earliest, because it is
+computed from the claim counts, which hold their reset value up to edge 4.
+
+Each reset must be held for at least 8 cycles of its clock. For ``rst_n`` this
+covers the 6 edges that the tiles need with 2 cycles to spare, for a first
+sample that resolves late in the synchronizer at assertion and at release.
+The spine is then in reset at edges 4 to 11 and the tiles at edges 6 to 13, so
+the whole domain is in reset together for at least 6 edges and the buses and
+row stages are cleared while both their ends are in reset. The same minimum is
+used for ``m_axi_aresetn`` and ``ring_rst_n``, whose logic is reset from edge
+4.
+
+6.2 State cleared
+-----------------
+
+The state that each reset clears is listed below. In a tile, ORF and XRF
+entries and the contents of the macros have no reset value, and all other tile
+registers have one.
+
+================= ============ ===============================================================
+Reset             Domain       State reset
+================= ============ ===============================================================
+``rst_n``         ``clk``      every tile, the spine's sample paths (claim counts, up-bus, row
+                               buffers, tile credits, down-bus, port registers),
+                               ``reg_master``, the ``clk`` side of ``sync_handshake`` with its
+                               ready flag, the tile side of ``code_fetch``, SCRATCH, IN_WORDS
+                               and OUT_WORDS
+``m_axi_aresetn`` ``clk``      the AXI side of ``code_fetch`` (AR register, bursts outstanding
+                               for each ID, R routing) and RDROP
+``ring_rst_n``    ``ring_clk`` ``ring_node`` and the ``ring_clk`` side of ``sync_handshake``
+================= ============ ===============================================================
+
+6.3 Each reset alone
+--------------------
+
+With ``rst_n`` alone, the AXI side of ``code_fetch`` keeps running. It
+completes an AR that is waiting for ``m_axi_arready`` and drains the bursts
+that tiles requested before the reset, dropping their beats into RDROP, so a
+tile that fetches after release never receives a stale beat. ``ring_node``
+keeps forwarding, and a request for the cluster gets an error response because
+the ready flag is 0.
+
+Resetting the AXI side alone clears the bursts outstanding. A tile whose block
+had been requested would then wait for code that never comes. From edge 4 of
+``m_axi_aresetn``, ``code_fetch`` therefore ends each block that a tile has
+requested and that has not ended, whether its AR was issued or not and however
+many beats have arrived. It sends each such tile one beat with
+``code_fill_err`` and ``code_fill_last`` at 1, one tile a cycle. The tile marks
+the half in error and closes the block. A branch into a word of that half that
+is not valid halts the tile with STATUS.fetch_error, and the tile can start a
+new block at once. Block requests that tiles make while the AXI reset is in
+effect are held and issued after release. The tiles and the streams go on
+running.
+
+With ``ring_rst_n`` alone, ``ring_out_valid`` is 0 and the node takes no word.
+An access that ``reg_master`` has started is completed and its response is
+discarded. The ``clk`` side then waits for the request line to fall before it
+takes another request, so no access is performed twice.
+
+7. Clocks and modes
+===================
+
+7.1 Clocks
+----------
+
+The two clocks run as follows in the two modes.
+
+============ ============================== ===== =========================================
+Clock        func                           shift Domain
+============ ============================== ===== =========================================
+``clk``      1017.25 ps                     10 ns tiles and the spine, except the ring side
+``ring_clk`` 10 ns, asynchronous to ``clk`` 10 ns ``ring_node`` and its side of
+                                                  ``sync_handshake``
+============ ============================== ===== =========================================
+
+The core clock is eight times the sample rate of 122.88 Msps. Its period of
+1017.2526 ps is rounded to 1017.25 ps, toward the faster side, so the
+constraint is never looser than the clock. ``ring_clk`` is asynchronous to
+``clk`` in ``func``.
+
+In ``func``, ``scan_en`` and ``test_mode`` are 0 and the ports have the budgets
+of section 1.2. In ``shift``, both clocks run at 100 MHz, ``scan_en`` and
+``test_mode`` are 1, ``test_mode`` opens every clock gate through its test
+enable, and every port has a budget of 5.0 ns in and out. Setup uncertainty is
+30 ps and hold uncertainty 8 ps in both modes.
+
+7.2 Crossings
+-------------
+
+All crossings lie in the spine. Besides the reset synchronizers, the only
+one is ``sync_handshake``, whose request and acknowledge each pass two
+synchronizer stages. The clocks are declared asynchronous. The data of the
+handshake are constrained with a maximum delay of one ``clk`` period instead
+of being left unconstrained, to keep them well inside the two stages that the
+request needs.
+
+7.3 Tile port budgets
+---------------------
+
+The tile's port budgets are not among the locked limits. They start at half
+the ``clk`` period on each side with a minimum of 0, and they are revised once
+from the first flat timing run, with the worst slack of each placement
+recorded before and after.
+
+8. Sizes and margins
+====================
+
+No synthesis, placement or timing run has been made for this plan. The
+figures below are estimates from the bases stated, and the first synthesis and
+placement replace them. Macro sizes are those of the PDK's abstracts.
+
+8.1 Tile outline
+----------------
+
+The tile's area is estimated as follows.
+
+==================== =================== ==========
+Item                 Arithmetic          Area (um2)
+==================== =================== ==========
+Logic cells          24,000 x 0.11       2,640
+With scan            2,640 x 1.10        2,904
+With tree and repair 2,904 x 1.15        3,340
+Data banks           4 x 8.36 x 42.0     1,404
+IRF macros           2 x 8.36 x 28.0     468
+Cells and macros     3,340 + 1,404 + 468 5,212
+Core at 52%          5,212 / 0.52        10,023
+==================== =================== ==========
+
+A square of about 100 x 100 um gives this core. If the tree and repair add 24%
+instead of 15%, the cells reach 2,904 x 1.24 = 3,601 um2 and utilization about
+55% (5,473 / 10,023). The outline is therefore set at RTL freeze from the area
+measured after the first placement, and 100 x 100 um is used until then.
+
+8.2 Cluster outline
+-------------------
+
+The cluster is two tiles and the spine wide, 2 x 100 + 27 = 227 um. It is
+36 + 4 x 100 + 3 x 6 + 6 = 460 um tall, from the foot band, four rows of
+tiles, three gaps between rows and the north band. That is about twice as
+tall as wide. The foot band is 36 um tall so that it holds the 30 um keep-out
+with room above it for the port logic. The spine's width puts each row stage,
+at the spine's centre, 13.5 um from both tiles' spine edges, within the limit
+of 15 um.
+
+The spine's cells are estimated at 14,000 x 0.11 x 1.10 x 1.15 = 1,948 um2,
+against about 18,500 um2 in the spine and the foot band. The sample buffers
+alone hold 8 x (14 + 4) x 64 = 9,216 bits, which may push the spine past its
+cell estimate but not past its area.
+
+8.3 Sample buffer depths
+------------------------
+
+An input buffer entry is claimed at the foot when a word is accepted and is
+counted free again only after the credit loop. The depth covers that loop,
+the longest stall of a tile in normal operation and the reserve of the ready
+rule, as follows.
+
+======== ====== ========================================================================
+Term     Cycles Reason
+======== ====== ========================================================================
+T_up     4      up-bus from acceptance at the foot to the write into the row buffer
+T_queue  2      hand-over into the tile's two-entry queue, in which the word leaves the
+                buffer one cycle after its write at the earliest, and the freed entry
+                enters the return path one cycle later
+T_return R = 4  credit return down the spine to the claim counts at the foot, padded to
+                the same length for every row
+S        3      longest stall of a tile in normal operation, two cycles of waiting for a
+                load or multiply and one more for a bank conflict
+Reserve  1      entry held back by the ``s_axis_tready`` rule
+Total    14     4 + 2 + 4 + 3 + 1
+======== ====== ========================================================================
+
+The loop T_up + T_queue + T_return = 10 cycles lets 10 entries carry one word
+a cycle to a single tile. S entries more hold the words that arrive while the
+tile stalls, and the reserve keeps ``s_axis_tready`` at 1 throughout. For a
+credit return of R cycles the depth is 10 + R, so ``SAMPLE_IN_DEPTH`` = 14 for
+R = 4. A kernel switch adds no stall, because it is a branch (section 3). A
+PREFETCH that finds a block open, a halted tile and a link that holds its
+reader are not normal operation and can make ``s_axis_tready`` fall.
+
+An output buffer entry is claimed by the tile's send and returned by
+``samp_out_credit``. Its loop is counted below.
+
+====== ====== ===================================================================
+Term   Cycles Reason
+====== ====== ===================================================================
+Send   1      tile's ``samp_out_valid`` register to the write into the row buffer
+Slot   1      the word leaves on the down-bus one cycle after its write at the
+              earliest
+Credit 1      ``samp_out_credit`` register in the row stage
+Count  1      the tile's credit count, read for its next send
+Total  4      1 + 1 + 1 + 1
+====== ====== ===================================================================
+
+Four credits let a tile send one word a cycle while its buffer gets a down-bus
+slot every cycle, so ``SAMPLE_OUT_DEPTH`` = 4. No stall term is needed,
+because a tile without a credit holds its STS and loses no word, and the
+down-bus, not the tile, sets the output rate.
+
+8.4 Pins
+--------
+
+All signal pins of the cluster lie on the south edge. The count from the
+Murre-KPC Interface, section 1, is as follows.
+
+============================ ======================================== ====
+Group                        Ports                                    Pins
+============================ ======================================== ====
+Clocks, resets, node address ``clk`` to ``ring_node_id``              9
+AXI4 read master             ``m_axi_``                               186
+Sample streams               ``s_axis_``, ``m_axis_``                 138
+Register ring                ``ring_in_``, ``ring_out_``              130
+Test                         ``scan_en``, ``test_mode``, ``scan_in``, 74
+                             ``scan_out``
+Total                                                                 537
+============================ ======================================== ====
+
+The pins are centred on the spine at x = 113.5 um, with ``clk`` in the
+middle. The keep-out begins at x = 197 um, so a centred row can span at most
+2 x (197 - 113.5) = 167 um. A span of 150 um gives a pitch of 150 / 537 =
+0.28 um. With the pins alternating between M5 and M7, each layer carries a
+pin every 0.56 um, which is 11 M5 tracks of 48 nm or 8 M7 tracks of 64 nm.
+
+The tile's pins, from the Murre-KPC Interface, section 5, are placed as below.
+
+================ ================================================== ====
+Edge (R0)        Ports                                              Pins
+================ ================================================== ====
+West, spine side code port 166, sample ports 132, register port 76, 386
+                 clock, reset and test 12
+North            north link                                         68
+South            south link                                         68
+East             none                                               0
+================ ================================================== ====
+
+On the 100 um spine edge, 386 pins take 0.26 um each, or 0.52 um on each of M4
+and M6, which is 10 M4 tracks of 48 nm or 8 M6 tracks of 64 nm. The code fill
+pins stand at the IRF's height. On the north and south edges the output pins
+of one link stand at the same x as the input pins of the other, so the links
+of tiles ``k`` and ``k+2`` meet straight across the gap between rows.
+
+8.5 Channels
+------------
+
+Rows of tiles stand 6 um apart, half the limit of 12 um for plain channels.
+The gaps hold no cells, only the link wires between the rows and the
+cluster's straps. The spine is not a plain channel, because it holds the row
+stages.
+
+8.6 Clock skew
+--------------
+
+The 100 ps limit on skew at flops across the cluster is shared as follows.
+
+================ ====== ===============================================================
+Part             Share  Basis
+================ ====== ===============================================================
+Inside the tile  40 ps  the tile's tree, built once and the same in all placements
+Between row taps 30 ps  equal, equally buffered branches from the cluster's mid-height
+Spine            30 ps  spine flops balanced against the taps with the tile's published
+                        insertion delay
+Total            100 ps 40 + 30 + 30
+================ ====== ===============================================================
+
+The early IRF read clock of section 10 reaches a macro, not a flop, and is
+not counted in the tile's share.
+
+8.7 Static IR drop
+------------------
+
+The drops of the two levels add, because the tile's drop builds on the
+cluster grid's drop at the tile's feed points. The 3% allowed on each rail is
+therefore shared as below, with 3 mW for each data bank and 2 mW for each IRF
+macro.
+
+======= ===== =========================================== ===========================
+Level   Share Fed at                                      Macro power
+======= ===== =========================================== ===========================
+Tile    1.0%  the M6 points under the cluster's M7 straps 4 x 3 mW + 2 x 2 mW = 16 mW
+Cluster 2.0%  the crossings of the chip's M8 straps with  8 x 16 mW = 128 mW
+              the cluster's M7 straps
+Total   3.0%
+======= ===== =========================================== ===========================
+
+The power of the logic is taken from the activity of the bench's sustained
+workload, which has not been run yet.
+
+8.8 Path budgets
+----------------
+
+At SS the period of 1017.25 ps loses 30 ps to setup uncertainty and 51 ps to
+5% OCV, which leaves about 940 ps for logic, clock-to-output and setup. The
+paths below are the ones that set the tile's structure, with their estimated
+delays at SS.
+
+============== ======================================== ====== ==================== ================
+Path           From and to                              Cycles Estimate             Margin
+============== ======================================== ====== ==================== ================
+Operand loop   IRF (240), select fan-out, ORF and       1      850 ps, or 700 ps    90 ps, or 240 ps
+               forwarding mux, 32-bit add, ORF write           with the IRF clock
+                                                               early
+Bank address   address register, bank compare,          1      520 ps               420 ps
+               arbitration, forward crossbar, bank pins
+               (setup 55)
+Wait decision  bank compare, wait decision, IRF read    1      520 ps               420 ps
+               address
+Address update address register, stride add, wrap       1      600 ps               340 ps
+               compare and select, address register
+Bank return    bank read (240), return crossbar, load   1      380 ps               560 ps
+               register
+Branch         IRF, branch decision, next PC, IRF read  1      500 ps               440 ps
+               address
+Multiply       16 x 16 product in two stages            2      650 ps a stage       290 ps a stage
+Sample up-bus  cluster input port register to the far   4      about 220 ps a stage about 720 ps a
+               tile's buffer                                                        stage
+============== ======================================== ====== ==================== ================
+
+The SRAM macros are characterized at a typical corner only, with 218 ps from
+clock to output and 50 ps setup. The budgets take them with a 10% derate (240
+and 55 ps). That derate is smaller than the slowdown of the cells from typical
+to SS, so each path through a macro is an estimate until a slow-corner view
+exists. The operand loop is built from the IRF's clock-to-output, a select
+fan-out of about 66 ps, one mux level for the ORF read and forwarding, a
+32-bit add of about 309 ps, the ORF write with the result select merged into
+it, and setup, with the two slots side by side so that the forwarding wires
+stay short. It uses SLVT cells on the loop only. The far tile's row stage is
+about 36 + 3 x 106 + 50 = 404 um above the foot, so each of the four up-bus
+stages covers about 100 um.
+
+9. Floorplan
+============
+
+9.1 Tile
+--------
+
+The tile is described in R0, with the spine at its west edge. Coordinates are
+in um from the tile's south-west corner and are the floorplan's starting
+values.
+
+============================== ==================== =============================================
+Object                         Orientation          Placement (um, R0)
+============================== ==================== =============================================
+IRF macros (2)                 MY, pins to the east x 6.0 to 14.4, y 21 to 49 and 51 to 79
+Inner bank stack (banks 0, 1)  R0, pins to the west x 71.3 to 79.6, y 7 to 49 and 51 to 93
+Outer bank stack (banks 2, 3)  R0, pins to the west x 85.6 to 94.0, y 7 to 49 and 51 to 93
+ALU slots and ORFs             group                east of the IRF at mid-height, slot 0 south
+                                                    and slot 1 north of y = 50
+XRFs and multipliers           group                beside their slots, slot 0's to the south and
+                                                    slot 1's to the north
+Load/store slots, crossbar     group                between the ALU slots and the inner stack,
+                                                    with the outer stack's port in the 6 um
+                                                    channel between the stacks
+Sequencer, prefetch, registers group                along the west edge, near their pins and the
+                                                    IRF's address and write pins
+Link ports                     group                at the centres of the north and south edges
+============================== ==================== =============================================
+
+The IRF stands 6 um in from the west edge, so that pins at its height reach
+their logic along that channel on M2 to M4 or over the macro on M6. Its
+centre line (x = 10.2) is the mirror image of the outer stack's (x = 89.8)
+about the tile's centre, and the inner stack's (x = 75.5) is mirrored at
+x = 24.5. The macros block M1 to M4, and their supply pins on M4 are reached
+from the tile's M5 straps. Tiles route on M1 to M6.
+
+9.2 Cluster
+-----------
+
+The tiles are placed as listed below, with tile ``k`` in row ``k / 2`` and
+column ``k % 2``. Each placed outline is that of section 8.1.
+
+==== === ====== =========== ======================
+Tile Row Column Orientation Lower-left corner (um)
+==== === ====== =========== ======================
+0    0   0      MY          (0, 36)
+1    0   1      R0          (127, 36)
+2    1   0      MY          (0, 142)
+3    1   1      R0          (127, 142)
+4    2   0      MY          (0, 248)
+5    2   1      R0          (127, 248)
+6    3   0      MY          (0, 354)
+7    3   1      R0          (127, 354)
+==== === ====== =========== ======================
+
+The other regions of the cluster are listed below.
+
+=========== ======================== ========================================================
+Region      Extent (um)              Contents
+=========== ======================== ========================================================
+Foot band   y 0 to 36, full width    ``code_fetch``, the foot of ``sample_in`` and
+                                     ``sample_out``, ``reg_master``, ``ring_node``,
+                                     ``sync_handshake``, ``reset_sync``, the south column-end
+                                     ties
+Keep-out    x 197 to 227, y 0 to 30  no cells and no M1 to M7
+Spine       x 100 to 127, y 36 to    the four row stages and the buses between them
+            454
+Row stage r centred at x 113.5, y 86 the row's sample buffers in both directions, bus
+            + 106 r                  registers, the ``rst_n`` register for the row
+Row gaps    6 um between rows        link wires and straps only
+North band  y 454 to 460             north column-end ties of tiles 6 and 7
+=========== ======================== ========================================================
+
+Both tiles of a row face the spine, the west tile placed MY and the east tile
+R0. The cluster's ports stand on the south edge at the spine's foot, as
+section 8.4 derives. The cluster routes on M1 to M7, and the keep-out carries placement and
+routing blockages on M1 to M7.
+
+9.3 Power grid
+--------------
+
+Each tile has the standard-cell rails on M1 and M2, M5 and M6 straps, and its
+supply pins on M6. The cluster's M7 straps run north to south. Over each tile
+they stand at x = 10.2, 24.5, 38.0, 50.0, 62.0, 75.5 and 89.8 um from its spine
+edge, a set that is symmetric about the tile's vertical centre, so the R0 and
+the MY tiles are fed at the same points and straps run over both bank stacks
+and the IRF. Over the spine and the foot band the straps follow a regular
+pitch, and they stop short of the keep-out.
+
+The tile's IR analysis is fed only at the M6 points under those M7 straps. The
+chip's M8 straps run east to west across the cluster at a pitch of 20 um, and
+the cluster's IR analysis is fed where they cross its M7 straps.
+
+10. Clock tree
+==============
+
+``clk`` enters at the centre of the south edge and runs up the spine to the
+cluster's mid-height at y = 245 um. There it splits into two equal, equally
+buffered branches of 106 um to the middle of the lower pair of rows (y = 139
+um) and of the upper pair (y = 351 um). Each of these splits again into two
+branches of 53 um to the row taps at the rows' mid-height. A row tap drives
+the clock pins of both tiles, on their spine edges at mid-height, and the row
+stage. Trunk and branches are routed on M7 and the taps on M6, with a
+non-default rule of double width and double spacing. The foot band's flops
+are fed from the trunk and balanced against the taps.
+
+The tile's tree is built once, inside the tile, and its insertion delay is
+published with the tile's timing views. The cluster's tree takes that delay
+behind each tile clock pin, so the spine's flops are balanced against the
+tiles' flops.
+
+Inside the tile the IRF macros' read clock is taken early by up to 150 ps, as
+deliberate useful skew for the operand loop, which starts at the IRF's
+output. Hold on the paths out of the IRF is checked at FF. Hold into the IRF's
+write pins was estimated as short by about 30 ps at FF with the starting
+budgets, so the tile keeps extra hold margin there for flat timing.
+
+``ring_clk`` drives only ``ring_node`` and its side of the crossing in the
+foot band, through a tree of its own.
+
+11. Scan
+========
+
+Scan is full. Flip-flops are swapped for scan flip-flops after the floorplan,
+and the chains are stitched by location after global placement. Chains never
+mix clock domains. A tile holds four chains, the spine's ``clk`` logic three
+and its ``ring_clk`` logic one, numbered as in the Murre-KPC Interface,
+section 1.5. The chains of one domain are balanced in length. Clock gates take
+``test_mode`` on their test enable, and a tile's ``scan_out`` stays tied to 0
+until its chains are stitched.
