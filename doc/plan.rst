@@ -418,9 +418,13 @@ four cycles after acceptance. The rows nearer the foot pass the same number of
 stages, so all tiles see the same latency and the same credit loop. From the
 buffer the word moves into the tile's two-entry input queue against the
 queue's credits. Output words take the reverse path. A tile sends against the
-credits of its row buffer, the foot grants one down-bus slot a cycle in round
-robin among the tiles that have a word waiting, and the word reaches the
-``m_axis`` register. The buffer depths are derived in section 8.3.
+credits of its row buffer. The foot issues one slot permit a cycle up the
+spine while its landing queue has room, and a permit coming down picks up
+a word from the first row that holds one, top row first, the two tiles of a
+row taking turns. The word reaches the foot's landing queue of four entries
+and the ``m_axis`` register. The permit's round trip is 5 cycles, which the
+landing queue covers, so no slot is lost while any buffer holds a word. The
+buffer depths are derived in section 8.3.
 
 ``s_axis_tready`` is a register, so its value for a cycle is fixed in the cycle
 before, when the ``tdest`` of the next word is not yet known. A ready that
@@ -521,7 +525,9 @@ had been requested would then wait for code that never comes. From edge 4 of
 ``m_axi_aresetn``, ``code_fetch`` therefore ends each block that a tile has
 requested and that has not ended, whether its AR was issued or not and however
 many beats have arrived. It sends each such tile one beat with
-``code_fill_err`` and ``code_fill_last`` at 1, one tile a cycle. The tile marks
+``code_fill_err`` and ``code_fill_last`` at 1, all tiles in the same cycle. A
+request whose handshake completed at edge 4 or earlier counts as made before
+the AXI reset and gets its error beat too. The tile marks
 the half in error and closes the block. A branch into a word of that half that
 is not valid halts the tile with STATUS.fetch_error, and the tile can start a
 new block at once. Block requests that tiles make while the AXI reset is in
@@ -565,10 +571,11 @@ enable, and every port has a budget of 5.0 ns in and out. Setup uncertainty is
 
 All crossings lie in the spine. Besides the reset synchronizers, the only
 one is ``sync_handshake``, whose request and acknowledge each pass two
-synchronizer stages. The clocks are declared asynchronous. The data of the
-handshake are constrained with a maximum delay of one ``clk`` period instead
-of being left unconstrained, to keep them well inside the two stages that the
-request needs.
+synchronizer stages. Its data words are held stable from before the request
+rises until the acknowledge returns, and they pass two-stage synchronizers
+too, so every bit that crosses meets a synchronizer. The clocks are declared
+asynchronous, and every crossing keeps a maximum delay of one ``clk`` period
+instead of being left unconstrained.
 
 7.3 Tile port budgets
 ---------------------
@@ -620,39 +627,37 @@ of 15 um.
 
 The spine's cells are estimated at 14,000 x 0.11 x 1.10 x 1.15 = 1,948 um2,
 against about 18,500 um2 in the spine and the foot band. The sample buffers
-alone hold 8 x (14 + 4) x 64 = 9,216 bits, which may push the spine past its
-cell estimate but not past its area.
+hold 8 x (4 + 4) x 64 = 4,096 bits, the largest part of the spine.
 
 8.3 Sample buffer depths
 ------------------------
 
 An input buffer entry is claimed at the foot when a word is accepted and is
-counted free again only after the credit loop. The depth covers that loop,
-the longest stall of a tile in normal operation and the reserve of the ready
-rule, as follows.
+counted free again only after the claim loop below, measured from acceptance
+until the freed entry can be claimed by the next acceptance.
 
 ======== ====== ========================================================================
 Term     Cycles Reason
 ======== ====== ========================================================================
-T_up     4      up-bus from acceptance at the foot to the write into the row buffer
-T_queue  2      hand-over into the tile's two-entry queue, in which the word leaves the
-                buffer one cycle after its write at the earliest, and the freed entry
-                enters the return path one cycle later
-T_return R = 4  credit return down the spine to the claim counts at the foot, padded to
-                the same length for every row
-S        3      longest stall of a tile in normal operation, two cycles of waiting for a
-                load or multiply and one more for a bank conflict
-Reserve  1      entry held back by the ``s_axis_tready`` rule
-Total    14     4 + 2 + 4 + 3 + 1
+T_up     4      up-bus from the port register to the write into the row buffer
+T_hand   0      the word passes into the buffer's head register at its write, and the
+                release leaves in the same cycle while the tile's queue has room
+T_return 2      release relay down the spine for rows 2 and 3 (1 for rows 0 and 1)
+T_ready  1      the freed claim is seen by the registered ``s_axis_tready``
+Loop     7      T_up + T_hand + T_return + T_ready (6 for rows 0 and 1)
 ======== ====== ========================================================================
 
-The loop T_up + T_queue + T_return = 10 cycles lets 10 entries carry one word
-a cycle to a single tile. S entries more hold the words that arrive while the
-tile stalls, and the reserve keeps ``s_axis_tready`` at 1 throughout. For a
-credit return of R cycles the depth is 10 + R, so ``SAMPLE_IN_DEPTH`` = 14 for
-R = 4. A kernel switch adds no stall, because it is a branch (section 3). A
-PREFETCH that finds a block open, a halted tile and a link that holds its
-reader are not normal operation and can make ``s_axis_tready`` fall.
+In sustained operation each tile receives one word every 8 cycles. The loop
+of 7 cycles is shorter than that spacing, so one entry carries a tile's
+stream, and the reserve of the ready rule adds a second. The longest stall of
+a tile in normal operation (3 cycles, two waiting on a load or multiply and
+one for a bank conflict) is taken by the tile's two-entry input queue, which
+keeps draining the buffer while the tile catches up. The source may also
+group up to three consecutive words for one tile without the input falling,
+which needs 3 entries and the reserve. ``SAMPLE_IN_DEPTH`` is therefore 4.
+A kernel switch adds no stall, because it is a branch (section 3). A PREFETCH
+that finds a block open, a halted tile and a link that holds its reader are
+not normal operation and can make ``s_axis_tready`` fall.
 
 An output buffer entry is claimed by the tile's send and returned by
 ``samp_out_credit``. Its loop is counted below.
