@@ -1,0 +1,24 @@
+// ============================================================================
+// dmem_bank.sv
+// One data memory bank around the 256x32 SRAM
+// ============================================================================
+
+module dmem_bank (
+  input  logic        clk,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [7:0]  row,
+  input  logic [31:0] write_data,
+  output logic [31:0] read_data
+);
+
+  fakeram7_256x32 u_ram (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (write),
+    .addr_in (row),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule
