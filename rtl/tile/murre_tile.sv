@@ -6,7 +6,7 @@
 module murre_tile
   import murre_tile_pkg::*;
 #(
-  parameter int XRF_DEPTH = 16
+  parameter int XRF_DEPTH = 32
 ) (
   // Clock, reset and test
   input  logic         clk,
