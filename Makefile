@@ -1,0 +1,290 @@
+# ============================================================================
+# Makefile
+# Murre-KPC implementation flow, tile and cluster
+# ============================================================================
+# A stage is redone when the content of its inputs changes. Each stage keeps
+# a sum of its inputs, which is rewritten only when it differs, and the
+# stage's products depend on that sum alone.
+
+include tools/tools.mk
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+BUILD      := build
+BUILD_REAL  = $(realpath $(BUILD))
+TILE       := $(BUILD)/tile
+CLUSTER    := $(BUILD)/cluster
+OPENROAD   := openroad -threads $(THREADS)
+
+export SIGNOFF_MODE := func
+
+.PHONY: all help FORCE
+all: tile-place tile-views cluster-place
+
+help:
+	@echo "tile-synth tile-floorplan tile-pdn tile-scan tile-gplace tile-stitch tile-place"
+	@echo "tile-abstract tile-views"
+	@echo "cluster-synth cluster-floorplan cluster-pdn cluster-scan cluster-gplace cluster-stitch cluster-place"
+	@echo "eq check-floorplan flow-fails check-floorplan-fails clean-tile clean-cluster"
+
+# ============================================================================
+# Sources
+# ============================================================================
+# Packages first, then the other files of each folder in name order. The
+# macro models in rtl/models serve simulation only.
+
+rtl_files = $(sort $(wildcard $(1)/*_pkg.sv)) $(sort $(filter-out %_pkg.sv,$(wildcard $(1)/*.sv)))
+
+COMMON_RTL  := $(call rtl_files,rtl/common)
+TILE_RTL    := $(COMMON_RTL) $(call rtl_files,rtl/tile)
+CLUSTER_RTL := $(COMMON_RTL) $(call rtl_files,rtl/spine) $(call rtl_files,rtl/cluster)
+
+# ============================================================================
+# Content sums
+# ============================================================================
+# $(1) input files, $(2) words that also count (commands, versions), $(3) a
+# settings file, $(4) the titles of its sections that the stage reads (words,
+# with _ for a space). The lines ahead of the first section always count.
+
+settings_text = awk -v want='$(2)' 'BEGIN { n = split(want, w, " "); for (i = 1; i <= n; i++) k[w[i]] = 1; keep = 1 } \
+    /^\# =+$$/ { rule = 1; next } \
+    rule && /^\# / { title = substr($$0, 3); gsub(/ /, "_", title); keep = (title in k) || NR < 4; rule = 0; next } \
+    { rule = 0 } keep' $(1)
+
+define content_sum
+	@mkdir -p $(@D)
+	@{ printf '%s\n' $(2); \
+	  for file in $(1); do printf '%s %s\n' "$$(sha256sum < $$file | cut -c1-64)" "$$file"; done; \
+	  $(if $(3),printf '%s %s\n' "$$($(call settings_text,$(3),$(4)) | sha256sum | cut -c1-64)" "$(3) $(4)";) \
+	} > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+# $(1) log file, $(2) the command, whose time is kept
+define timed
+	@mkdir -p $(dir $(1)) $(firstword $(subst /logs/, ,$(1)))/reports
+	@start=$$(date +%s); echo "$(notdir $(basename $(1)))"; \
+	if ! $(2) > $(1) 2>&1; then tail -25 $(1); echo "failed: see $(1)"; exit 1; fi; \
+	printf '%-24s %6d s\n' "$(notdir $(basename $(1)))" $$(( $$(date +%s) - start )) \
+	    >> $(firstword $(subst /logs/, ,$(1)))/reports/runtimes.txt
+endef
+
+FLOW_COMMON := flow/platform.tcl flow/load.tcl flow/checks.tcl
+
+# Settings sections that each stage reads. Clock_plan feeds every stage's
+# timing through flow/LEVEL/timing.tcl.
+SECTIONS_synth        := Synthesis
+SECTIONS_2_floorplan  := Floorplan
+SECTIONS_3_pdn        := Floorplan Power_grid
+SECTIONS_4_scan       := Scan
+SECTIONS_5_gplace     := Placement
+SECTIONS_6_stitch     := Scan
+SECTIONS_7_place      := Placement
+SECTIONS_timing_place := Floorplan Timing_report
+
+# ============================================================================
+# Layout stages
+# ============================================================================
+# $(1) level, $(2) stage stem, $(3) script, $(4) input (netlist or database),
+# $(5) further inputs (block views), $(6) product, the stem's database unless
+# given, $(7) corner of the timing views, ss unless given
+
+define layout_stage
+$(BUILD)/$(1)/$(2).sum: $(4) $(5) FORCE
+	$$(call content_sum,$(4) $(5) $(3) $$(FLOW_COMMON) $$(wildcard flow/$(1)/timing.tcl) constraints/$(1).sdc,$$(LAYOUT_VERSION) $$(RUN_LAYOUT) $(7),flow/$(1)/settings.tcl,$$(SECTIONS_$(2)) Clock_plan)
+
+$(or $(6),$(BUILD)/$(1)/$(2).odb): $(BUILD)/$(1)/$(2).sum
+	$$(call timed,$(BUILD)/$(1)/logs/$(2).log,FLOW_LEVEL=$(1) FLOW_IN=$(4) FLOW_OUT=$(BUILD)/$(1)/$(2) FLOW_CORNER=$(or $(7),ss) \
+	    FLOW_BLOCK_LEFS="$$(filter %.lef,$(5))" FLOW_BLOCK_LIBS="$$(filter %.lib,$(5))" $$(RUN_LAYOUT) $(3))
+endef
+
+# ============================================================================
+# Tile
+# ============================================================================
+
+.PHONY: tile-synth tile-floorplan tile-pdn tile-scan tile-gplace tile-stitch tile-place
+.PHONY: tile-abstract tile-views
+
+tile-synth:     $(TILE)/1_synth.v
+tile-floorplan: $(TILE)/2_floorplan.odb
+tile-pdn:       $(TILE)/3_pdn.odb
+tile-scan:      $(TILE)/4_scan.odb
+tile-gplace:    $(TILE)/5_gplace.odb
+tile-stitch:    $(TILE)/6_stitch.odb
+tile-place:     $(TILE)/7_place.odb $(TILE)/reports/timing_place.rpt
+tile-abstract:  $(TILE)/views/murre_tile.lef
+tile-views:     $(TILE)/views/murre_tile_ss.lib $(TILE)/views/murre_tile_tt.lib $(TILE)/views/murre_tile_ff.lib
+
+$(TILE)/1_synth.sum: FORCE
+	$(call content_sum,$(TILE_RTL) $(SYNTHESIS_FILES) flow/platform.tcl constraints/tile.sdc,$(SYNTHESIS_VERSION) $(RUN_SYNTHESIS),flow/tile/settings.tcl,$(SECTIONS_synth))
+
+$(TILE)/1_synth.v: $(TILE)/1_synth.sum
+	@rm -rf $(TILE)/1_synth_stages
+	$(call timed,$(TILE)/logs/1_synth.log,SYNTH_LEVEL=tile SYNTH_FILES="$(TILE_RTL)" SYNTH_NETLIST=$@ \
+	    SYNTH_STAGES=$(TILE)/1_synth_stages SYNTH_REPORTS=$(TILE)/reports $(RUN_SYNTHESIS))
+
+$(eval $(call layout_stage,tile,2_floorplan,flow/tile/floorplan.tcl,$(TILE)/1_synth.v))
+$(eval $(call layout_stage,tile,3_pdn,flow/tile/pdn.tcl,$(TILE)/2_floorplan.odb))
+$(eval $(call layout_stage,tile,4_scan,flow/scan_swap.tcl,$(TILE)/3_pdn.odb))
+$(eval $(call layout_stage,tile,5_gplace,flow/global_place.tcl,$(TILE)/4_scan.odb))
+$(eval $(call layout_stage,tile,6_stitch,flow/scan_stitch.tcl,$(TILE)/5_gplace.odb))
+$(eval $(call layout_stage,tile,7_place,flow/detail_place.tcl,$(TILE)/6_stitch.odb))
+$(eval $(call layout_stage,tile,timing_place,flow/report.tcl,$(TILE)/7_place.odb,,$(TILE)/reports/timing_place.rpt))
+
+# Views for the cluster: the abstract from the floorplan with its grid, and
+# one timing view of the placed tile for each corner.
+$(eval $(call layout_stage,tile,views/murre_tile,flow/tile/abstract.tcl,$(TILE)/3_pdn.odb,,$(TILE)/views/murre_tile.lef))
+$(foreach corner,ss tt ff,$(eval $(call layout_stage,tile,views/murre_tile_$(corner),flow/tile/views.tcl,$(TILE)/7_place.odb,,$(TILE)/views/murre_tile_$(corner).lib,$(corner))))
+
+# ============================================================================
+# Cluster
+# ============================================================================
+
+.PHONY: cluster-synth cluster-floorplan cluster-pdn cluster-scan cluster-gplace cluster-stitch cluster-place
+
+TILE_VIEWS := $(TILE)/views/murre_tile.lef $(TILE)/views/murre_tile_ss.lib
+
+cluster-synth:     $(CLUSTER)/1_synth.v
+cluster-floorplan: $(CLUSTER)/2_floorplan.odb
+cluster-pdn:       $(CLUSTER)/3_pdn.odb
+cluster-scan:      $(CLUSTER)/4_scan.odb
+cluster-gplace:    $(CLUSTER)/5_gplace.odb
+cluster-stitch:    $(CLUSTER)/6_stitch.odb
+cluster-place:     $(CLUSTER)/7_place.odb $(CLUSTER)/reports/timing_place.rpt
+
+$(CLUSTER)/1_synth.sum: $(TILE_VIEWS) FORCE
+	$(call content_sum,$(CLUSTER_RTL) $(TILE_VIEWS) $(SYNTHESIS_FILES) flow/platform.tcl constraints/cluster.sdc,$(SYNTHESIS_VERSION) $(RUN_SYNTHESIS),flow/cluster/settings.tcl,$(SECTIONS_synth))
+
+$(CLUSTER)/1_synth.v: $(CLUSTER)/1_synth.sum
+	@rm -rf $(CLUSTER)/1_synth_stages
+	$(call timed,$(CLUSTER)/logs/1_synth.log,SYNTH_LEVEL=cluster SYNTH_FILES="$(CLUSTER_RTL)" SYNTH_NETLIST=$@ \
+	    SYNTH_BLOCK_LIBS="$(filter %.lib,$(TILE_VIEWS))" SYNTH_BLOCK_LEFS="$(filter %.lef,$(TILE_VIEWS))" \
+	    SYNTH_STAGES=$(CLUSTER)/1_synth_stages SYNTH_REPORTS=$(CLUSTER)/reports $(RUN_SYNTHESIS))
+
+$(eval $(call layout_stage,cluster,2_floorplan,flow/cluster/floorplan.tcl,$(CLUSTER)/1_synth.v,$(TILE_VIEWS)))
+$(eval $(call layout_stage,cluster,3_pdn,flow/cluster/pdn.tcl,$(CLUSTER)/2_floorplan.odb,$(TILE_VIEWS)))
+$(eval $(call layout_stage,cluster,4_scan,flow/scan_swap.tcl,$(CLUSTER)/3_pdn.odb,$(TILE_VIEWS)))
+$(eval $(call layout_stage,cluster,5_gplace,flow/global_place.tcl,$(CLUSTER)/4_scan.odb,$(TILE_VIEWS)))
+$(eval $(call layout_stage,cluster,6_stitch,flow/scan_stitch.tcl,$(CLUSTER)/5_gplace.odb,$(TILE_VIEWS)))
+$(eval $(call layout_stage,cluster,7_place,flow/detail_place.tcl,$(CLUSTER)/6_stitch.odb,$(TILE_VIEWS)))
+$(eval $(call layout_stage,cluster,timing_place,flow/report.tcl,$(CLUSTER)/7_place.odb,$(TILE_VIEWS),$(CLUSTER)/reports/timing_place.rpt))
+
+# ============================================================================
+# Equivalence
+# ============================================================================
+# The tile's last placed netlist against its RTL. EQ_STAGE picks an earlier
+# stage with stitched chains.
+
+.PHONY: eq
+EQ_STAGE ?= 7_place
+
+eq: $(TILE)/$(EQ_STAGE).odb $(TILE)/1_synth.v
+	$(call run_equivalence,tile,$(BUILD_REAL)/tile/eq,$(TILE)/$(EQ_STAGE).odb,$(TILE)/1_synth_stages,$(TILE_RTL),scan_out*)
+
+# ============================================================================
+# Floorplan and scan check
+# ============================================================================
+
+.PHONY: check-floorplan check-floorplan-tile check-floorplan-cluster check-floorplan-fails
+
+check-floorplan: check-floorplan-tile check-floorplan-cluster
+
+check-floorplan-tile: $(TILE)/7_place.def
+	CHECK_LEVEL=tile CHECK_DEF=$< CHECK_REPORT=$(TILE)/reports/check_floorplan.rpt \
+	    $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
+
+check-floorplan-cluster: $(CLUSTER)/7_place.def $(TILE_VIEWS)
+	CHECK_LEVEL=cluster CHECK_DEF=$< CHECK_BLOCK_LEFS="$(filter %.lef,$(TILE_VIEWS))" \
+	    CHECK_REPORT=$(CLUSTER)/reports/check_floorplan.rpt \
+	    $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
+
+# ============================================================================
+# Failure cases
+# ============================================================================
+# Each case must stop its stage with the message named here. A case that
+# passes, or fails otherwise, fails the target.
+
+FLOW_CASES := unmatched_constraint unconstrained_endpoint macro_overlap open_supply
+
+CASE_unmatched_constraint   := flow/tile/floorplan.tcl $(TILE)/1_synth.v
+CASE_unconstrained_endpoint := flow/tile/floorplan.tcl $(TILE)/1_synth.v
+CASE_macro_overlap          := flow/tile/floorplan.tcl $(TILE)/1_synth.v
+CASE_open_supply            := flow/tile/pdn.tcl       $(TILE)/2_floorplan.odb
+
+MESSAGE_unmatched_constraint   := constraints: .*not found
+MESSAGE_unconstrained_endpoint := check_setup: the design has untimed parts
+MESSAGE_macro_overlap          := floorplan: (cannot place|.*overlap)
+MESSAGE_open_supply            := supply: the grid of VDD is broken
+
+define flow_case
+.PHONY: flow-fails-$(1)
+flow-fails: flow-fails-$(1)
+flow-fails-$(1): $(word 2,$(CASE_$(1)))
+	@rm -rf $(BUILD)/flowtest/cases/$(1) && mkdir -p $(BUILD)/flowtest/cases/$(1)
+	@if FLOW_LEVEL=tile FLOW_IN=$(word 2,$(CASE_$(1))) FLOW_OUT=$(BUILD)/flowtest/cases/$(1)/out \
+	    FLOW_OVERRIDES=tests/cases/flow_$(1).tcl $$(RUN_LAYOUT) $(word 1,$(CASE_$(1))) \
+	    > $(BUILD)/flowtest/cases/$(1)/run.log 2>&1; then \
+	    echo "$(1): the stage passed, but must fail"; exit 1; \
+	fi
+	@if ! grep -Eq '$(MESSAGE_$(1))' $(BUILD)/flowtest/cases/$(1)/run.log; then \
+	    echo "$(1): failed without the expected message"; tail -5 $(BUILD)/flowtest/cases/$(1)/run.log; exit 1; \
+	fi
+	@echo "$(1): stopped as expected ($$$$(grep -Eo '$(MESSAGE_$(1)).*' $(BUILD)/flowtest/cases/$(1)/run.log | head -1 | cut -c1-100))"
+endef
+
+.PHONY: flow-fails
+$(foreach case,$(FLOW_CASES),$(eval $(call flow_case,$(case))))
+
+# The floorplan check must fail on a placed tile with one IRF macro turned
+# and on a placed cluster with a cell in the keep-out.
+
+CASES := $(BUILD)/flowtest/cases
+
+check-floorplan-fails: $(TILE)/7_place.def $(CLUSTER)/7_place.def $(TILE_VIEWS)
+	@mkdir -p $(CASES)/check_irf_orientation $(CASES)/check_keepout_cell
+	sed -f tests/cases/check_irf_orientation.sed $(TILE)/7_place.def > $(CASES)/check_irf_orientation/placed.def
+	awk -f tests/cases/check_keepout_cell.awk $(CLUSTER)/7_place.def > $(CASES)/check_keepout_cell/placed.def
+	@if cmp -s $(TILE)/7_place.def $(CASES)/check_irf_orientation/placed.def; then \
+	    echo "check_irf_orientation: the edit changed nothing"; exit 1; fi
+	@if CHECK_LEVEL=tile CHECK_DEF=$(CASES)/check_irf_orientation/placed.def \
+	    CHECK_REPORT=$(CASES)/check_irf_orientation/check.rpt \
+	    $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl > $(CASES)/check_irf_orientation/run.log 2>&1; then \
+	    echo "check_irf_orientation: the check passed, but must fail"; exit 1; fi
+	@grep -E '^macros +FAIL .*u_irf.u_ram_lo is R0, planned MY' $(CASES)/check_irf_orientation/check.rpt
+	@echo "check_irf_orientation: failed as expected"
+	@if CHECK_LEVEL=cluster CHECK_DEF=$(CASES)/check_keepout_cell/placed.def \
+	    CHECK_BLOCK_LEFS="$(filter %.lef,$(TILE_VIEWS))" CHECK_REPORT=$(CASES)/check_keepout_cell/check.rpt \
+	    $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl > $(CASES)/check_keepout_cell/run.log 2>&1; then \
+	    echo "check_keepout_cell: the check passed, but must fail"; exit 1; fi
+	@grep -E '^keepout +FAIL .*1 objects inside' $(CASES)/check_keepout_cell/check.rpt
+	@echo "check_keepout_cell: failed as expected"
+
+# The equivalence job must fail on the placed netlist with one gate changed.
+.PHONY: eq-fails
+eq-fails: eq
+	rm -rf $(BUILD_REAL)/flowtest/cases/eq_gate_swap && mkdir -p $(BUILD_REAL)/flowtest/cases/eq_gate_swap
+	cp -r $(BUILD_REAL)/tile/eq/in $(BUILD_REAL)/tile/eq/job.yaml $(BUILD_REAL)/flowtest/cases/eq_gate_swap/
+	sed -i -f tests/cases/eq_gate_swap.sed $(BUILD_REAL)/flowtest/cases/eq_gate_swap/in/net.v
+	@if cmp -s $(BUILD_REAL)/tile/eq/in/net.v $(BUILD_REAL)/flowtest/cases/eq_gate_swap/in/net.v; then \
+	    echo "eq_gate_swap: the edit changed nothing"; exit 1; fi
+	@cd $(BUILD_REAL)/flowtest/cases/eq_gate_swap && $(RUN_EQUIVALENCE) > run.log 2>&1; status=$$?; \
+	    if [ $$status -ne 1 ]; then echo "eq_gate_swap: exit $$status, but must be 1 (not equivalent)"; exit 1; fi
+	@echo "eq_gate_swap: found not equivalent as expected"
+
+# ============================================================================
+# Bench and sign-off
+# ============================================================================
+# Targets of the benches and of sign-off go here.
+
+# ============================================================================
+# Housekeeping
+# ============================================================================
+
+.PHONY: clean-tile clean-cluster
+clean-tile:
+	rm -rf $(TILE)
+clean-cluster:
+	rm -rf $(CLUSTER)

@@ -1,0 +1,159 @@
+# ============================================================================
+# settings.tcl
+# Cluster settings by stage
+# ============================================================================
+
+set design_top murre_cluster
+set design_sdc constraints/cluster.sdc
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+# The tile is a black box given by its abstract and timing view. The row
+# stages keep their module, so that their cells carry its path.
+
+set synth_effort       medium
+set synth_keep_modules {spine_row}
+set synth_resets       {rst_n m_axi_aresetn ring_rst_n}
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+# Two tiles and the spine wide, the foot band, four rows of tiles and the
+# north band tall. Sizes of the tile come from its abstract.
+
+set tile_master   murre_tile
+set tile_pattern  u_tile_%d
+set tile_count    8
+set spine_width   27.000
+set foot_height   36.000
+set row_gap       6.000
+set north_band    6.000
+
+set signal_layers {M2 M7}
+set clock_layers  {M4 M7}
+
+# Keep-out at the southeast corner, free of cells and of M1 to M7.
+set keepout_size   {30.000 30.000}
+set keepout_layers {M1 M2 M3 M4 M5 M6 M7}
+
+# Row stages, fenced in the spine beside their row of tiles.
+set row_stage_pattern {u_spine.g_row\[%d\].u_row.*}
+set row_stage_count   4
+
+# Ports all on the south edge, centred on the spine with clk in the middle.
+set port_span   150.000
+set port_layers {M5 M7}
+set clock_port  clk
+set clock_layer M7
+
+set tap_distance 25
+set macro_halo   {1.00 1.00}
+
+# ============================================================================
+# Power grid
+# ============================================================================
+# M1 and M2 rails, M5 and M6 straps over the spine and the foot band, and M7
+# straps north to south. Over each tile the M7 straps stand at the offsets
+# below from its spine edge, a set symmetric about the tile's centre, so R0
+# and MY tiles are fed alike over both bank stacks and the IRF. Over the
+# spine they follow a regular pitch.
+
+set pdn_rail_width       0.018
+set pdn_m5_width         0.120
+set pdn_m5_spacing       0.072
+set pdn_m5_pitch         5.400
+set pdn_m5_offset        0.300
+set pdn_m6_width         0.288
+set pdn_m6_spacing       0.096
+set pdn_m6_pitch         5.400
+set pdn_m6_offset        0.513
+set pdn_m7_width         0.544
+set pdn_m7_spacing       0.160
+set pdn_m7_tile_offsets  {10.2 24.5 38.0 50.0 62.0 75.5 89.8}
+set pdn_m7_spine_offsets {6.75 20.25}
+set pdn_pin_layer        M7
+set pdn_connects         {{M1 M2} {M2 M5} {M5 M6} {M6 M7}}
+
+# Vias between M6 and M7 stand apart by this pitch, as the deck's V6
+# spacing asks.
+set pdn_m7_cut_pitch     {0.34 0.08}
+
+# ============================================================================
+# Scan
+# ============================================================================
+# The spine's own chains. Each tile's four chains pass through its ports.
+# A chain never ends on the first stage of a synchronizer. Every scan output
+# passes an AND with the scan enable, as its path from the far tiles is
+# longer than the functional budget allows.
+
+set scan_flop_map      {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_enable        scan_en
+set scan_out_gate      {AND2x2_ASAP7_75t_R A B Y}
+set scan_gated_outputs scan_out*
+set scan_last_avoid    {*stage1_q*}
+set scan_chains {
+    {clk      scan_in[32] scan_out[32]}
+    {clk      scan_in[33] scan_out[33]}
+    {clk      scan_in[34] scan_out[34]}
+    {ring_clk scan_in[35] scan_out[35]}
+}
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+set place_timing_driven 0
+set place_density       0.55
+set place_seed          1
+set repair_setup_margin 0.0
+set case_held_ports    {scan_en test_mode}
+
+# ============================================================================
+# Timing report
+# ============================================================================
+# Paths of the cluster's own logic into and out of the tiles' views.
+
+set report_paths {
+    tile_inputs  {} {@murre_tile/*}
+    tile_outputs {@murre_tile/*} {}
+}
+
+# ============================================================================
+# Checks
+# ============================================================================
+# Targets of the floorplan and scan check on the placed cluster.
+
+set check_util_range      {70.0 95.0}
+set check_slvt_share      25.0
+set check_keepouts {
+    {{197.0 0.0 227.0 30.0} {M1 M2 M3 M4 M5 M6 M7}}
+}
+set check_pin_sides       {south {*}}
+set check_pin_pairs       {}
+set check_pin_points      {clk 113.5 0.5}
+set check_macros {
+    u_tile_0 MY   0.0 100.0  36.0 136.0
+    u_tile_1 R0 127.0 227.0  36.0 136.0
+    u_tile_2 MY   0.0 100.0 142.0 242.0
+    u_tile_3 R0 127.0 227.0 142.0 242.0
+    u_tile_4 MY   0.0 100.0 248.0 348.0
+    u_tile_5 R0 127.0 227.0 248.0 348.0
+    u_tile_6 MY   0.0 100.0 354.0 454.0
+    u_tile_7 R0 127.0 227.0 354.0 454.0
+}
+set check_macro_count     8
+set check_block_chains    {}
+for {set tile 0} {$tile < 8} {incr tile} {
+    for {set chain 0} {$chain < 4} {incr chain} {
+        set bit [expr {4 * $tile + $chain}]
+        lappend check_block_chains "scan_in\[$bit\]" "u_tile_$tile/scan_in\[$chain\]"
+        lappend check_block_chains "u_tile_$tile/scan_out\[$chain\]" "scan_out\[$bit\]"
+    }
+}
+set check_chains          $scan_chains
+set check_chain_spread    2
+set check_enable_fanout   40
+set check_layers          {M1 M7}
+set check_channel_max     12.0
+set check_row_stage_reach 15.0

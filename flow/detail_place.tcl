@@ -1,0 +1,58 @@
+# ============================================================================
+# detail_place.tcl
+# Repair and legal placement
+# ============================================================================
+
+source flow/load.tcl
+source flow/checks.tcl
+
+estimate_parasitics -placement
+
+# Repair leaves the nets of ports under case analysis unbuffered, so the
+# test controls are set free while the design is repaired, and the scan
+# enable gets its buffer tree.
+foreach port $case_held_ports {
+    unset_case_analysis [get_ports $port]
+}
+repair_design
+foreach port $case_held_ports {
+    set_case_analysis 0 [get_ports $port]
+}
+repair_timing -setup -setup_margin $repair_setup_margin
+
+# Cells that the repairs added inside a fenced region join its group, so
+# that legalization keeps them where the repair put them.
+set block  [ord::get_db_block]
+set fences {}
+foreach region [$block getRegions] {
+    set groups [$region getGroups]
+    if {![llength $groups]} continue
+    foreach box [$region getBoundaries] {
+        lappend fences [list [lindex $groups 0] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set adopted 0
+foreach inst [$block getInsts] {
+    if {![llength $fences] || [$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} continue
+    lassign [$inst getLocation] x y
+    foreach fence $fences {
+        lassign $fence group x0 y0 x1 y1
+        if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+            $group addInst $inst
+            incr adopted
+            break
+        }
+    }
+}
+puts "detail_place: $adopted new cells joined a fenced group"
+
+detailed_placement
+improve_placement
+check_placement
+
+global_connect
+check_supplies {VDD VSS}
+check_constrained $report_dir/detail_place_check_setup.rpt
+
+save_stage $flow_out
+write_verilog $flow_out.v

@@ -1,0 +1,63 @@
+# ============================================================================
+# load.tcl
+# Opens a stage's design with views and constraints
+# ============================================================================
+# The make include passes FLOW_LEVEL, FLOW_IN (netlist or database) and
+# FLOW_OUT (path stem of the saved database and DEF).
+
+set flow_level $::env(FLOW_LEVEL)
+set flow_in    $::env(FLOW_IN)
+set flow_out   $::env(FLOW_OUT)
+set report_dir [file dirname $flow_out]/reports
+file mkdir $report_dir
+
+source flow/platform.tcl
+source flow/$flow_level/settings.tcl
+
+# Trials and the flow's own failure cases change settings here.
+if {[info exists ::env(FLOW_OVERRIDES)]} {
+    source $::env(FLOW_OVERRIDES)
+}
+
+set block_lefs [expr {[info exists ::env(FLOW_BLOCK_LEFS)] ? $::env(FLOW_BLOCK_LEFS) : {}}]
+set block_libs [expr {[info exists ::env(FLOW_BLOCK_LIBS)] ? $::env(FLOW_BLOCK_LIBS) : {}}]
+
+# ============================================================================
+# Design
+# ============================================================================
+
+if {[file extension $flow_in] eq ".v"} {
+    read_lef $tech_lef
+    foreach lef [concat $cell_lefs $macro_lefs $block_lefs] {
+        read_lef $lef
+    }
+} else {
+    read_db $flow_in
+}
+
+set flow_corner [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "ss"}]
+foreach lib [concat [cell_libs $flow_corner] $macro_libs $block_libs] {
+    read_liberty $lib
+}
+
+if {[file extension $flow_in] eq ".v"} {
+    read_verilog $flow_in
+    link_design $design_top
+}
+
+# ============================================================================
+# Constraints and parasitics
+# ============================================================================
+
+# A constraint that names nothing stops the stage.
+set ::env(SIGNOFF_MODE) func
+with_output_to_variable sdc_messages { read_sdc $design_sdc }
+puts -nonewline $sdc_messages
+if {[regexp -line {^\[WARNING STA-[0-9]+\].*(not found|does nothing|matches nothing).*$} $sdc_messages line]} {
+    error "constraints: $line"
+}
+if {[file exists flow/$flow_level/timing.tcl]} {
+    source flow/$flow_level/timing.tcl
+}
+source $rc_script
+set_dont_use $layout_dont_use

@@ -1,0 +1,174 @@
+# ============================================================================
+# settings.tcl
+# Tile settings by stage
+# ============================================================================
+
+set design_top murre_tile
+set design_sdc constraints/tile.sdc
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+set synth_effort       medium
+set synth_keep_modules {}
+set synth_resets       {rst_n}
+
+# ============================================================================
+# Clock plan
+# ============================================================================
+# The tree will take the IRF read clock up to 150 ps early as useful skew
+# for the operand loop. Until it is built, the flow models that advance.
+
+set early_clock_master  fakeregfile_64x64
+set early_clock_pins    {rclk}
+set early_clock_advance 150.0
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+# Outline. Synthesis of the present RTL gives 18,102 cells with 2,796 um2 of
+# cells and 1,872 um2 of macros. With 10 % for scan and 15 % for the tree
+# and repair the cells take 2,796 x 1.10 x 1.15 = 3,537 um2, so cells and
+# macros take 5,409 um2, and 52 % of the core asks for 10,402 um2 (a square
+# of 102 um). The outline stays at 100 x 100 um until the RTL is frozen.
+# Its core of 9,558 um2 holds the placed tile at about 55 %.
+
+set die_width     100.000
+set die_height    100.000
+set core_margin   1.080
+
+set signal_layers {M2 M6}
+set clock_layers  {M4 M6}
+
+# Macros, lower-left corners in um of the R0 tile. The IRF halves stand 6 um
+# in from the west edge, mirrored so that their pins face the datapath. The
+# banks stand in two stacks along the east edge, 0 and 1 next to the
+# datapath and 2 and 3 beyond a 6 um channel, all with their pins to the west.
+set irf_master   fakeregfile_64x64
+set bank_master  fakeram7_256x32
+set irf_orient   MY
+set bank_orient  R0
+set irf_places {
+    {*u_ram_lo 6.00 21.00}
+    {*u_ram_hi 6.00 51.00}
+}
+set bank_x       {71.30 85.60}
+set bank_y       {7.00 51.00}
+set macro_halo   {1.00 1.00}
+
+# Ports. The spine side is the west edge, with the code fill pins at the
+# IRF's height and the clock at mid-height, where the row tap meets it.
+# Links are centred on the north and south edges, each output pin at the
+# same x as the partner input on the opposite edge.
+set west_ports   {code_* samp_in_* samp_out_* reg_* clk rst_n scan_* test_mode}
+set clock_port   clk
+set clock_pin    {0.0 50.0 M6}
+set west_layers  {M4 M6}
+set fill_ports   {code_fill_*}
+set fill_span    {21.0 79.0}
+set link_layer   M5
+set link_pitch   0.384
+set link_centre  50.000
+set north_order  {north_out_valid north_out_data north_out_ready north_in_valid north_in_data north_in_ready}
+set south_order  {south_in_valid south_in_data south_in_ready south_out_valid south_out_data south_out_ready}
+
+set tap_distance 25
+
+# ============================================================================
+# Power grid
+# ============================================================================
+# M1 and M2 rails, M5 and M6 straps, pins on M6. The M6 straps span the core
+# from edge to edge, so the cluster's M7 straps land on them in R0 and MY.
+
+set pdn_rail_width   0.018
+set pdn_m5_width     0.120
+set pdn_m5_spacing   0.072
+set pdn_m5_pitch     5.400
+set pdn_m5_offset    0.300
+set pdn_m6_width     0.288
+set pdn_m6_spacing   0.096
+set pdn_m6_pitch     5.400
+set pdn_m6_offset    0.513
+set pdn_pin_layer    M6
+set pdn_connects     {{M1 M2} {M2 M5} {M5 M6}}
+
+# ============================================================================
+# Scan
+# ============================================================================
+# One entry a chain: clock port, scan input, scan output.
+
+set scan_flop_map      {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_enable        scan_en
+set scan_out_gate      {}
+set scan_gated_outputs {}
+set scan_last_avoid    {*stage1_q*}
+set scan_chains {
+    {clk scan_in[0] scan_out[0]}
+    {clk scan_in[1] scan_out[1]}
+    {clk scan_in[2] scan_out[2]}
+    {clk scan_in[3] scan_out[3]}
+}
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+set place_timing_driven 1
+set place_density       0.62
+set place_seed          1
+set repair_setup_margin 0.0
+set case_held_ports    {scan_en test_mode}
+
+# ============================================================================
+# Timing report
+# ============================================================================
+# DR7 is the operand loop from the IRF through each slot's ORF, and DR8
+# ends at the bank and IRF address pins. The patterns are those of the
+# report script.
+
+set report_paths {
+    DR7_slot0 {@fakeregfile_64x64/rclk} {u_alu_0.orf*/D}
+    DR7_slot1 {@fakeregfile_64x64/rclk} {u_alu_1.orf*/D}
+    DR8_banks {} {@fakeram7_256x32/addr_in* @fakeram7_256x32/we_in @fakeram7_256x32/ce_in}
+    DR8_irf   {} {@fakeregfile_64x64/raddr_in*}
+}
+
+# ============================================================================
+# Equivalence
+# ============================================================================
+# Scan is compared in functional mode, with the chain outputs left out.
+
+set eq_clocks        {clk}
+set eq_constants     {scan_en 0}
+set eq_removed_ports {scan_out}
+
+# ============================================================================
+# Checks
+# ============================================================================
+# Targets of the floorplan and scan check on the placed tile.
+
+set check_util_range    {47.0 57.0}
+set check_slvt_share    25.0
+set check_keepouts      {}
+set check_pin_points    {}
+set check_pin_sides {
+    west  {code_* samp_in_* samp_out_* reg_* clk rst_n scan_* test_mode}
+    north {north_*}
+    south {south_*}
+}
+set check_pin_pairs {
+    north_out_* south_in_*  0.05
+    north_in_*  south_out_* 0.05
+}
+set check_macros {
+    fakeregfile_64x64 MY  5.0 15.5 20.0 80.0
+    fakeram7_256x32   R0 70.0 95.0  6.0 94.0
+}
+set check_macro_count   6
+set check_block_chains  {}
+set check_chains        $scan_chains
+set check_chain_spread  2
+set check_enable_fanout 40
+set check_layers        {M1 M6}
+set check_channel_max   {}

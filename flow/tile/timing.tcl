@@ -1,0 +1,21 @@
+# ============================================================================
+# timing.tcl
+# Flow-only clock plan on top of the tile constraints
+# ============================================================================
+# The clock tree will take the IRF read clock early as planned useful skew.
+# Until the tree is built, an ideal latency on those pins stands for it, so
+# that placement and repair see the same budget as the built tree will give.
+# Sign-off reads the built tree and never this file.
+
+set early_clock_sinks {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $early_clock_master} {
+        foreach pin $early_clock_pins {
+            lappend early_clock_sinks [sta::find_pin [[$inst findITerm $pin] getName]]
+        }
+    }
+}
+if {![llength $early_clock_sinks]} {
+    error "timing: no $early_clock_master clock pin found for the clock plan"
+}
+set_clock_latency [expr {-$early_clock_advance}] $early_clock_sinks
