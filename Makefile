@@ -277,7 +277,36 @@ eq-fails: eq
 # ============================================================================
 # Bench and sign-off
 # ============================================================================
-# Targets of the benches and of sign-off go here.
+# Sign-off runs its checks on the committed sources and on the placed DEFs.
+# Each run has its own output folder, since a run empties the folder first.
+
+SIGNOFF     := signoff
+SIGNOFF_OUT := $(BUILD)/signoff-runs
+VERILATOR   := verilator
+
+.PHONY: sram-models signoff-function signoff-early ci
+
+# SRAM models, store then load
+sram-models:
+	rm -rf $(BUILD)/sram_models && mkdir -p $(BUILD)/sram_models
+	$(VERILATOR) --binary --timing -Wno-fatal --top-module sram_models_tb -Mdir $(BUILD)/sram_models/obj \
+	    rtl/models/fakeram7_256x32.sv rtl/models/fakeregfile_64x64.sv tests/cases/sram_models_tb.sv \
+	    > $(BUILD)/sram_models/build.log 2>&1
+	$(BUILD)/sram_models/obj/Vsram_models_tb > $(BUILD)/sram_models/run.log 2>&1
+	@grep -v '^- ' $(BUILD)/sram_models/run.log | tail -1 | grep -x 'BENCH PASS'
+
+# Lock, design description and bench of both levels; mutants on the cluster
+signoff-function:
+	$(SIGNOFF) run signoff/tile.toml --only lock,design,bench --out $(SIGNOFF_OUT)/tile-function
+	$(SIGNOFF) run signoff/cluster.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/cluster-function
+
+# Constraints and taps of both placed levels
+signoff-early: tile-place tile-views tile-abstract cluster-place
+	$(SIGNOFF) run signoff/tile.toml --early $(TILE)/7_place.def --out $(SIGNOFF_OUT)/tile-early
+	$(SIGNOFF) run signoff/cluster.toml --early $(CLUSTER)/7_place.def --out $(SIGNOFF_OUT)/cluster-early
+
+# The checks of every landing
+ci: sram-models signoff-function tile-place eq eq-fails flow-fails check-floorplan check-floorplan-fails signoff-early
 
 # ============================================================================
 # Housekeeping
