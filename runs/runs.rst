@@ -1,0 +1,23 @@
+..
+   ============================================================================
+   runs.rst
+   Table of implementation runs
+   ============================================================================
+
+==========
+Runs table
+==========
+
+Each run that decided something has a row below and a record in this
+folder. Slack is at SS in ``func`` with the derates and uncertainty of the
+constraints. Before the clock tree it is taken with ideal clocks and
+placement parasitics, and hold is then only indicative. Overflow and DRC
+count are given once a run reaches global and detailed routing.
+
+=========== ======== ======= ============ ======= ======= ======== ======== ====== ===============
+Run         Commit   Level   Stage        WNS ps  TNS ps  Hold ps  Overflow DRC    Area um2
+=========== ======== ======= ============ ======= ======= ======== ======== ====== ===============
+xrf_depth   495a45e  tile    synthesis    -109    n/a     n/a      n/a      n/a    4,669 (cells)
+place_1     f0b312a  tile    placement    0       0       -6.6     n/a      n/a    9,558 (core)
+place_1     f0b312a  cluster placement    0       0       +0.7     n/a      n/a    104,446 (core)
+=========== ======== ======= ============ ======= ======= ======== ======== ====== ===============
