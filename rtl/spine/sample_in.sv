@@ -139,13 +139,13 @@ module sample_in #(
   // Every accepted word is written into its own tile's buffer exactly four
   // cycles later, and no other word is written
   a_write_latency : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     !$past(accept, 4)
     || ((write_valid == (8'h01 << $past(s_axis_tdest, 4))) && (write_data == $past(s_axis_tdata, 4)))
   );
 
   a_write_source : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     (write_valid == 8'h00) || $past(accept, 4)
   );
 
