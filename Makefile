@@ -7,6 +7,7 @@
 # stage's products depend on that sum alone.
 
 include tools/tools.mk
+include tools/sim.mk
 
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -48,11 +49,12 @@ CLUSTER_RTL := $(COMMON_RTL) $(call rtl_files,rtl/spine) $(call rtl_files,rtl/cl
 # $(1) input files, $(2) words that also count (commands, versions), $(3) a
 # settings file, $(4) the titles of its sections that the stage reads (words,
 # with _ for a space). The lines ahead of the first section always count.
+# The rule under a title closes it, so a comment that follows is no title.
 
 settings_text = awk -v want='$(2)' 'BEGIN { n = split(want, w, " "); for (i = 1; i <= n; i++) k[w[i]] = 1; keep = 1 } \
-    /^\# =+$$/ { rule = 1; next } \
-    rule && /^\# / { title = substr($$0, 3); gsub(/ /, "_", title); keep = (title in k) || NR < 4; rule = 0; next } \
-    { rule = 0 } keep' $(1)
+    /^\# =+$$/ { if (!closing) rule = 1; closing = 0; next } \
+    rule && /^\# / { title = substr($$0, 3); gsub(/ /, "_", title); keep = (title in k) || NR < 4; rule = 0; closing = 1; next } \
+    { rule = 0; closing = 0 } keep' $(1)
 
 define content_sum
 	@mkdir -p $(@D)
@@ -97,7 +99,7 @@ $(BUILD)/$(1)/$(2).sum: $(4) $(5) FORCE
 	$$(call content_sum,$(4) $(5) $(3) $$(FLOW_COMMON) $$(wildcard flow/$(1)/timing.tcl) constraints/$(1).sdc,$$(LAYOUT_VERSION) $$(RUN_LAYOUT) $(7),flow/$(1)/settings.tcl,$$(SECTIONS_$(2)) Clock_plan)
 
 $(or $(6),$(BUILD)/$(1)/$(2).odb): $(BUILD)/$(1)/$(2).sum
-	$$(call timed,$(BUILD)/$(1)/logs/$(2).log,FLOW_LEVEL=$(1) FLOW_IN=$(4) FLOW_OUT=$(BUILD)/$(1)/$(2) FLOW_CORNER=$(or $(7),ss) \
+	$$(call timed,$(BUILD)/$(1)/logs/$(2).log,FLOW_LEVEL=$(1) FLOW_IN=$(4) FLOW_OUT=$(BUILD)/$(1)/$(2) FLOW_CORNER="$(or $(7),ss)" \
 	    FLOW_BLOCK_LEFS="$$(filter %.lef,$(5))" FLOW_BLOCK_LIBS="$$(filter %.lib,$(5))" $$(RUN_LAYOUT) $(3))
 endef
 
@@ -140,6 +142,80 @@ $(eval $(call layout_stage,tile,views/murre_tile,flow/tile/abstract.tcl,$(TILE)/
 $(foreach corner,ss tt ff,$(eval $(call layout_stage,tile,views/murre_tile_$(corner),flow/tile/views.tcl,$(TILE)/7_place.odb,,$(TILE)/views/murre_tile_$(corner).lib,$(corner))))
 
 # ============================================================================
+# Tile, clock tree to GDS
+# ============================================================================
+# Repair behind the tree times SS and FF together. The ECO stage works on
+# the routed database, and the final stage extracts it for the views.
+
+.PHONY: tile-cts tile-groute tile-route tile-eco tile-final tile-gds tile-handoff
+
+SECTIONS_8_cts     := Placement Clock_tree
+SECTIONS_9_groute  := Floorplan Placement Clock_tree Routing
+SECTIONS_10_route  := Floorplan Routing
+SECTIONS_11_eco    := Floorplan Placement Routing ECO
+SECTIONS_12_final  := Floorplan Placement
+
+tile-cts:     $(TILE)/8_cts.odb
+tile-groute:  $(TILE)/9_groute.odb
+tile-route:   $(TILE)/10_route.odb
+tile-eco:     $(TILE)/11_eco.odb
+tile-final:   $(TILE)/12_final.odb
+tile-gds:     $(TILE)/handoff/murre_tile.gds
+tile-handoff: $(addprefix $(TILE)/handoff/murre_tile,.lef _ss.lib _tt.lib _ff.lib .gds .v .spef _insertion.tcl)
+
+$(eval $(call layout_stage,tile,8_cts,flow/tile/cts.tcl,$(TILE)/7_place.odb,,,ss ff))
+$(eval $(call layout_stage,tile,9_groute,flow/global_route.tcl,$(TILE)/8_cts.odb,,,ss ff))
+$(eval $(call layout_stage,tile,10_route,flow/detail_route.tcl,$(TILE)/9_groute.odb,,,ss ff))
+$(eval $(call layout_stage,tile,11_eco,flow/eco.tcl,$(TILE)/10_route.odb,,,ss ff))
+$(eval $(call layout_stage,tile,12_final,flow/final.tcl,$(TILE)/11_eco.odb,,,ss ff))
+
+$(TILE)/12_final.def $(TILE)/12_final.v $(TILE)/12_final.spef: $(TILE)/12_final.odb ;
+
+# ============================================================================
+# GDS
+# ============================================================================
+# KLayout streams the routed DEF with the platform's layer map and merges
+# the cells' layouts. The SRAMs have no layout of their own and stay empty.
+
+ASAP7       := $(FLOW_HOME)/platforms/asap7
+KLAYOUT     := klayout
+GDS_TECH    := $(ASAP7)/KLayout/asap7.lyt
+GDS_LEFS    := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+               $(ASAP7)/lef/fakeram7_256x32.lef $(ASAP7)/lef/fakeregfile_64x64.lef
+GDS_CELLS   := $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_EMPTY   := fake.*
+
+# $(1) log, $(2) DEF, $(3) top, $(4) further LEFs, $(5) further GDS, $(6) product
+define stream_gds
+	$(call timed,$(1),$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(2) -rd top=$(3) -rd tech_file=$(GDS_TECH) \
+	    -rd lef_files="$(GDS_LEFS) $(4)" -rd gds_files="$(GDS_CELLS) $(5)" -rd allow_empty='$(GDS_EMPTY)' -rd out_file=$(6))
+endef
+
+$(TILE)/handoff/murre_tile.gds: $(TILE)/12_final.def flow/gds.py
+	@mkdir -p $(@D)
+	$(call stream_gds,$(TILE)/logs/gds.log,$<,murre_tile,,,$@)
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+# The abstract and one timing view a corner of the routed tile, each view in
+# a session with its corner alone, with the netlist and parasitics beside
+# them.
+
+$(eval $(call layout_stage,tile,handoff/murre_tile,flow/tile/abstract.tcl,$(TILE)/12_final.odb,,$(TILE)/handoff/murre_tile.lef))
+$(foreach corner,ss tt ff,$(eval $(call layout_stage,tile,handoff/murre_tile_$(corner),flow/tile/handoff.tcl,$(TILE)/12_final.odb,$(TILE)/12_final.spef,$(TILE)/handoff/murre_tile_$(corner).lib,$(corner))))
+
+$(TILE)/handoff/murre_tile.v: $(TILE)/12_final.v
+	@mkdir -p $(@D)
+	cp $< $@
+$(TILE)/handoff/murre_tile.spef: $(TILE)/12_final.spef
+	@mkdir -p $(@D)
+	cp $< $@
+$(TILE)/handoff/murre_tile_insertion.tcl: $(TILE)/12_final.odb
+	@mkdir -p $(@D)
+	cp $(TILE)/reports/clock_insertion.tcl $@
+
+# ============================================================================
 # Cluster
 # ============================================================================
 
@@ -171,6 +247,35 @@ $(eval $(call layout_stage,cluster,5_gplace,flow/global_place.tcl,$(CLUSTER)/4_s
 $(eval $(call layout_stage,cluster,6_stitch,flow/scan_stitch.tcl,$(CLUSTER)/5_gplace.odb,$(TILE_VIEWS)))
 $(eval $(call layout_stage,cluster,7_place,flow/detail_place.tcl,$(CLUSTER)/6_stitch.odb,$(TILE_VIEWS)))
 $(eval $(call layout_stage,cluster,timing_place,flow/report.tcl,$(CLUSTER)/7_place.odb,$(TILE_VIEWS),$(CLUSTER)/reports/timing_place.rpt))
+
+# ============================================================================
+# Cluster, clock tree to GDS
+# ============================================================================
+# From the tree on, the cluster reads the routed tile's views and its
+# published insertion delay. Its abstract equals the floorplan's.
+
+.PHONY: cluster-cts cluster-groute cluster-route cluster-eco cluster-final cluster-gds
+
+TILE_HANDOFF := $(TILE)/handoff/murre_tile.lef $(TILE)/handoff/murre_tile_ss.lib $(TILE)/handoff/murre_tile_ff.lib \
+                $(TILE)/handoff/murre_tile_insertion.tcl
+
+cluster-cts:    $(CLUSTER)/8_cts.odb
+cluster-groute: $(CLUSTER)/9_groute.odb
+cluster-route:  $(CLUSTER)/10_route.odb
+cluster-eco:    $(CLUSTER)/11_eco.odb
+cluster-final:  $(CLUSTER)/12_final.odb
+cluster-gds:    $(CLUSTER)/murre_cluster.gds
+
+$(eval $(call layout_stage,cluster,8_cts,flow/cluster/cts.tcl,$(CLUSTER)/7_place.odb,$(TILE_HANDOFF),,ss ff))
+$(eval $(call layout_stage,cluster,9_groute,flow/global_route.tcl,$(CLUSTER)/8_cts.odb,$(TILE_HANDOFF),,ss ff))
+$(eval $(call layout_stage,cluster,10_route,flow/detail_route.tcl,$(CLUSTER)/9_groute.odb,$(TILE_HANDOFF),,ss ff))
+$(eval $(call layout_stage,cluster,11_eco,flow/eco.tcl,$(CLUSTER)/10_route.odb,$(TILE_HANDOFF),,ss ff))
+$(eval $(call layout_stage,cluster,12_final,flow/final.tcl,$(CLUSTER)/11_eco.odb,$(TILE_HANDOFF),,ss ff))
+
+$(CLUSTER)/12_final.def $(CLUSTER)/12_final.v $(CLUSTER)/12_final.spef: $(CLUSTER)/12_final.odb ;
+
+$(CLUSTER)/murre_cluster.gds: $(CLUSTER)/12_final.def $(TILE)/handoff/murre_tile.lef $(TILE)/handoff/murre_tile.gds flow/gds.py
+	$(call stream_gds,$(CLUSTER)/logs/gds.log,$<,murre_cluster,$(TILE)/handoff/murre_tile.lef,$(TILE)/handoff/murre_tile.gds,$@)
 
 # ============================================================================
 # Equivalence
@@ -306,7 +411,8 @@ signoff-early: tile-place tile-views tile-abstract cluster-place
 	$(SIGNOFF) run signoff/cluster.toml --early $(CLUSTER)/7_place.def --out $(SIGNOFF_OUT)/cluster-early
 
 # The checks of every landing
-ci: sram-models signoff-function tile-place eq eq-fails flow-fails check-floorplan check-floorplan-fails signoff-early
+ci: sram-models signoff-function tile-place eq eq-fails flow-fails check-floorplan check-floorplan-fails \
+    check-scan-shift check-scan-shift-fails check-fourstate check-fourstate-fails signoff-early
 
 # ============================================================================
 # Housekeeping

@@ -3,15 +3,14 @@
 # scan_skip_flop.py
 # Stitched netlist with two scan inputs swapped
 # ============================================================================
-# The scan inputs of two neighbouring flops in the middle of one chain are
-# swapped. The first of them then feeds itself and drops out of the chain,
-# which gets one flop shorter and changes its inversion.
 
 import argparse
 import re
 import sys
 from pathlib import Path
 
+# The imports below must leave no bytecode in the source tree
+sys.dont_write_bytecode = True
 sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "checks"))
 import netlist as netlist_reader  # noqa: E402
 import scan_chains  # noqa: E402
@@ -34,6 +33,8 @@ def main():
     text = Path(args.netlist).read_text()
     design = netlist_reader.read(args.netlist)
     chains, _loose, _plain = scan_chains.trace(design)
+    # Swapping the scan inputs of two neighbours leaves the first feeding
+    # itself, so the chain loses one flop and its inversion flips
     flops = chains[args.chain].flops
     first, second = flops[len(flops) // 2], flops[len(flops) // 2 + 1]
 
