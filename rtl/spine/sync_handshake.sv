@@ -104,11 +104,12 @@ module sync_handshake #(
     end
   end
 
-  // The ring reset does not clear the request. An access already raised runs
-  // to its acknowledge, so the core side never sees it twice. The request
-  // falls on the acknowledge, or when the core's ready flag falls.
+  // The request falls on the acknowledge, when the core's ready flag falls,
+  // or in the ring reset. A request cleared by the ring reset is performed at
+  // most once: the core side either has taken it and completes it, or sees
+  // the line low for the whole reset and never takes it.
   always_ff @(posedge ring_clk) begin
-    if (ack_sync | ~flag_sync) begin
+    if (!ring_rst_n | ack_sync | ~flag_sync) begin
       req_q <= 1'b0;
     end else if (launch_q) begin
       req_q <= 1'b1;
