@@ -88,13 +88,15 @@
       "+test=errors",
       "+test=links",
       "+test=random +seed=1"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "tb/kpc_model_pkg.sv",
   "macros": [
     "fakeram7_256x32",
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "murre_tile"
   ],
   "platform": "asap7",
   "flow": {

@@ -72,7 +72,8 @@
       "+test=errors",
       "+test=links",
       "+test=random +seed=1"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "tb/kpc_model_pkg.sv",

@@ -138,6 +138,11 @@ m_axi_aresetn    8 ``clk`` cycles           From edge 4: ``m_axi_arvalid`` = 0 a
 ring_rst_n       8 ``ring_clk`` cycles      From edge 4 of ``ring_clk``: ``ring_out_valid`` = 0.
 ================ ========================== =================================================
 
+At power-up every reset is asserted, and ``rst_n`` is released only after
+``ring_rst_n`` has taken effect (edge 4 of ``ring_clk``), so that the
+crossing between the two domains starts from a known state. After power-up
+each reset can be asserted and released alone, in any order.
+
 A transfer that completes at a port before the edge at which its reset takes
 effect is handled normally. No port accepts a transfer while the logic behind
 it is in reset. Clocks run during reset, and every clock gate is open while

@@ -490,6 +490,16 @@ row stages are cleared while both their ends are in reset. The same minimum is
 used for ``m_axi_aresetn`` and ``ring_rst_n``, whose logic is reset from edge
 4.
 
+At power-up all three resets are asserted, and ``rst_n`` is released only
+after ``ring_rst_n`` has taken effect at its fourth ``ring_clk`` edge. The
+ring side's request line of ``sync_handshake`` is cleared by the ring reset,
+and the core side must see that line at a known level before it leaves its
+own reset. A four-state run with ``rst_n`` released 8 ns after power-up, long
+before the ring reset reaches its logic, left the register path unknown and
+``ring_out_valid`` unknown after the first ring request (``fill_race`` in
+the simulator, with the bench's minimum resets unordered). After power-up
+each reset may be asserted alone.
+
 6.2 State cleared
 -----------------
 

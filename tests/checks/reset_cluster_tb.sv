@@ -34,15 +34,22 @@ module reset_cluster_tb;
   logic m_axi_aresetn = 1'b0;
   logic ring_rst_n    = 1'b0;
 
+  // At power-up the core resets are released only once the ring reset has
+  // taken effect, at its fourth edge
+  logic ring_reset_in_effect = 1'b0;
+
   initial begin
     repeat (RESET_CYCLES) @(posedge clk);
+    wait (ring_reset_in_effect);
     @(negedge clk);
     rst_n         = 1'b1;
     m_axi_aresetn = 1'b1;
   end
 
   initial begin
-    repeat (RESET_CYCLES) @(posedge ring_clk);
+    repeat (4) @(posedge ring_clk);
+    ring_reset_in_effect = 1'b1;
+    repeat (RESET_CYCLES - 4) @(posedge ring_clk);
     @(negedge ring_clk);
     ring_rst_n = 1'b1;
   end

@@ -1,0 +1,1726 @@
+// ============================================================================
+// murre_cluster_tb.sv
+// Self-checking testbench of the Murre-KPC cluster
+// ============================================================================
+
+module murre_cluster_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import kpc_asm_pkg::*;
+  import kpc_model_pkg::*;
+  import kpc_kernels_pkg::*;
+
+  // ==========================================================================
+  // Clocks, resets and ports
+  // ==========================================================================
+
+  localparam real        RING_PERIOD_NS = 10.0;
+  localparam real        RING_PHASE_NS  = 3.3;
+  localparam logic [3:0] NODE_ID        = 4'hA;
+
+  real          period_ns = 1.01725;
+
+  logic         clk           = 1'b0;
+  logic         ring_clk      = 1'b0;
+  logic         rst_n         = 1'b0;
+  logic         m_axi_aresetn = 1'b0;
+  logic         ring_rst_n    = 1'b0;
+  logic         started       = 1'b0;
+  logic         ring_started  = 1'b0;
+
+  logic         m_axi_arvalid;
+  logic         m_axi_arready;
+  logic [31:0]  m_axi_araddr;
+  logic [7:0]   m_axi_arlen;
+  logic [2:0]   m_axi_arsize;
+  logic [1:0]   m_axi_arburst;
+  logic [2:0]   m_axi_arid;
+  logic         m_axi_rvalid;
+  logic         m_axi_rready;
+  logic [127:0] m_axi_rdata;
+  logic [1:0]   m_axi_rresp;
+  logic         m_axi_rlast;
+  logic [2:0]   m_axi_rid;
+
+  logic         s_axis_tvalid;
+  logic         s_axis_tready;
+  logic [63:0]  s_axis_tdata;
+  logic [2:0]   s_axis_tdest;
+  logic         m_axis_tvalid;
+  logic         m_axis_tready;
+  logic [63:0]  m_axis_tdata;
+  logic [2:0]   m_axis_tdest;
+
+  logic         ring_in_valid;
+  logic [63:0]  ring_in_data;
+  logic         ring_out_valid;
+  logic [63:0]  ring_out_data;
+
+  logic         scan_en   = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [35:0]  scan_in   = 36'd0;
+  logic [35:0]  scan_out;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #(RING_PHASE_NS);
+    forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
+  end
+
+  // ==========================================================================
+  // Design and bench parts
+  // ==========================================================================
+
+  murre_cluster dut (
+    .clk            (clk),
+    .ring_clk       (ring_clk),
+    .rst_n          (rst_n),
+    .m_axi_aresetn  (m_axi_aresetn),
+    .ring_rst_n     (ring_rst_n),
+    .ring_node_id   (NODE_ID),
+    .m_axi_arvalid  (m_axi_arvalid),
+    .m_axi_arready  (m_axi_arready),
+    .m_axi_araddr   (m_axi_araddr),
+    .m_axi_arlen    (m_axi_arlen),
+    .m_axi_arsize   (m_axi_arsize),
+    .m_axi_arburst  (m_axi_arburst),
+    .m_axi_arid     (m_axi_arid),
+    .m_axi_rvalid   (m_axi_rvalid),
+    .m_axi_rready   (m_axi_rready),
+    .m_axi_rdata    (m_axi_rdata),
+    .m_axi_rresp    (m_axi_rresp),
+    .m_axi_rlast    (m_axi_rlast),
+    .m_axi_rid      (m_axi_rid),
+    .s_axis_tvalid  (s_axis_tvalid),
+    .s_axis_tready  (s_axis_tready),
+    .s_axis_tdata   (s_axis_tdata),
+    .s_axis_tdest   (s_axis_tdest),
+    .m_axis_tvalid  (m_axis_tvalid),
+    .m_axis_tready  (m_axis_tready),
+    .m_axis_tdata   (m_axis_tdata),
+    .m_axis_tdest   (m_axis_tdest),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  axi_mem u_mem (
+    .clk     (clk),
+    .aresetn (m_axi_aresetn),
+    .arvalid (m_axi_arvalid),
+    .arready (m_axi_arready),
+    .araddr  (m_axi_araddr),
+    .arlen   (m_axi_arlen),
+    .arid    (m_axi_arid),
+    .rvalid  (m_axi_rvalid),
+    .rready  (m_axi_rready),
+    .rdata   (m_axi_rdata),
+    .rresp   (m_axi_rresp),
+    .rlast   (m_axi_rlast),
+    .rid     (m_axi_rid)
+  );
+
+  axi_checker u_axi_check (
+    .clk     (clk),
+    .aresetn (m_axi_aresetn),
+    .started (started),
+    .arvalid (m_axi_arvalid),
+    .arready (m_axi_arready),
+    .araddr  (m_axi_araddr),
+    .arlen   (m_axi_arlen),
+    .arsize  (m_axi_arsize),
+    .arburst (m_axi_arburst),
+    .arid    (m_axi_arid),
+    .rvalid  (m_axi_rvalid),
+    .rready  (m_axi_rready),
+    .rdata   (m_axi_rdata),
+    .rresp   (m_axi_rresp),
+    .rlast   (m_axi_rlast),
+    .rid     (m_axi_rid)
+  );
+
+  stream_source u_source (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .started (started),
+    .tvalid  (s_axis_tvalid),
+    .tready  (s_axis_tready),
+    .tdata   (s_axis_tdata),
+    .tdest   (s_axis_tdest)
+  );
+
+  stream_sink u_sink (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .started (started),
+    .tvalid  (m_axis_tvalid),
+    .tready  (m_axis_tready),
+    .tdata   (m_axis_tdata),
+    .tdest   (m_axis_tdest)
+  );
+
+  ring_master u_ring (
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .started        (ring_started),
+    .node_id        (NODE_ID),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data)
+  );
+
+  // ==========================================================================
+  // Run state
+  // ==========================================================================
+
+  cluster_model model;
+  string        test_name;
+  int           seed;
+  int           bench_errors;
+  int           checks;
+  longint       cycle;
+  longint       watchdog_cycles;
+  realtime      last_rise;
+  realtime      clock_period;
+  prng          random;
+
+  // Spine registers as the bench expects them
+  bit [31:0]    scratch_expected;
+  int           in_words;
+  int           out_words;
+
+  always @(posedge clk) begin
+    cycle++;
+    if (last_rise > 0)
+      clock_period = $realtime - last_rise;
+    last_rise = $realtime;
+    if (!rst_n) begin
+      in_words  = 0;
+      out_words = 0;
+    end else begin
+      if (s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1)
+        in_words++;
+      if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1)
+        out_words++;
+    end
+  end
+
+  function automatic void fail(string text);
+    bench_errors++;
+    if (bench_errors <= 40)
+      $display("ERROR: %s (cycle %0d, %0t)", text, cycle, $time);
+  endfunction
+
+  function automatic void expect_equal(string what, longint seen, longint expected);
+    checks++;
+    if (seen != expected)
+      fail($sformatf("%s: expected %0h, seen %0h", what, expected, seen));
+  endfunction
+
+  task automatic clocks(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic ring_clocks(int count);
+    repeat (count) @(posedge ring_clk);
+  endtask
+
+  // True when t lies within 50 ps of a rising edge of clk
+  function automatic bit near_clock_edge(realtime t);
+    real phase;
+    if (clock_period <= 0)
+      return 0;
+    phase = (t - last_rise) - clock_period * $floor((t - last_rise) / clock_period);
+    return phase < 0.05 || clock_period - phase < 0.05;
+  endfunction
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  // Every reset from time 0. With minimum set each is released after its
+  // minimum assertion, on its own clock, and the core resets no earlier than
+  // the power-up order allows (the ring reset in effect); otherwise the core
+  // resets are held until the ring reset has been released.
+  task automatic initial_reset(bit minimum);
+    bit ring_reset_in_effect = 1'b0;
+    fork
+      begin
+        repeat (8) @(posedge clk);
+        if (minimum)
+          wait (ring_reset_in_effect);
+        else
+          wait (ring_rst_n);
+        @(negedge clk);
+        rst_n         = 1'b1;
+        m_axi_aresetn = 1'b1;
+        started       = 1'b1;
+      end
+      begin
+        repeat (4) @(posedge ring_clk);
+        ring_reset_in_effect = 1'b1;
+        repeat (4) @(posedge ring_clk);
+        @(negedge ring_clk);
+        ring_rst_n   = 1'b1;
+        ring_started = 1'b1;
+      end
+    join
+    scratch_expected = 0;
+  endtask
+
+  task automatic core_reset(bit value);
+    @(negedge clk);
+    rst_n = value;
+  endtask
+
+  task automatic axi_reset(bit value);
+    @(negedge clk);
+    m_axi_aresetn = value;
+  endtask
+
+  // Waits until the register ring answers again after a reset
+  task automatic wait_ring_ready();
+    bit        got;
+    bit        error;
+    bit [31:0] data;
+    int        tries = 0;
+    do begin
+      reg_raw(0, TARGET_SPINE, 8'h00, 32'd0, got, error, data);
+      tries++;
+    end while ((!got || error) && tries < 40);
+    if (!got || error)
+      fail("the register ring never answered after the reset");
+    else
+      expect_equal("CLUSTER_ID", data, CLUSTER_ID_VALUE);
+  endtask
+
+  // ==========================================================================
+  // Register accesses
+  // ==========================================================================
+
+  function automatic reg_result_t spine_model(bit write, bit [7:0] address, bit [31:0] wdata);
+    reg_result_t r;
+    r.error = 0;
+    r.data  = 0;
+    r.mask  = 32'hFFFF_FFFF;
+    case (address)
+      8'h00: begin
+        r.data  = CLUSTER_ID_VALUE;
+        r.error = write;
+      end
+      8'h01: begin
+        if (write)
+          scratch_expected = wdata;
+        r.data = scratch_expected;
+      end
+      8'h02, 8'h03: begin
+        r.error = write;
+        r.mask  = 0;
+      end
+      8'h04: begin
+        r.error = write;
+        r.data  = in_words;
+      end
+      8'h05: begin
+        r.error = write;
+        r.data  = out_words;
+      end
+      default: r.error = 1;
+    endcase
+    if (r.error)
+      r.mask = 0;
+    return r;
+  endfunction
+
+  function automatic reg_result_t model_access(bit write, int target, bit [7:0] address,
+                                               bit [31:0] wdata);
+    reg_result_t r;
+    if (target < TILES)
+      return model.tile[target].access(write, address, wdata);
+    if (target == TARGET_SPINE)
+      return spine_model(write, address, wdata);
+    r.error = 1;
+    r.data  = 0;
+    r.mask  = 0;
+    return r;
+  endfunction
+
+  // One process performs every ring access, so that the tasks below stay
+  // small where they are called.
+  localparam int CALL_MODEL  = 0;   // outcome predicted by the model
+  localparam int CALL_READ   = 1;   // read that must succeed
+  localparam int CALL_VALUE  = 2;   // read compared with call_expected under call_mask
+  localparam int CALL_RAW    = 3;   // any outcome, returned to the caller
+
+  bit           call_pending = 0;
+  bit           call_write;
+  int           call_target;
+  bit [7:0]     call_address;
+  bit [31:0]    call_wdata;
+  int           call_mode;
+  string        call_what;
+  bit [31:0]    call_expected;
+  bit [31:0]    call_mask;
+  bit           call_got;
+  bit           call_error;
+  bit [31:0]    call_data;
+
+  bit           trace = 0;
+
+  initial begin : register_server
+    reg_result_t expected;
+    trace = $test$plusargs("trace");
+    forever begin
+      wait (call_pending);
+      call_got   = 1;
+      call_error = 0;
+      call_data  = 0;
+      if (call_mode == CALL_MODEL) begin
+        expected = model_access(call_write, call_target, call_address, call_wdata);
+        if (call_write || expected.error || expected.mask != 0) begin
+          u_ring.access(call_write, call_target, call_address, call_wdata, call_got, call_error, call_data);
+          checks++;
+          if (!call_got)
+            fail($sformatf("no response: %s %0d/%02h %s", call_write ? "write" : "read", call_target,
+                           call_address, call_what));
+          else if (call_error != expected.error)
+            fail($sformatf("%s %0d/%02h %s: error %0b, expected %0b", call_write ? "write" : "read",
+                           call_target, call_address, call_what, call_error, expected.error));
+          else if (!call_write && !call_error && ((call_data ^ expected.data) & expected.mask) != 0)
+            fail($sformatf("read %0d/%02h %s: expected %08h, seen %08h (mask %08h)", call_target,
+                           call_address, call_what, expected.data, call_data, expected.mask));
+        end
+      end else begin
+        u_ring.access(call_write, call_target, call_address, call_wdata, call_got, call_error, call_data);
+        if (call_mode != CALL_RAW && (!call_got || call_error))
+          fail($sformatf("read %0d/%02h %s failed (response %0b, error %0b)", call_target, call_address,
+                         call_what, call_got, call_error));
+        else if (call_mode == CALL_VALUE) begin
+          checks++;
+          if (((call_data ^ call_expected) & call_mask) != 0)
+            fail($sformatf("%s: expected %08h, seen %08h (mask %08h)", call_what, call_expected,
+                           call_data, call_mask));
+        end
+      end
+      if (trace)
+        $display("TRACE %0t %s %0d/%02h %08h: response %0b error %0b data %08h %s", $time,
+                 call_write ? "write" : "read", call_target, call_address, call_wdata, call_got,
+                 call_error, call_data, call_what);
+      call_pending = 0;
+    end
+  end
+
+  task automatic ring_call(input int mode, input bit write, input int target, input bit [7:0] address,
+                           input bit [31:0] wdata, input string what, input bit [31:0] expected,
+                           input bit [31:0] mask);
+    wait (!call_pending);
+    call_mode     = mode;
+    call_write    = write;
+    call_target   = target;
+    call_address  = address;
+    call_wdata    = wdata;
+    call_what     = what;
+    call_expected = expected;
+    call_mask     = mask;
+    call_pending  = 1;
+    wait (!call_pending);
+  endtask
+
+  task automatic reg_expect(bit write, int target, bit [7:0] address, bit [31:0] wdata,
+                            string what = "");
+    ring_call(CALL_MODEL, write, target, address, wdata, what, 0, 0);
+  endtask
+
+  task automatic reg_write(int target, bit [7:0] address, bit [31:0] data);
+    ring_call(CALL_MODEL, 1, target, address, data, "", 0, 0);
+  endtask
+
+  task automatic reg_check(int target, bit [7:0] address, string what = "");
+    ring_call(CALL_MODEL, 0, target, address, 0, what, 0, 0);
+  endtask
+
+  // A read that the model does not predict
+  task automatic reg_read(int target, bit [7:0] address, output bit [31:0] data);
+    ring_call(CALL_READ, 0, target, address, 0, "", 0, 0);
+    data = call_data;
+  endtask
+
+  // A read compared under a mask with a value that the test gives
+  task automatic reg_read_expect(int target, bit [7:0] address, bit [31:0] expected,
+                                 bit [31:0] mask, string what);
+    ring_call(CALL_VALUE, 0, target, address, 0, what, expected, mask);
+  endtask
+
+  // An access of any outcome
+  task automatic reg_raw(bit write, int target, bit [7:0] address, bit [31:0] wdata,
+                         output bit got, output bit error, output bit [31:0] data);
+    ring_call(CALL_RAW, write, target, address, wdata, "", 0, 0);
+    got   = call_got;
+    error = call_error;
+    data  = call_data;
+  endtask
+
+  // ==========================================================================
+  // Tile programming
+  // ==========================================================================
+
+  bit [27:0]    code_next = 28'h0000100;
+
+  function automatic bit [27:0] place(word_t words[$]);
+    bit [27:0] address = code_next;
+    code_load(address, words);
+    code_next = code_next + 28'h40;
+    return address;
+  endfunction
+
+  task automatic set_descriptor(int k, int n, bit [27:0] address, int length, int half);
+    reg_write(k, 8'(8 + 2 * n), {address, 4'd0});
+    reg_write(k, 8'(9 + 2 * n), {23'd0, 1'(half), 2'd0, 6'(length)});
+  endtask
+
+  task automatic wait_block_closed(int k);
+    bit [31:0] status;
+    int        polls = 0;
+    do begin
+      reg_read(k, 8'h02, status);
+      polls++;
+    end while (status[7] && polls < 50);
+    if (status[7])
+      fail($sformatf("tile %0d: block still open", k));
+  endtask
+
+  // Loads a half through descriptor n and waits for the fill
+  task automatic load_half(int k, int half, word_t words[$], int n = -1);
+    bit [27:0] address;
+    if (words.size() > 32)
+      fail($sformatf("bench: kernel of %0d words for tile %0d", words.size(), k));
+    if (n < 0)
+      n = half;
+    address = place(words);
+    set_descriptor(k, n, address, words.size(), half);
+    wait_fill(k, address, words.size(), n);
+  endtask
+
+  // PF_GO, then a wait for the block's bursts to end at the AXI port
+  task automatic wait_fill(int k, bit [27:0] address, int length, int n = 0);
+    int ars    = u_mem.ar_count[k] + ((address[7:0] + 8'(length - 1) < address[7:0]) ? 2 : 1);
+    int waited = 0;
+    reg_write(k, 8'h10, n);
+    while ((u_mem.ar_count[k] < ars || !u_mem.idle(k)) && waited < 4000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 4000)
+      fail($sformatf("tile %0d: block never filled", k));
+    clocks(8);
+  endtask
+
+  task automatic apply_ar(int k, ar_setup_t setups[$]);
+    foreach (setups[i]) begin
+      bit [7:0] base = 8'(8'h20 + 16 * setups[i].slot + 4 * setups[i].ar);
+      reg_write(k, base + 8'd0, setups[i].cur & 32'h3FF);
+      reg_write(k, base + 8'd1, setups[i].stride & 32'h3FF);
+      reg_write(k, base + 8'd2, setups[i].start & 32'h3FF);
+      reg_write(k, base + 8'd3, setups[i].limit & 32'h3FF);
+    end
+  endtask
+
+  task automatic start_tile(int k, int pc);
+    reg_write(k, 8'h03, pc);
+    reg_write(k, 8'h01, 1);
+  endtask
+
+  task automatic wait_halted(int k, int polls_allowed = 200);
+    bit [31:0] status;
+    int        polls = 0;
+    do begin
+      reg_read(k, 8'h02, status);
+      polls++;
+    end while (status[0] && polls < polls_allowed);
+    if (status[0])
+      fail($sformatf("tile %0d never halted", k));
+  endtask
+
+  // ==========================================================================
+  // Checks against the model
+  // ==========================================================================
+
+  // Parts of a tile's state that check_tile reads back
+  localparam int CHK_BASIC       = 1;     // STATUS, PC, VALID, FWD, XR
+  localparam int CHK_ORF         = 2;
+  localparam int CHK_INDEX       = 4;     // XI, CUR, LC
+  localparam int CHK_AR          = 8;     // STRIDE, START, LIMIT
+  localparam int CHK_XRF_ALL     = 16;
+  localparam int CHK_XRF_DIRTY   = 32;    // entries written since mark_clean
+  localparam int CHK_XRF_SAMPLE  = 64;
+  localparam int CHK_DMEM        = 128;   // the first 24 words that the kernel stored
+  localparam int CHK_DMEM_SAMPLE = 256;
+
+  localparam int CHECK_FULL   = CHK_BASIC | CHK_ORF | CHK_INDEX | CHK_AR | CHK_XRF_ALL | CHK_DMEM;
+  localparam int CHECK_KERNEL = CHK_BASIC | CHK_ORF | CHK_INDEX | CHK_XRF_DIRTY | CHK_DMEM;
+  localparam int CHECK_LIGHT  = CHK_BASIC | CHK_ORF | CHK_XRF_SAMPLE | CHK_DMEM_SAMPLE;
+
+  task automatic check_tile(int k, int parts);
+    tile_model t = model.tile[k];
+    if (t.running)
+      fail($sformatf("bench: the model of tile %0d has not halted (pc %0d)", k, t.pc));
+    if (parts & CHK_BASIC) begin
+      reg_check(k, 8'h02, "STATUS");
+      reg_check(k, 8'h04, "PC");
+      reg_check(k, 8'h11, "VALID0");
+      reg_check(k, 8'h12, "VALID1");
+    end
+    for (int s = 0; s < 2; s++) begin
+      int sampled = 0;
+      if (parts & CHK_BASIC) begin
+        reg_check(k, 8'(8'h18 + s), $sformatf("FWD%0d", s));
+        reg_check(k, 8'(8'h1A + s), $sformatf("XR%0d", s));
+      end
+      if (parts & CHK_ORF)
+        for (int e = 0; e < 8; e++)
+          reg_check(k, 8'(8'h80 + 8 * s + e), $sformatf("ORF%0d[%0d]", s, e));
+      if (parts & CHK_INDEX) begin
+        for (int j = 0; j < 2; j++)
+          reg_check(k, 8'(8'h90 + 2 * s + j), $sformatf("XI%0d of slot %0d", j, s));
+        for (int a = 0; a < 4; a++)
+          reg_check(k, 8'(8'h20 + 16 * s + 4 * a), $sformatf("CUR of AR%0d slot %0d", a, s));
+      end
+      if (parts & CHK_AR)
+        for (int a = 0; a < 4; a++)
+          for (int f = 1; f < 4; f++)
+            reg_check(k, 8'(8'h20 + 16 * s + 4 * a + f), $sformatf("AR%0d.%0d of slot %0d", a, f, s));
+      for (int i = 0; i < XRF_DEPTH; i++) begin
+        // Samples start at a different entry in every tile
+        int e = (i + 7 * k + 3 * s) % XRF_DEPTH;
+        bit read_it = (parts & CHK_XRF_ALL) || ((parts & CHK_XRF_DIRTY) && t.dirty_xrf[s][e]) ||
+                      ((parts & CHK_XRF_SAMPLE) && t.k_xrf[s][e] && sampled < 2);
+        if (read_it) begin
+          reg_check(k, 8'(8'h40 + 32 * s + e), $sformatf("XRF%0d[%0d]", s, e));
+          sampled++;
+        end
+      end
+    end
+    if (parts & CHK_INDEX) begin
+      reg_check(k, 8'h05, "LC0");
+      reg_check(k, 8'h06, "LC1");
+    end
+    if (parts & (CHK_DMEM | CHK_DMEM_SAMPLE))
+      check_dmem(k, (parts & CHK_DMEM) ? 24 : 4);
+  endtask
+
+  // Words stored by the kernel, in runs of consecutive addresses
+  task automatic check_dmem(int k, int limit);
+    tile_model t = model.tile[k];
+    int        address = 0;
+    int        count   = 0;
+    while (address < DMEM_SIZE && count < limit) begin
+      if (t.touched[address]) begin
+        reg_write(k, 8'hA0, address);
+        while (address < DMEM_SIZE && t.touched[address] && count < limit) begin
+          reg_check(k, 8'hA1, $sformatf("DMEM[%0d]", address));
+          address++;
+          count++;
+        end
+      end else begin
+        address++;
+      end
+    end
+  endtask
+
+  function automatic void check_outputs(int k);
+    bit [63:0] expected [$] = model.tile[k].out_queue;
+    if (trace)
+      foreach (expected[i])
+        $display("TRACE tile %0d output %0d: %016h", k, i, expected[i]);
+    checks++;
+    if (u_sink.received[k].size() != expected.size())
+      fail($sformatf("tile %0d: %0d output words, expected %0d", k, u_sink.received[k].size(),
+                     expected.size()));
+    foreach (expected[i]) begin
+      if (i < u_sink.received[k].size() && u_sink.received[k][i] != expected[i]) begin
+        fail($sformatf("tile %0d output word %0d: expected %016h, seen %016h", k, i, expected[i],
+                       u_sink.received[k][i]));
+        break;
+      end
+    end
+  endfunction
+
+  // Received words must be the first words of what the model expects
+  function automatic void check_output_prefix(int k, bit [63:0] received [$]);
+    bit [63:0] expected [$] = model.tile[k].out_queue;
+    checks++;
+    if (received.size() > expected.size())
+      fail($sformatf("tile %0d: %0d output words before the reset, at most %0d expected", k,
+                     received.size(), expected.size()));
+    foreach (received[i])
+      if (i < expected.size() && received[i] != expected[i]) begin
+        fail($sformatf("tile %0d output word %0d before the reset: expected %016h, seen %016h", k,
+                       i, expected[i], received[i]));
+        break;
+      end
+  endfunction
+
+  task automatic wait_outputs(int total, int limit);
+    int waited = 0;
+    while (u_sink.received_total < total && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+  endtask
+
+  // Runs the model to the start of half 1 in the tiles given, forgets what
+  // their prologues wrote, then runs on
+  function automatic void run_past_prologue(bit [7:0] tiles);
+    for (int k = 0; k < TILES; k++)
+      if (tiles[k]) begin
+        tile_model t = model.tile[k];
+        t.stop_pc = 32;
+      end
+    void'(model.run());
+    for (int k = 0; k < TILES; k++)
+      if (tiles[k]) begin
+        tile_model t = model.tile[k];
+        t.mark_clean();
+        t.stop_pc = -1;
+      end
+    void'(model.run());
+  endfunction
+
+  function automatic void check_model();
+    string notes [$];
+    model.collect_notes(notes);
+    foreach (notes[i])
+      fail($sformatf("bench: %s", notes[i]));
+  endfunction
+
+  // Stores through this AR are not read back
+  function automatic void model_untouched(int k, int ar);
+    tile_model t = model.tile[k];
+    t.touch_ars[ar] = 0;
+  endfunction
+
+  function automatic void model_input(int k, bit [63:0] data);
+    tile_model t = model.tile[k];
+    t.in_queue.push_back(data);
+  endfunction
+
+  // Random input word for a tile
+  function automatic bit [63:0] sample_word();
+    return {random.next(), random.next()};
+  endfunction
+
+  task automatic send_words(int count, int tiles[$]);
+    for (int i = 0; i < count; i++)
+      foreach (tiles[j]) begin
+        bit [63:0] data = sample_word();
+        u_source.send(tiles[j], data);
+        model_input(tiles[j], data);
+      end
+  endtask
+
+  // ==========================================================================
+  // workload: sustained streams across a kernel switch in every tile
+  // ==========================================================================
+
+  localparam int WORKLOAD_WORDS = 96;
+
+  task automatic test_workload();
+    word_t     first [$];
+    word_t     second[$];
+    int        tiles [$];
+    int        ar_before;
+    longint    window_start;
+    longint    window_end;
+    int        in_count;
+    int        out_count;
+    int        in_figure;
+    int        out_figure;
+    longint    run_start;
+
+    // Bursts one after another, as a plain NoC port returns them
+    u_mem.interleave = 0;
+
+    // A block of 33 words is refused and makes no request
+    set_descriptor(0, 2, 28'h0000F00, 33, 1);
+    ar_before = u_axi_check.ar_total;
+    reg_write(0, 8'h10, 2);
+    reg_check(0, 8'h02, "STATUS after a 33-word block");
+    reg_check(0, 8'h12, "VALID1 after a 33-word block");
+
+    for (int k = 0; k < TILES; k++) begin
+      int count = 40 + 2 * k;
+      workload_first(first, count, 3 + k, -20 - k);
+      workload_second(second, WORKLOAD_WORDS - count, 17 - k, 100 + k);
+      set_descriptor(k, 1, place(second), second.size(), 1);
+      load_half(k, 0, first);
+      tiles.push_back(k);
+    end
+    expect_equal("ARs issued for the 33-word block and eight kernels", u_axi_check.ar_total - ar_before, 8);
+
+    run_start = cycle;
+    for (int k = 0; k < TILES; k++)
+      start_tile(k, 0);
+    send_words(WORKLOAD_WORDS, tiles);
+    void'(model.run());
+
+    // TREADY must hold from the first word to the last
+    while (u_source.first_accept < 0)
+      @(posedge clk);
+    u_source.watch_ready = 1;
+    while (u_source.pending() > 0)
+      @(posedge clk);
+    u_source.watch_ready = 0;
+    wait_outputs(TILES * WORKLOAD_WORDS, 2000);
+
+    window_start = u_source.first_accept + 64;
+    window_end   = u_source.first_accept + TILES * WORKLOAD_WORDS - 32;
+    in_count     = u_source.accepted_between(window_start, window_end);
+    out_count    = u_sink.received_between(window_start, window_end);
+    in_figure    = in_count * 1000 / int'(window_end - window_start);
+    out_figure   = out_count * 1000 / int'(window_end - window_start);
+    $display("FIGURE window_start_ns %0.3f", u_source.first_accept_time + 64 * clock_period);
+    $display("FIGURE window_end_ns %0.3f",
+             u_source.first_accept_time + (TILES * WORKLOAD_WORDS - 32) * clock_period);
+    $display("FIGURE in_words_per_kcycle %0d", in_figure);
+    $display("FIGURE out_words_per_kcycle %0d", out_figure);
+    checks++;
+    if (in_figure < 1000)
+      fail($sformatf("input throughput %0d words per kcycle", in_figure));
+    if (out_figure < 1000)
+      fail($sformatf("output throughput %0d words per kcycle", out_figure));
+
+    for (int k = 0; k < TILES; k++)
+      wait_halted(k);
+    $display("FIGURE cycles %0d", cycle - run_start);
+    for (int k = 0; k < TILES; k++) begin
+      check_outputs(k);
+      check_tile(k, (k == 0) ? CHECK_KERNEL : CHECK_LIGHT);
+    end
+    reg_check(TARGET_SPINE, 8'h04, "IN_WORDS");
+    reg_check(TARGET_SPINE, 8'h05, "OUT_WORDS");
+    reg_read_expect(TARGET_SPINE, 8'h03, 32'd0, 32'h1_FFFF, "FETCH_STAT when idle");
+  endtask
+
+  // ==========================================================================
+  // conflicts: bank conflicts, XRF write port and old values
+  // ==========================================================================
+
+  task automatic test_conflicts();
+    word_t        words [$];
+    ar_setup_t    setups[$];
+    kernel_random generator;
+    int           tiles [$];
+
+    for (int k = 0; k < TILES; k++) begin
+      // AR3 only fills memory, so its stores are not read back
+      model_untouched(k, 3);
+      case (k)
+        0: conflict_pairs(words, setups);
+        1, 2: begin
+          conflict_sum(words, setups, k - 1);
+          model_untouched(k, 2);
+        end
+        3: xrf_port(words, setups);
+        4: old_values(words, setups);
+        5: access_order(words, setups);
+        7: begin
+          words.delete();
+          words.push_back(iw(seq(SQ_HALT)));
+          setups.delete();
+        end
+        default: begin
+          // Random kernels with most accesses on one bank
+          word_t body [$];
+          generator            = new(64'(seed) * 31 + 64'(k));
+          generator.use_stream = 0;
+          generator.bank_bias  = 1;
+          random_prologue(words, generator.random, 1, 0);
+          generator.body(body, 32, 32);
+          load_half(k, 1, body);
+          setups.delete();
+          fill_setup(setups, 0, 512);
+          for (int s = 0; s < 2; s++) begin
+            setups.push_back(ar_config(s, 0, 64 * s, 4, 64 * s, 64 * s + 60));
+            setups.push_back(ar_config(s, 1, 2 + 64 * s, 8, 2 + 64 * s, 2 + 64 * s + 56));
+            setups.push_back(ar_config(s, 2, 6 + 128 * s, 4, 6 + 128 * s, 6 + 128 * s + 12));
+          end
+          tiles.push_back(k);
+        end
+      endcase
+      apply_ar(k, setups);
+      load_half(k, 0, words);
+    end
+    for (int k = 0; k < TILES; k++)
+      start_tile(k, 0);
+    send_words(4, tiles);
+    run_past_prologue(8'h40);
+    for (int k = 0; k < TILES; k++)
+      wait_halted(k);
+    wait_outputs(0, 100);
+    for (int k = 0; k < TILES; k++) begin
+      check_outputs(k);
+      check_tile(k, (k < 6) ? CHECK_KERNEL : CHECK_LIGHT);
+    end
+
+    // The same computation with and without conflicts gives one result
+    for (int e = 0; e < 2; e++) begin
+      bit [31:0] with_conflict;
+      bit [31:0] without;
+      reg_read(1, 8'(8'h18 + e), with_conflict);
+      reg_read(2, 8'(8'h18 + e), without);
+      expect_equal($sformatf("FWD%0d with and without conflicts", e), with_conflict, without);
+    end
+    checks++;
+    if (u_sink.received[1] != u_sink.received[2])
+      fail("output words differ with and without conflicts");
+  endtask
+
+  // ==========================================================================
+  // fill_race: a tile runs into its half while the fill arrives word by word
+  // ==========================================================================
+
+  task automatic race_block(prng r, int base, ref word_t w[$], input int length, input bit chain);
+    kernel_random generator = new(64'(r.next()));
+    word_t        body [$];
+    generator.use_memory = 0;
+    generator.use_stream = 0;
+    generator.use_xrf    = 0;
+    w.delete();
+    for (int e = 0; e < 4; e++)
+      w.push_back(iw(SEQ_NEXT, pass_imm(dst_a(e), r.range(-128, 127)), pass_imm(dst_a(e), r.range(-128, 127))));
+    for (int e = 0; e < 4; e++)
+      w.push_back(iw(SEQ_NEXT, pass_imm(dst_b(e), r.range(-128, 127)), pass_imm(dst_b(e), r.range(-128, 127))));
+    generator.body(body, base + 8, length - 8);
+    foreach (body[i])
+      w.push_back(body[i]);
+    if (chain) begin
+      // Next block into the other half, then into it at once
+      w[length - 2][127:112] = seq(SQ_PREFETCH, 0, 2);
+      w[length - 1][127:112] = seq(SQ_JUMP, base ^ 32);
+    end
+  endtask
+
+  task automatic test_fill_race();
+    word_t words [$];
+    word_t second[$];
+    word_t third [$];
+
+    u_mem.latency_min = 2;
+    u_mem.latency_max = 24;
+    u_mem.gap_min     = 0;
+    u_mem.gap_max     = 5;
+    for (int k = 0; k < TILES; k++) begin
+      int        length = random.range(16, 32);
+      bit [27:0] address;
+      // Some blocks cross a 4 KB boundary
+      if (k % 3 == 1)
+        code_next = (code_next | 28'hFF) + 28'h1 - 28'(random.range(2, 12));
+      race_block(random, 32, second, length, 1);
+      address = place(second);
+      set_descriptor(k, 1, address, length, 1);
+      length = random.range(16, 32);
+      race_block(random, 0, third, length, 0);
+      set_descriptor(k, 2, place(third), length, 0);
+      words.delete();
+      words.push_back(iw(seq(SQ_PREFETCH, 0, 1)));
+      words.push_back(iw(seq(SQ_JUMP, 32)));
+      load_half(k, 0, words);
+    end
+    for (int k = 0; k < TILES; k++)
+      start_tile(k, 0);
+    void'(model.run());
+    for (int k = 0; k < TILES; k++)
+      wait_halted(k);
+    for (int k = 0; k < TILES; k++)
+      check_tile(k, CHECK_LIGHT);
+  endtask
+
+  // ==========================================================================
+  // rst_core: rst_n alone in mid-traffic
+  // ==========================================================================
+
+  task automatic test_rst_core();
+    word_t     words [$];
+    word_t     block [$];
+    int        tiles [$];
+    bit [63:0] earlier[TILES][$];
+    longint    hold_start;
+    longint    release_cycle;
+    int        ar_before;
+    int        tag;
+    bit        got;
+    bit        error;
+    bit [31:0] data;
+
+    // Streams in every tile, blocks for half 1 in four of them
+    for (int k = 0; k < TILES; k++) begin
+      stream_echo(words, 0, 200, 5 + k, 9 - k);
+      load_half(k, 0, words);
+      tiles.push_back(k);
+      if (k >= 1 && k <= 4) begin
+        race_block(random, 32, block, 32, 0);
+        set_descriptor(k, 1, place(block), 32, 1);
+      end
+    end
+    for (int k = 0; k < TILES; k++)
+      start_tile(k, 0);
+    send_words(150, tiles);
+    void'(model.run());
+    clocks(100);
+
+    // Tile 3 has 10 of 32 beats, tile 2 and tile 4 wait on NoC latency,
+    // and tile 1's ARVALID waits 50 cycles for ARREADY
+    u_mem.pause_after[3] = 10;
+    reg_write(3, 8'h10, 1);
+    while (u_mem.beat_count[3] < 10)
+      @(posedge clk);
+    u_mem.latency_id[2] = 2500;
+    reg_write(2, 8'h10, 1);
+    u_mem.latency_id[4] = 250;
+    reg_write(4, 8'h10, 1);
+    ar_before         = u_mem.ar_count[1];
+    u_mem.ready_delay = 50;
+    fork
+      reg_write(1, 8'h10, 1);
+      begin
+        while (!(m_axi_arvalid === 1'b1 && m_axi_arid == 3'd1))
+          @(posedge clk);
+        clocks(20);
+        // No beat near the edges at which the reset takes effect
+        u_mem.hold_all = 1;
+        hold_start     = cycle;
+        clocks(3);
+        core_reset(0);
+        u_source.flush();
+      end
+    join
+    clocks(12);
+    u_mem.hold_all       = 0;
+    u_mem.pause_after[3] = -1;
+    for (int k = 0; k < TILES; k++) begin
+      earlier[k] = u_sink.received[k];
+      check_output_prefix(k, earlier[k]);
+    end
+    u_sink.clear_logs();
+
+    // The ring is answered, with an error, while the core is in reset
+    reg_raw(0, TARGET_SPINE, 8'h01, 32'd0, got, error, data);
+    checks++;
+    if (!got || !error)
+      fail($sformatf("ring access in rst_n: response %0b error %0b", got, error));
+    while (u_mem.ar_count[1] == ar_before)
+      @(posedge clk);
+    u_mem.ready_delay = 0;
+    clocks(30);
+
+    core_reset(1);
+    release_cycle = cycle;
+    model.reset_all();
+    scratch_expected = 0;
+
+    // A ring request in the first ring cycle after the release
+    @(negedge ring_clk);
+    u_ring.inject(ring_request(NODE_ID, 0, TARGET_SPINE, 8'h01, 32'd0), tag);
+    u_ring.await(tag, got, error, data);
+    checks++;
+    if (!got)
+      fail("no response to the ring request right after rst_n");
+    else if (!error && data != 0)
+      fail($sformatf("SCRATCH after rst_n: %08h", data));
+    wait_ring_ready();
+
+    // Reset state of a tile
+    for (int k = 0; k < 2; k++) begin
+      reg_check(k, 8'h02, "STATUS after rst_n");
+      reg_check(k, 8'h04, "PC after rst_n");
+      reg_check(k, 8'h11, "VALID0 after rst_n");
+      reg_check(k, 8'h12, "VALID1 after rst_n");
+    end
+
+    // A block for tile 2 waits until its stale burst has ended
+    stream_echo(words, 0, 24, -7, 12);
+    set_descriptor(2, 0, place(words), words.size(), 0);
+    reg_write(2, 8'h10, 0);
+    if (!u_mem.idle(2))
+      reg_read_expect(TARGET_SPINE, 8'h03, 32'h0000_0400, 32'h0001_0400,
+                      "FETCH_STAT with a stale burst outstanding");
+    wait_block_closed(2);
+
+    // New kernels and new words
+    for (int k = 0; k < TILES; k++) begin
+      if (k != 2) begin
+        stream_echo(words, 0, 24, 2 * k - 7, 12 + k);
+        load_half(k, 0, words);
+      end
+    end
+    if (u_source.pending() > 0)
+      model_input(u_source.queue_dest[0], u_source.queue_data[0]);
+    send_words(24, tiles);
+    for (int k = 0; k < TILES; k++)
+      start_tile(k, 0);
+    void'(model.run());
+    for (int k = 0; k < TILES; k++)
+      wait_halted(k);
+    wait_outputs(TILES * 24, 500);
+    for (int k = 0; k < TILES; k++) begin
+      check_outputs(k);
+      check_tile(k, CHECK_LIGHT);
+    end
+
+    // Stale beats dropped and counted
+    while (!u_mem.all_idle())
+      @(posedge clk);
+    clocks(20);
+    reg_read_expect(TARGET_SPINE, 8'h02, u_mem.beats_after(hold_start, release_cycle), 32'h0000_FFFF,
+                    "RDROP after rst_n");
+    $display("NOTE stale beats dropped %0d", u_mem.beats_after(hold_start, release_cycle));
+    reg_check(TARGET_SPINE, 8'h04, "IN_WORDS after rst_n");
+    reg_check(TARGET_SPINE, 8'h05, "OUT_WORDS after rst_n");
+  endtask
+
+  // ==========================================================================
+  // rst_axi: m_axi_aresetn alone
+  // ==========================================================================
+
+  task automatic test_rst_axi();
+    word_t     words [$];
+    word_t     block [$];
+    int        ar_before;
+
+    // A beat with no burst is counted, and the AXI reset clears the count
+    u_axi_check.stray_expected = 1;
+    u_mem.stray_id             = 5;
+    u_mem.stray_beats          = 1;
+    clocks(40);
+    reg_read_expect(TARGET_SPINE, 8'h02, 32'd1, 32'h0000_FFFF, "RDROP after a stray beat");
+
+    // Tile 0 runs into a half of which 10 of 32 words arrive
+    race_block(random, 32, block, 32, 0);
+    set_descriptor(0, 1, place(block), 32, 1);
+    words.push_back(iw(seq(SQ_PREFETCH, 0, 1)));
+    words.push_back(iw(seq(SQ_JUMP, 32)));
+    load_half(0, 0, words);
+    race_block(random, 0, block, 20, 0);
+    set_descriptor(1, 0, place(block), 20, 0);
+    u_mem.pause_after[0]     = 10;
+    model.tile[0].fill_limit = 10;
+    start_tile(0, 0);
+    void'(model.run());
+    while (u_mem.beat_count[0] < 10)
+      @(posedge clk);
+    clocks(40);
+
+    axi_reset(0);
+    clocks(10);
+    reg_read_expect(TARGET_SPINE, 8'h03, 32'h0001_0000, 32'h0001_FF00, "FETCH_STAT in the AXI reset");
+    reg_read_expect(TARGET_SPINE, 8'h02, 32'd0, 32'h0000_FFFF, "RDROP in the AXI reset");
+    check_tile(0, CHECK_KERNEL);
+
+    // A request made during the AXI reset is held
+    ar_before = u_axi_check.ar_total;
+    reg_write(1, 8'h10, 0);
+    clocks(40);
+    // Whether the spine counts a held request as an open block is left open
+    reg_read_expect(TARGET_SPINE, 8'h03, 32'h0001_0000, 32'h0001_FF00, "FETCH_STAT with a held request");
+    reg_read_expect(1, 8'h02, 32'h0000_0080, 32'h0000_0081, "STATUS with a held request");
+    expect_equal("ARs during the AXI reset", u_axi_check.ar_total - ar_before, 0);
+    axi_reset(1);
+    wait_block_closed(1);
+    expect_equal("ARs after the AXI reset", u_axi_check.ar_total - ar_before, 1);
+    start_tile(1, 0);
+    void'(model.run());
+    wait_halted(1);
+    check_tile(1, CHECK_KERNEL);
+
+    // A new block after the AXI reset
+    u_mem.pause_after[0] = -1;
+    reg_write(0, 8'h10, 1);
+    wait_block_closed(0);
+    start_tile(0, 32);
+    void'(model.run());
+    wait_halted(0);
+    check_tile(0, CHECK_KERNEL);
+    reg_read_expect(TARGET_SPINE, 8'h02, 32'd0, 32'h0000_FFFF, "RDROP after the AXI reset");
+  endtask
+
+  // ==========================================================================
+  // rst_ring: rst_n around a ring write, and ring_rst_n alone
+  // ==========================================================================
+
+  task automatic sweep(bit fall, int first_offset, int steps);
+    int    ok_count    = 0;
+    int    error_count = 0;
+    string outcomes    = "";
+    for (int i = 0; i < steps; i++) begin
+      bit [31:0] value = 32'h5C00_0000 | 32'(i);
+      int        tag;
+      bit        got;
+      bit        error;
+      bit [31:0] data;
+      realtime   base;
+      realtime   change;
+      if (!fall) begin
+        core_reset(0);
+        clocks(20);
+      end
+      // The node samples the request 65 ns after base
+      @(negedge ring_clk);
+      base   = $realtime;
+      change = base + 65.0 + real'(first_offset + i);
+      if (near_clock_edge(change))
+        change = change + 0.1;
+      fork
+        begin
+          #50.0;
+          u_ring.inject(ring_request(NODE_ID, 1, TARGET_SPINE, 8'h01, value), tag);
+        end
+        begin
+          #(change - base);
+          rst_n = !fall;
+        end
+      join
+      u_ring.await(tag, got, error, data);
+      checks++;
+      if (!got) begin
+        fail($sformatf("sweep %s %0d ns: no response", fall ? "fall" : "rise", first_offset + i));
+        continue;
+      end
+      if (error) error_count++;
+      else       ok_count++;
+      outcomes = {outcomes, error ? "E" : "A"};
+      if (fall) begin
+        clocks(12);
+        core_reset(1);
+      end
+      ring_clocks(6);
+      wait_ring_ready();
+      reg_read(TARGET_SPINE, 8'h01, data);
+      expect_equal($sformatf("SCRATCH after a %s at %0d ns (write error %0b)", fall ? "fall" : "rise",
+                             first_offset + i, error), data, (fall || error) ? 32'd0 : value);
+    end
+    $display("NOTE rst_n %s sweep from %0d ns: %0d writes answered, %0d refused, %s", fall ? "fall" : "rise",
+             first_offset, ok_count, error_count, outcomes);
+    if (ok_count == 0 || error_count == 0)
+      fail($sformatf("rst_n %s sweep saw one outcome only", fall ? "fall" : "rise"));
+  endtask
+
+  task automatic test_rst_ring();
+    word_t     words [$];
+    int        tiles [$];
+    int        tag;
+    int        second;
+    bit        got;
+    bit        error;
+    bit [31:0] data;
+    realtime   base;
+
+    sweep(1, 10, 14);
+    sweep(0, -31, 14);
+    scratch_expected = 0;
+
+    // A stream keeps running in tile 0 through the ring reset
+    stream_echo(words, 0, 64, 1, 2);
+    load_half(0, 0, words);
+    start_tile(0, 0);
+    tiles.push_back(0);
+    send_words(64, tiles);
+    void'(model.run());
+
+    // Foreign words pass the node while it works
+    u_ring.through_percent = 40;
+    reg_write(TARGET_SPINE, 8'h01, 32'h0000_1234);
+
+    // A write in flight when ring_rst_n falls
+    @(negedge ring_clk);
+    u_ring.inject(ring_request(NODE_ID, 1, TARGET_SPINE, 8'h01, 32'h0000_BEEF), tag);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    ring_clocks(10);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    base = $realtime;
+
+    // First request sampled at edge 5 of the release
+    #(30.0 - ($realtime - base));
+    u_ring.inject(ring_request(NODE_ID, 0, TARGET_SPINE, 8'h01, 32'd0), tag);
+    u_ring.await(tag, got, error, data);
+    checks++;
+    if (!got)
+      fail("no response to the first request after ring_rst_n");
+    ring_clocks(6);
+    reg_read(TARGET_SPINE, 8'h01, data);
+    checks++;
+    if (data != 32'h0000_1234 && data != 32'h0000_BEEF)
+      fail($sformatf("SCRATCH after ring_rst_n: %08h", data));
+    scratch_expected = data;
+
+    // A request to a busy node is refused in its own slot
+    @(negedge ring_clk);
+    u_ring.inject(ring_request(NODE_ID, 0, TARGET_SPINE, 8'h00, 32'd0), tag);
+    u_ring.inject(ring_request(NODE_ID, 0, TARGET_SPINE, 8'h01, 32'd0), second);
+    u_ring.await(second, got, error, data);
+    checks++;
+    if (!got || !error)
+      fail($sformatf("request to a busy node: response %0b error %0b", got, error));
+    u_ring.await(tag, got, error, data);
+    checks++;
+    if (!got || error || data != CLUSTER_ID_VALUE)
+      fail($sformatf("request before the busy one: response %0b error %0b data %08h", got, error, data));
+    expect_equal("requests refused in their own slot", u_ring.busy_answers, 1);
+    ring_clocks(6);
+    reg_check(TARGET_SPINE, 8'h01, "SCRATCH");
+    u_ring.through_percent = 0;
+
+    wait_halted(0);
+    wait_outputs(64, 200);
+    check_outputs(0);
+    check_tile(0, CHECK_KERNEL);
+  endtask
+
+  // ==========================================================================
+  // stream_backpressure: one tile takes no words, and m_axis stalls
+  // ==========================================================================
+
+  task automatic test_stream_backpressure();
+    word_t     words [$];
+    int        tiles [$];
+    int        held;
+    int        stalled = 0;
+
+    stream_echo(words, 0, 40, 3, 4);
+    load_half(0, 0, words);
+    stream_echo(words, 0, 40, -5, 7);
+    load_half(1, 0, words);
+    start_tile(0, 0);
+    u_sink.ready_percent = 45;
+
+    // Words alternate between tile 0, which runs, and tile 1, which does not
+    tiles.push_back(0);
+    tiles.push_back(1);
+    send_words(40, tiles);
+    while (stalled < 300) begin
+      @(posedge clk);
+      if (s_axis_tvalid === 1'b1 && s_axis_tready !== 1'b1)
+        stalled++;
+    end
+    held = u_source.accepted[1].size();
+    $display("NOTE words taken for the stopped tile %0d", held);
+    checks++;
+    if (held < 2 || held > 16)
+      fail($sformatf("%0d words taken for a tile that takes none", held));
+
+    start_tile(1, 0);
+    void'(model.run());
+    wait_halted(0);
+    wait_halted(1);
+    wait_outputs(80, 2000);
+    check_outputs(0);
+    check_outputs(1);
+    check_tile(0, CHECK_KERNEL);
+    check_tile(1, CHECK_KERNEL);
+    reg_check(TARGET_SPINE, 8'h04, "IN_WORDS");
+    reg_check(TARGET_SPINE, 8'h05, "OUT_WORDS");
+  endtask
+
+  // ==========================================================================
+  // errors: fetch errors, refusals, illegal words, register errors, column ends
+  // ==========================================================================
+
+  task automatic test_errors();
+    word_t     words [$];
+    word_t     block [$];
+    bit [27:0] address;
+    int        ar_before;
+    bit        got;
+    bit        error;
+    bit [31:0] data;
+
+    // Phase 1: one error in each tile
+    for (int k = 0; k < TILES; k++) begin
+      words.delete();
+      case (k)
+        0: begin
+          // AXI error responses on two beats of half 1
+          race_block(random, 32, block, 12, 0);
+          address = place(block);
+          code_error[address + 3] = 1;
+          code_error[address + 4] = 1;
+          set_descriptor(0, 1, address, 12, 1);
+          reg_write(0, 8'h10, 1);
+          wait_block_closed(0);
+          words.push_back(iw(seq(SQ_JUMP, 32), pass_imm(dst_a(0), 1)));
+        end
+        1: begin
+          // Prefetch into the running half, and a block of 33 words
+          set_descriptor(1, 0, 28'h0000E00, 4, 0);
+          set_descriptor(1, 3, 28'h0000E00, 33, 1);
+          words.push_back(iw(seq(SQ_PREFETCH, 0, 0), pass_imm(dst_a(0), 11)));
+          words.push_back(iw(seq(SQ_PREFETCH, 0, 3), pass_imm(dst_a(1), 12)));
+          words.push_back(iw(seq(SQ_HALT), pass_imm(dst_a(2), 13)));
+        end
+        2: begin
+          words.push_back(iw(SEQ_NEXT, pass_imm(dst_a(0), 21), pass_imm(dst_a(0), 22)));
+          words.push_back(iw(seq(4'd12), pass_imm(dst_a(1), 23), pass_imm(dst_a(1), 24)));
+          words.push_back(iw(seq(SQ_HALT)));
+        end
+        3: begin
+          words.push_back(iw(SEQ_NEXT, pass_imm(dst_a(0), 31), pass_imm(DST_NONE, 32)));
+          words.push_back(iw(SEQ_NEXT, pass_imm(dst_a(1), 33), ALU_NOP,
+                             sts(0, SD_FWD), ls(LS_RSV)));
+          words.push_back(iw(seq(SQ_HALT), ALU_NOP, ALU_NOP, sts(1, SD_FWD), sts(1, SD_FWD)));
+        end
+        4: begin
+          words.push_back(iw(SEQ_NEXT, pass_imm(dst_a(0), 41), pass_imm(dst_b(0), 42)));
+          words.push_back(iw(SEQ_NEXT, pass_imm(dst_a(1), 43),
+                             alu(OP_MUL, SRC_ORF0, SRC_ORF0, DST_XRF)));
+          words.push_back(iw(seq(SQ_HALT)));
+        end
+        5: begin
+          words.push_back(iw(SEQ_NEXT, pass_imm(dst_a(0), 51), pass_imm(dst_a(0), 52)));
+          words.push_back(iw(SEQ_NEXT, pass_imm(dst_a(1), 53), ALU_NOP, LS_NONE,
+                             ls(LS_LD, 2'd0, 1'b0, DST_XI1)));
+          words.push_back(iw(seq(SQ_HALT)));
+        end
+        6: begin
+          // A word sent past the north column end
+          words.push_back(iw(SEQ_NEXT, pass_imm(DST_NONE, 61), pass_imm(DST_NONE, 62)));
+          words.push_back(iw(SEQ_NEXT, ALU_NOP, ALU_NOP, stl(NORTH, SD_FWD)));
+          for (int i = 0; i < 3; i++)
+            words.push_back(iw(SEQ_NEXT, alu(OP_ADD, SRC_FWD0, SRC_IMM, DST_NONE, 1)));
+          words.push_back(iw(seq(SQ_HALT)));
+        end
+        7: begin
+          words.push_back(iw(SEQ_NEXT, pass_imm(dst_a(0), 71), pass_imm(dst_b(0), 72)));
+          words.push_back(iw(SEQ_NEXT, alu(OP_MUL, SRC_ORF0, SRC_ORF0, dst_a(1)), ALU_NOP,
+                             ld(0, 0, dst_a(1)), LS_NONE));
+          words.push_back(iw(seq(SQ_HALT)));
+        end
+      endcase
+      load_half(k, 0, words);
+    end
+    ar_before = u_mem.ar_count[1];
+    for (int k = 0; k < TILES; k++)
+      start_tile(k, 0);
+    void'(model.run());
+    for (int k = 0; k < TILES; k++)
+      wait_halted(k);
+    clocks(40);
+    for (int k = 0; k < TILES; k++)
+      check_tile(k, CHECK_KERNEL);
+    expect_equal("ARs of refused blocks", u_mem.ar_count[1] - ar_before, 0);
+
+    // Register errors
+    begin
+      bit [7:0] unmapped [6] = '{8'h07, 8'h13, 8'h1C, 8'h94, 8'hA2, 8'hFF};
+      bit [7:0] read_only [5] = '{8'h00, 8'h02, 8'h04, 8'h11, 8'h18};
+      foreach (unmapped[i]) begin
+        reg_expect(0, 3, unmapped[i], 32'd0, "unmapped");
+        reg_expect(1, 3, unmapped[i], 32'h1, "unmapped");
+      end
+      foreach (read_only[i])
+        reg_expect(1, 3, read_only[i], 32'h1, "read-only");
+      reg_expect(0, 9, 8'h00, 32'd0, "target 9");
+      reg_expect(1, 255, 8'h01, 32'd5, "target 255");
+      reg_expect(0, TARGET_SPINE, 8'h06, 32'd0, "spine unmapped");
+      reg_expect(1, TARGET_SPINE, 8'h00, 32'd1, "CLUSTER_ID");
+      reg_expect(1, TARGET_SPINE, 8'h02, 32'd1, "RDROP");
+      reg_expect(1, TARGET_SPINE, 8'h04, 32'd1, "IN_WORDS");
+      reg_write(TARGET_SPINE, 8'h01, 32'hA5A5_0F0F);
+      reg_check(TARGET_SPINE, 8'h01, "SCRATCH");
+    end
+
+    // Phase 2: tile 0 sends past the south column end
+    words.delete();
+    words.push_back(iw(SEQ_NEXT, pass_imm(DST_NONE, 5), pass_imm(DST_NONE, 6)));
+    words.push_back(iw(SEQ_NEXT, ALU_NOP, ALU_NOP, LS_NONE, stl(SOUTH, SD_OTHER)));
+    words.push_back(iw(seq(SQ_HALT), alu(OP_ADD, SRC_FWD0, SRC_FWD1)));
+    load_half(0, 0, words);
+
+    // Tile 1 waits on its input, and its H registers refuse access
+    reg_write(1, 8'h80, 32'h0000_1111);
+    reg_write(1, 8'h05, 32'h0000_0022);
+    words.delete();
+    words.push_back(iw(SEQ_NEXT, ALU_NOP, ALU_NOP, lds(1, dst_a(0)), LS_NONE));
+    words.push_back(iw(seq(SQ_HALT)));
+    load_half(1, 0, words);
+    start_tile(0, 0);
+    start_tile(1, 0);
+    void'(model.run());
+    clocks(40);
+    reg_expect(0, 1, 8'h05, 32'd0, "LC0 while running");
+    reg_expect(1, 1, 8'h80, 32'h0000_7777, "ORF while running");
+    reg_expect(0, 1, 8'h40, 32'd0, "XRF while running");
+    reg_expect(1, 1, 8'h20, 32'd3, "AR while running");
+    reg_expect(1, 1, 8'h90, 32'd3, "XI while running");
+    reg_write(1, 8'hA0, 32'd5);
+    reg_expect(0, 1, 8'hA1, 32'd0, "DMEM_DATA while running");
+    reg_check(1, 8'hA0, "DMEM_ADDR after a refused DMEM_DATA");
+    reg_check(1, 8'h00, "TILE_ID while running");
+    reg_check(1, 8'h02, "STATUS while running");
+    reg_check(1, 8'h04, "PC while waiting");
+    reg_write(1, 8'h01, 32'd0);
+    wait_halted(1);
+    wait_halted(0);
+    clocks(40);
+    check_tile(0, CHECK_KERNEL);
+    check_tile(1, CHECK_KERNEL);
+
+    // Tile 3: the next address wraps inside half 1
+    words.delete();
+    words.push_back(iw(seq(SQ_HALT), pass_imm(dst_a(0), 33), pass_imm(dst_a(0), 34)));
+    for (int i = 1; i < 30; i++)
+      words.push_back(iw());
+    words.push_back(iw(SEQ_NEXT, pass_imm(dst_a(1), 35), pass_imm(dst_a(1), 36)));
+    words.push_back(iw(SEQ_NEXT, pass_imm(dst_a(2), 37), pass_imm(dst_a(2), 38)));
+    load_half(3, 1, words);
+    start_tile(3, 62);
+    void'(model.run());
+    wait_halted(3);
+    check_tile(3, CHECK_LIGHT);
+
+    // Tile 2: PF_GO while its block is open
+    race_block(random, 32, block, 16, 0);
+    set_descriptor(2, 0, place(block), 16, 1);
+    u_mem.pause_after[2] = 2;
+    reg_write(2, 8'h10, 0);
+    clocks(40);
+    reg_read_expect(2, 8'h02, 32'h0000_0080, 32'h0000_0080, "STATUS with a block open");
+    reg_read_expect(TARGET_SPINE, 8'h03, 32'h0000_0404, 32'h0001_FFFF, "FETCH_STAT with a block open");
+    reg_raw(1, 2, 8'h10, 32'd0, got, error, data);
+    checks++;
+    if (!got || !error)
+      fail($sformatf("PF_GO with a block open: response %0b error %0b", got, error));
+    u_mem.pause_after[2] = -1;
+    wait_block_closed(2);
+    reg_check(2, 8'h12, "VALID1 after the block");
+  endtask
+
+  // ==========================================================================
+  // links: words between column neighbours both ways
+  // ==========================================================================
+
+  localparam int LINK_ROUNDS = 6;
+
+  // Each round a tile passes two words up and two down, then swaps one word
+  // with each neighbour. Neighbours read a link in the order it was written.
+  function automatic void link_kernel(ref word_t w[$], input int row, int salt);
+    w.delete();
+    w.push_back(iw(setlc(0, LINK_ROUNDS - 1), pass_imm(dst_b(0), 9 + salt), pass_imm(dst_b(0), -3 - salt)));
+    w.push_back(iw(SEQ_NEXT, pass_imm(dst_b(1), 40 + salt), pass_imm(dst_b(1), 50 - salt)));
+    if (row == 0) begin
+      w.push_back(iw(SEQ_NEXT, alu(OP_ADD, SRC_IMM, SRC_ORF1, dst_b(1), 5),
+                     alu(OP_XOR, SRC_IMM, SRC_ORF1, dst_b(1), 77)));
+      // Both slots on one link: slot 0's word leaves first
+      w.push_back(iw(SEQ_NEXT, ALU_NOP, ALU_NOP, stl(NORTH, SD_FWD), stl(NORTH, SD_FWD)));
+      w.push_back(iw(SEQ_NEXT, ALU_NOP, ALU_NOP, ldl(NORTH, dst_a(0)), ldl(NORTH, dst_a(0))));
+      w.push_back(iw(SEQ_NEXT, alu(OP_SUB, SRC_ORF0, SRC_IMM, DST_NONE, 1), alu(OP_ADD, SRC_ORF0, SRC_ORF1)));
+      w.push_back(iw(SEQ_NEXT, ALU_NOP, ALU_NOP, sts(0, SD_FWD), sts(1, SD_FWD)));
+      w.push_back(iw(SEQ_NEXT, ALU_NOP, ALU_NOP, stl(NORTH, SD_OTHER), LS_NONE));
+      w.push_back(iw(seq(SQ_LOOP0, 2), ALU_NOP, ALU_NOP, ldl(NORTH, dst_a(3)), LS_NONE));
+    end else if (row == 3) begin
+      w.push_back(iw(SEQ_NEXT, ALU_NOP, ALU_NOP, ldl(SOUTH, dst_a(0)), ldl(SOUTH, dst_a(0))));
+      w.push_back(iw(SEQ_NEXT, alu(OP_ADD, SRC_ORF0, SRC_ORF0), alu(OP_SUB, SRC_ORF0, SRC_ORF1)));
+      w.push_back(iw(SEQ_NEXT, ALU_NOP, ALU_NOP, stl(SOUTH, SD_FWD), stl(SOUTH, SD_OTHER)));
+      w.push_back(iw(SEQ_NEXT, ALU_NOP, ALU_NOP, stl(SOUTH, SD_FWD), LS_NONE));
+      w.push_back(iw(seq(SQ_LOOP0, 2), ALU_NOP, ALU_NOP, ldl(SOUTH, dst_a(3)), LS_NONE));
+    end else begin
+      w.push_back(iw(SEQ_NEXT, ALU_NOP, ALU_NOP, ldl(SOUTH, dst_a(0)), ldl(SOUTH, dst_a(0))));
+      w.push_back(iw(SEQ_NEXT, alu(OP_ADD, SRC_ORF0, SRC_ORF0), alu(OP_XOR, SRC_ORF0, SRC_ORF0)));
+      w.push_back(iw(SEQ_NEXT, ALU_NOP, ALU_NOP, stl(NORTH, SD_FWD), stl(NORTH, SD_FWD)));
+      w.push_back(iw(SEQ_NEXT, ALU_NOP, ALU_NOP, ldl(NORTH, dst_a(1)), ldl(NORTH, dst_a(1))));
+      w.push_back(iw(SEQ_NEXT, alu(OP_SUB, SRC_ORF1, SRC_ORF0), alu(OP_ADD, SRC_ORF1, SRC_IMM, DST_NONE, 3)));
+      w.push_back(iw(SEQ_NEXT, ALU_NOP, ALU_NOP, stl(SOUTH, SD_FWD), stl(SOUTH, SD_FWD)));
+      // One word on both links: north from slot 0, south from slot 1
+      w.push_back(iw(SEQ_NEXT, ALU_NOP, ALU_NOP, stl(NORTH, SD_FWD), stl(SOUTH, SD_FWD)));
+      w.push_back(iw(SEQ_NEXT, ALU_NOP, ALU_NOP, ldl(NORTH, dst_a(2)), ldl(SOUTH, dst_a(2))));
+      w.push_back(iw(seq(SQ_LOOP0, 2), alu(OP_ADD, SRC_ORF2, SRC_FWD1), alu(OP_ADD, SRC_ORF2, SRC_FWD0)));
+    end
+    w.push_back(iw(seq(SQ_HALT)));
+  endfunction
+
+  task automatic test_links();
+    word_t words [$];
+    for (int k = 0; k < TILES; k++) begin
+      link_kernel(words, k / 2, k);
+      load_half(k, 0, words);
+    end
+    for (int k = 0; k < TILES; k++)
+      start_tile(k, 0);
+    void'(model.run());
+    for (int k = 0; k < TILES; k++)
+      wait_halted(k);
+    wait_outputs(2 * LINK_ROUNDS, 200);
+    for (int k = 0; k < TILES; k++) begin
+      check_outputs(k);
+      check_tile(k, CHECK_LIGHT);
+    end
+  endtask
+
+  // ==========================================================================
+  // random: random legal kernels in every tile
+  // ==========================================================================
+
+  task automatic test_random();
+    word_t        prologue [$];
+    word_t        body     [$];
+    ar_setup_t    setups   [$];
+    kernel_random generator;
+    int           order    [$];
+    bit [63:0]    inputs   [TILES][$];
+
+    u_source.gap_percent = 20;
+    u_sink.ready_percent = 70;
+    u_mem.gap_max        = 2;
+    for (int k = 0; k < TILES; k++) begin
+      generator = new(64'(seed) * 1000003 + 64'(k));
+      random_prologue(prologue, generator.random, 1);
+      generator.body(body, 32, 32);
+      // Mark what the body stores, not the prologue's fill
+      model_untouched(k, 3);
+      setups.delete();
+      fill_setup(setups, 0, 512);
+      for (int s = 0; s < 2; s++)
+        for (int a = 0; a < 2; a++) begin
+          int stride = generator.random.range(-8, 8);
+          int start  = generator.random.range(0, 1023);
+          setups.push_back(ar_config(s, a, 0, stride, start, (start + stride * generator.random.range(1, 9)) & 1023));
+        end
+      // CUR of every AR comes from the prologue
+      foreach (setups[i]) begin
+        bit [7:0] base = 8'(8'h20 + 16 * setups[i].slot + 4 * setups[i].ar);
+        reg_write(k, base + 8'd1, setups[i].stride & 32'h3FF);
+        reg_write(k, base + 8'd2, setups[i].start & 32'h3FF);
+        reg_write(k, base + 8'd3, setups[i].limit & 32'h3FF);
+      end
+      load_half(k, 1, body);
+      load_half(k, 0, prologue);
+      for (int i = 0; i < 128; i++) begin
+        inputs[k].push_back(sample_word());
+        model_input(k, inputs[k][i]);
+      end
+    end
+    for (int k = 0; k < TILES; k++)
+      start_tile(k, 0);
+    run_past_prologue(8'hFF);
+
+    // Exactly the words that each kernel reads, interleaved at random
+    for (int k = 0; k < TILES; k++)
+      for (int i = 0; i < model.tile[k].in_needed; i++)
+        order.push_back(k);
+    for (int i = order.size() - 1; i > 0; i--) begin
+      int j     = random.range(0, i);
+      int swap  = order[i];
+      order[i]  = order[j];
+      order[j]  = swap;
+    end
+    begin
+      int next [TILES];
+      foreach (next[k]) next[k] = 0;
+      foreach (order[i]) begin
+        u_source.send(order[i], inputs[order[i]][next[order[i]]]);
+        next[order[i]]++;
+      end
+    end
+    for (int k = 0; k < TILES; k++)
+      wait_halted(k);
+    wait_outputs(0, 200);
+    for (int k = 0; k < TILES; k++)
+      $display("NOTE tile %0d: %0d words executed, %0d read, %0d written", k, model.tile[k].executed,
+               model.tile[k].in_needed, model.tile[k].out_queue.size());
+    for (int k = 0; k < TILES; k++) begin
+      checks++;
+      if (model.tile[k].running)
+        fail($sformatf("bench: random kernel of tile %0d does not halt", k));
+      check_outputs(k);
+      check_tile(k, (k == seed % TILES) ? (CHECK_KERNEL | CHK_AR) :
+                    (k == (seed + 3) % TILES) ? CHECK_KERNEL : CHECK_LIGHT);
+    end
+  endtask
+
+  // ==========================================================================
+  // Run control
+  // ==========================================================================
+
+  task automatic finish_run();
+    int total;
+    clocks(20);
+    ring_clocks(20);
+    check_model();
+    checks++;
+    if (u_ring.unanswered() != 0)
+      fail($sformatf("%0d ring requests without a response", u_ring.unanswered()));
+    total = bench_errors + u_axi_check.violations + u_source.violations + u_sink.violations +
+            u_ring.violations;
+    $display("NOTE run %s: %0d checks, %0d ring requests (%0d refused), %0d words forwarded, %0d AXI bursts, %0d cycles",
+             test_name, checks, u_ring.requests, u_ring.error_responses, u_ring.forwarded, u_axi_check.ar_total,
+             cycle);
+    if (total == 0 && checks > 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+      $error("%0d bench errors, %0d AXI, %0d source, %0d sink, %0d ring violations", bench_errors,
+             u_axi_check.violations, u_source.violations, u_sink.violations, u_ring.violations);
+    end
+    $finish;
+  endtask
+
+  initial begin
+    watchdog_cycles = 400000;
+    forever begin
+      @(posedge clk);
+      if (cycle > watchdog_cycles) begin
+        fail($sformatf("watchdog: run %s did not end in %0d cycles", test_name, watchdog_cycles));
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
+  end
+
+  initial begin
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    random           = new(64'(seed) * 64'd6364136223846793005 + 64'd1442695040888963407);
+    model            = new();
+    bench_errors     = 0;
+    checks           = 0;
+    cycle            = 0;
+    last_rise        = 0;
+    clock_period     = 0;
+    scratch_expected = 0;
+    $display("NOTE run %s, seed %0d, clk period %0.5f ns", test_name, seed, period_ns);
+
+    // The four-state run from a cold start takes the minimum resets
+    initial_reset(test_name == "fill_race");
+    ring_clocks(5);
+    wait_ring_ready();
+    case (test_name)
+      "workload":            test_workload();
+      "conflicts":           test_conflicts();
+      "fill_race":           test_fill_race();
+      "rst_core":            test_rst_core();
+      "rst_axi":             test_rst_axi();
+      "rst_ring":            test_rst_ring();
+      "stream_backpressure": test_stream_backpressure();
+      "errors":              test_errors();
+      "links":               test_links();
+      "random":              test_random();
+      default:               fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
