@@ -16,9 +16,9 @@ assertion or check that covers it.
 ID   Failing case                         Severity Fix, or reason for none              Covered by
 ==== ==================================== ======== ==================================== ==========================
 DR1  All tiles switch mid-stream from one serious  The IRF is used as two halves of 32  ``workload`` (all tiles
-     48-word kernel to another. With one           words. A block is at most 32 words   switch mid-stream),
-     64-word IRF only 16 words fit beside          and is prefetched into the idle      ``errors`` (a 33-word
-     the running kernel, the tiles wait            half, so a switch is a branch. The   block is refused)
+     48-word kernel to another. With one           words. A block is at most 32 words   switch mid-stream, a
+     64-word IRF only 16 words fit beside          and is prefetched into the idle      33-word block is refused)
+     the running kernel, the tiles wait            half, so a switch is a branch. The
      for the refill and stop draining              sample buffers cover the credit loop
      their buffers, and ``s_axis_tready``          and the longest normal stall.
      stays low for 200 cycles or more.
@@ -31,9 +31,9 @@ DR2  A load of bank 2 is in flight when   serious  A wait holds issue only, and 
      results depend on timing.                     pending.
 DR3  The tile waits on IRF word k while   serious  A word executes only if its valid    ``fill_race``, tile
      the fill writes k and sets its valid          bit was set at the edge that read    fill-read assertion,
-     bit at the edge that reads k. The             it, so it executes one cycle later   planned: four-state
-     old contents of k are executed.               from a fresh read. A prefetch into   simulation from a cold
-                                                   the running half is refused.         start
+     bit at the edge that reads k. The             it, so it executes one cycle later   ``check-fourstate``
+     old contents of k are executed.               from a fresh read. A prefetch into
+                                                   the running half is refused.
 DR4  ``rst_n`` falls after a tile's burst serious  The AXI side is reset by             ``rst_core``
      was accepted, and after release the           ``m_axi_aresetn`` alone. During
      same ID is issued again. The stale            ``rst_n`` a pending AR completes, R
@@ -43,30 +43,30 @@ DR4  ``rst_n`` falls after a tile's burst serious  The AXI side is reset by     
      is at most 32 words here, so the              outstanding.
      case drops the reset after 10 of 32
      beats.
-DR5  ``rst_n`` is held low for 1 ms while serious  A ready flag from the core side, 0   ``rst_core`` (``rst_n``
+DR5  ``rst_n`` is held low for 1 ms while serious  A ready flag from the core side, 0   ``rst_ring`` (``rst_n``
      a ring write arrives. The core side           in reset, is synchronized into       edges swept across a
      performs the stale write on freshly           ``ring_clk``. The node starts a      ``ring_clk`` period around
      reset logic after release and                 request only while it sees the flag  a ring write)
      answers OK.                                   at 1 and answers with an error
                                                    otherwise. After reset the core side
                                                    waits for the request line to fall.
-DR6  A clock gate whose enable decodes    serious  The clock gate wrapper is forced     planned: four-state
-     the IRF word stays closed during              open while its domain is in reset,   simulation from all X with
-     reset, so the flops behind it keep            and the minimum reset length is      the minimum reset
-     their power-up value and                      specified.
+DR6  A clock gate whose enable decodes    serious  The clock gate wrapper is forced     ``check-fourstate`` (all
+     the IRF word stays closed during              open while its domain is in reset,   X, minimum reset),
+     reset, so the flops behind it keep            and the minimum reset length is      ``fill_race`` in the
+     their power-up value and                      specified.                           simulator
      ``north_out_valid`` is unknown after
      reset.
-DR7  The operand loop at SS with the SRAM serious  ORF read and forwarding form one mux planned: placed tile
-     derate adds up to 917 to 992 ps               level, the result select is merged   timing at SS through each
-     against about 940 ps, and only with           into the ORF write, and the slots    ORF with the SLVT count,
-     every cell SLVT.                              lie side by side at the IRF outputs. planned: flat timing in
-                                                   The IRF read clock is early by up to all eight placements
+DR7  The operand loop at SS with the SRAM serious  ORF read and forwarding form one mux run place_1 (placed tile
+     derate adds up to 917 to 992 ps               level, the result select is merged   at SS through each slot's
+     against about 940 ps, and only with           into the ORF write, and the slots    ORF, SLVT share), planned:
+     every cell SLVT.                              lie side by side at the IRF outputs. flat timing in all eight
+                                                   The IRF read clock is early by up to placements
                                                    150 ps, with hold out of the IRF
                                                    checked at FF.
 DR8  Both slots load bank 2 while slot    serious  The bank is addressed with the       ``conflicts`` (a conflict
-     1's pointer wraps. Add, wrap, bank            address register as it stands, and   during a wrap), planned:
-     compare, arbitration and crossbar to          the post-increment and wrap update   tile timing at SS to the
-     the bank pins take about 1,047 ps,            only the register. Both paths come   bank and IRF address pins
+     1's pointer wraps. Add, wrap, bank            address register as it stands, and   during a wrap), run
+     compare, arbitration and crossbar to          the post-increment and wrap update   place_1 (bank and IRF
+     the bank pins take about 1,047 ps,            only the register. Both paths come   address pins at SS)
      and the wait path to the IRF read             to about 520 ps.
      address as much.
 DR9  A clock trunk up the spine with a    serious  The tree splits at mid-height into   planned: flat timing clock
@@ -84,25 +84,25 @@ DR10 The tile's IR check is fed along all serious  The cluster's M7 straps are  
 DR11 An AXI error response had no defined minor    The half is marked in error, and a   ``errors``
      outcome.                                      branch into it halts the tile with
                                                    STATUS.fetch_error.
-DR12 No room was left north of the top    minor    A 6 um band runs along the north     ``links``
-     row for the column-end ties, and a            edge. The ties hold valid and ready
+DR12 No room was left north of the top    minor    A 6 um band runs along the north     ``errors`` (column-end
+     row for the column-end ties, and a            edge. The ties hold valid and ready  sends and STATUS)
      send past a column end was                    at 0, so such a send is never taken,
      undefined.                                    and STATUS shows the blocked output.
-DR13 A single scan port pair cannot carry minor    ``scan_in`` and ``scan_out`` are     planned: scan shift
-     separate chains for ``clk`` and               vectors of 36 chains, each within    simulation through every
-     ``ring_clk``.                                 one domain.                          chain
+DR13 A single scan port pair cannot carry minor    ``scan_in`` and ``scan_out`` are     ``check-scan-shift`` (tile
+     separate chains for ``clk`` and               vectors of 36 chains, each within    chains), planned: cluster
+     ``ring_clk``.                                 one domain.                          chains
 DR14 The 10% derate on the typical-only   minor    No slow-corner SRAM view exists, so  none
      SRAM views is smaller than the                no better figure can be used. Paths
      cells' slowdown from typical to SS            through the macros are marked as
      (47% on a flip-flop's                         estimates.
      clock-to-output).
-DR15 The ring node is busy for several    minor    The spacing that the ring master     ``errors``
-     ring cycles on each request.                  must keep is specified, and a
+DR15 The ring node is busy for several    minor    The spacing that the ring master     ``rst_ring`` (busy
+     ring cycles on each request.                  must keep is specified, and a        refusal)
                                                    request to a busy node gets an error
                                                    response.
-DR16 With 24% growth from the tree and    minor    The outline is set at RTL freeze     planned: utilization check
-     repair, tile utilization reaches              from the measured area.              of the placed tile
-     about 55%.
+DR16 With 24% growth from the tree and    minor    The outline is set at RTL freeze     run place_1 (54.9%
+     repair, tile utilization reaches              from the measured area.              measured), planned:
+     about 55%.                                                                         outline at RTL freeze
 DR17 The tile's starting port budgets had minor    Budgets start with a minimum of 0,   planned: hold at FF in
      no minimum, and hold into the IRF             and the tile keeps extra hold margin flat timing, all eight
      write pins at FF is short by about            at the IRF write pins for flat       placements
@@ -144,3 +144,5 @@ DR22 ``m_axi_aresetn`` alone clears the   serious  When the AXI reset takes effe
 ==== ==================================== ======== ==================================== ==========================
 
 Entries marked planned name a script or run that has not been built yet.
+Bench runs are named as in ``designs/murre_cluster.json``, own checks by
+their make targets, and runs by their records in ``runs/``.

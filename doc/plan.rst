@@ -56,8 +56,8 @@ Stream port budgets          360 ps in and out                        sign-off t
 Ring port budgets            5.0 ns in and out                        sign-off timing
 Stream throughput            one 64-bit word a cycle on each stream,  bench workload, 1000 words per
                              also across a kernel switch              1000 cycles or more
-Sample latency               at most 5 cycles from the port to any    bench assertion
-                             tile's buffer
+Sample latency               at most 5 cycles from the port to any    RTL assertion in ``sample_in``,
+                             tile's buffer                            driven by the bench
 Tile utilization             52%, cells and macros over the core      project script
 Plain channels between tiles at most 12 um                            project script
 SLVT share                   at most 25% of the cells of each level   project script
