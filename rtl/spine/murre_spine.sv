@@ -173,6 +173,7 @@ module murre_spine #(
   ) u_sample_in (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .port_rst_n    (rst_n),
     .s_axis_tvalid (s_axis_tvalid),
     .s_axis_tready (s_axis_tready),
     .s_axis_tdata  (s_axis_tdata),

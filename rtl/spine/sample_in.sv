@@ -8,6 +8,9 @@ module sample_in #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic             port_rst_n,
+  // verilator lint_on UNUSEDSIGNAL
 
   // AXI4-Stream input
   input  logic             s_axis_tvalid,
@@ -137,15 +140,17 @@ module sample_in #(
   // ==========================================================================
 
   // Every accepted word is written into its own tile's buffer exactly four
-  // cycles later, and no other word is written
+  // cycles later, and no other word is written. The checks also wait for the
+  // cluster's reset port, because the synchronized reset is not yet known to
+  // be asserted in the first cycles after power-up.
   a_write_latency : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || port_rst_n !== 1'b1)
     !$past(accept, 4)
     || ((write_valid == (8'h01 << $past(s_axis_tdest, 4))) && (write_data == $past(s_axis_tdata, 4)))
   );
 
   a_write_source : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || port_rst_n !== 1'b1)
     (write_valid == 8'h00) || $past(accept, 4)
   );
 
