@@ -410,6 +410,10 @@ signoff-early: tile-place tile-views tile-abstract cluster-place
 	$(SIGNOFF) run signoff/tile.toml --early $(TILE)/7_place.def --out $(SIGNOFF_OUT)/tile-early
 	$(SIGNOFF) run signoff/cluster.toml --early $(CLUSTER)/7_place.def --out $(SIGNOFF_OUT)/cluster-early
 
+# Each layout stage writes its DEF beside its database
+$(TILE)/%.def: $(TILE)/%.odb ;
+$(CLUSTER)/%.def: $(CLUSTER)/%.odb ;
+
 # The checks of every landing
 ci: sram-models signoff-function tile-place eq eq-fails flow-fails check-floorplan check-floorplan-fails \
     check-scan-shift check-scan-shift-fails check-fourstate check-fourstate-fails signoff-early
