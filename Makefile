@@ -8,6 +8,7 @@
 
 include tools/tools.mk
 include tools/sim.mk
+include tools/flat.mk
 
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -28,7 +29,9 @@ all: tile-place tile-views cluster-place
 help:
 	@echo "tile-synth tile-floorplan tile-pdn tile-scan tile-gplace tile-stitch tile-place"
 	@echo "tile-abstract tile-views"
+	@echo "tile-cts tile-groute tile-route tile-eco tile-final tile-gds tile-handoff"
 	@echo "cluster-synth cluster-floorplan cluster-pdn cluster-scan cluster-gplace cluster-stitch cluster-place"
+	@echo "cluster-cts cluster-groute cluster-route cluster-eco cluster-final cluster-gds"
 	@echo "eq check-floorplan flow-fails check-floorplan-fails clean-tile clean-cluster"
 
 # ============================================================================
@@ -408,7 +411,8 @@ signoff-function:
 # Constraints and taps of both placed levels
 signoff-early: tile-place tile-views tile-abstract cluster-place
 	$(SIGNOFF) run signoff/tile.toml --early $(TILE)/7_place.def --out $(SIGNOFF_OUT)/tile-early
-	$(SIGNOFF) run signoff/cluster.toml --early $(CLUSTER)/7_place.def --out $(SIGNOFF_OUT)/cluster-early
+	$(SIGNOFF) run signoff/cluster.toml --early $(CLUSTER)/7_place.def -D tile_views=$(TILE)/views \
+	    --out $(SIGNOFF_OUT)/cluster-early
 
 # Each layout stage writes its DEF beside its database
 $(TILE)/%.def: $(TILE)/%.odb ;

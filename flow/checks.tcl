@@ -7,13 +7,33 @@
 # stop the stage too.
 proc check_constrained {report} {
     with_output_to_variable text {
-        check_setup -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay -loops -generated_clocks
+        check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay -loops -generated_clocks
     }
     set handle [open $report w]
     puts -nonewline $handle $text
     close $handle
     # Notes of the timer's own (bracketed codes) are kept in the report only.
     set findings [lsearch -all -inline -not -regexp [split $text \n] {^\[(INFO|WARNING) [A-Z]+-[0-9]+\]|^\s*$}]
+    # Behind the tree an input that drives nothing counts as an endpoint of
+    # its own delay, which times no path, so it is no finding.
+    set unloaded 0
+    set kept {}
+    foreach line $findings {
+        set name [string trim $line]
+        set bterm [[ord::get_db_block] findBTerm $name]
+        if {[string match "  *" $line] && $bterm ne "NULL" && [$bterm getIoType] eq "INPUT"
+                && ([$bterm getNet] eq "NULL" || [[$bterm getNet] getITermCount] == 0)} {
+            incr unloaded
+            continue
+        }
+        lappend kept $line
+    }
+    if {$unloaded} {
+        set findings [lsearch -all -inline -not -regexp $kept {^Warning: There (is|are) [0-9]+ unconstrained endpoints?\.$}]
+        if {[llength $findings] != [llength $kept] - 1} {
+            set findings $kept
+        }
+    }
     if {[llength $findings]} {
         puts $text
         error "check_setup: the design has untimed parts (see $report)"

@@ -35,9 +35,21 @@ if {[file extension $flow_in] eq ".v"} {
     read_db $flow_in
 }
 
+# One corner, or several (such as "ss ff") for repair behind the tree. A
+# block's views are then named by corner, murre_tile_ss.lib and so on.
 set flow_corner [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "ss"}]
-foreach lib [concat [cell_libs $flow_corner] $macro_libs $block_libs] {
-    read_liberty $lib
+if {[llength $flow_corner] == 1} {
+    foreach lib [concat [cell_libs $flow_corner] $macro_libs $block_libs] {
+        read_liberty $lib
+    }
+} else {
+    define_corners {*}$flow_corner
+    foreach corner $flow_corner {
+        set views [lmap lib $block_libs { regsub {_[a-z]+\.lib$} $lib "_$corner.lib" }]
+        foreach lib [concat [cell_libs $corner] $macro_libs $views] {
+            read_liberty -corner $corner $lib
+        }
+    }
 }
 
 if {[file extension $flow_in] eq ".v"} {

@@ -2,12 +2,26 @@
 # tile.toml
 # Sign-off configuration of the hardened tile
 # ============================================================================
-include = "signoff/tile.limits.toml"
+include = ["signoff/tile.limits.toml", "signoff/tile.$placement.toml"]
 design  = "designs/murre_tile.json"
+
+# The tile is fed where the cluster's M7 straps cross its M6 straps, which
+# differs between the R0 and the mirrored MY placement (-D placement=my).
+[vars]
+placement = "r0"
 
 [files]
 synth = "build/tile/1_synth.v"
-def   = "build/tile/7_place.def"
+def   = "build/tile/12_final.def"
+gds   = "build/tile/handoff/murre_tile.gds"
+
+# ============================================================================
+# Power
+# ============================================================================
+# Macro power comes from the limits (3 mW a data bank, 2 mW an IRF macro),
+# and the feed points from the placement's file.
+[power]
+mode = "func"
 
 # ============================================================================
 # Modes

@@ -44,6 +44,10 @@ set tile_lib   [[ord::get_db] findMaster $tile_master]
 set tile_width [expr {double([$tile_lib getWidth]) / $dbu}]
 set strap_pair [expr {2 * $pdn_m7_width + $pdn_m7_spacing}]
 
+# The offset places the centre of the pair's first strap, so the pair is
+# centred on its place when the offset stands half a strap pitch before it.
+set strap_step [expr {$pdn_m7_width + $pdn_m7_spacing}]
+
 set m7_centres {}
 foreach offset $pdn_m7_tile_offsets {
     lappend m7_centres [expr {$tile_width - $offset}]
@@ -54,7 +58,7 @@ foreach offset $pdn_m7_spine_offsets {
 }
 foreach centre [lsort -real $m7_centres] {
     add_pdn_stripe -grid core -layer M7 -width $pdn_m7_width -spacing $pdn_m7_spacing \
-        -offset [expr {$centre - $strap_pair / 2.0}] -pitch [expr {2 * $strap_pair}] -number_of_straps 1
+        -offset [expr {$centre - $strap_step / 2.0}] -pitch [expr {2 * $strap_pair}] -number_of_straps 1
 }
 
 foreach layers $pdn_connects {
@@ -73,7 +77,24 @@ foreach layers $pdn_connects {
 define_pdn_grid -name tiles -voltage_domains CORE -macro -cells $tile_master
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch $pdn_m7_cut_pitch
 
+# The ports stand in a row along the south edge. Straps and their via
+# stacks stop short of that band, since pin wires beside them break the
+# end-of-line rules, and the band is free again once the grid stands.
+set tech [[ord::get_db] getTech]
+set pin_centre [expr {$tile_width + $spine_width / 2.0}]
+set band_x0 [expr {round(($pin_centre - $port_span / 2.0 - $pin_band_margin) * $dbu)}]
+set band_x1 [expr {round(($pin_centre + $port_span / 2.0 + $pin_band_margin) * $dbu)}]
+set band_obstructions {}
+foreach name $pin_band_layers {
+    lappend band_obstructions [odb::dbObstruction_create $block [$tech findLayer $name] \
+        $band_x0 0 $band_x1 [expr {round($pin_band_height * $dbu)}]]
+}
+
 pdngen
+
+foreach obstruction $band_obstructions {
+    odb::dbObstruction_destroy $obstruction
+}
 
 check_supplies {VDD VSS}
 

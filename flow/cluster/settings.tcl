@@ -75,6 +75,12 @@ set pdn_m7_spine_offsets {6.75 20.25}
 set pdn_pin_layer        M7
 set pdn_connects         {{M1 M2} {M2 M5} {M5 M6} {M6 M7}}
 
+# Straps keep out of a band along the south edge over the ports, so that
+# no strap or via stack stands beside a pin.
+set pin_band_layers      {M5 M6 M7}
+set pin_band_height      1.080
+set pin_band_margin      2.000
+
 # Vias between M6 and M7 stand apart by this pitch, as the deck's V6
 # spacing asks.
 set pdn_m7_cut_pitch     {0.34 0.08}
@@ -108,6 +114,69 @@ set place_density       0.55
 set place_seed          1
 set repair_setup_margin 0.0
 set case_held_ports    {scan_en test_mode}
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+# The trunk is built by hand from the foot at the port up the spine to
+# mid-height, then in two equal branches to the middle of each pair of
+# rows and in two more to the row taps, each of these a buffer at the row's
+# mid-height between the tiles' clock pins. Trunk and branches are double
+# width and spacing. The foot band's flops have a tap of their own beside
+# the foot buffer. The clock gates of each tap share a driver on it. Trees
+# are built below the taps and the gates only, since gated branches are not
+# balanced against free ones, and each tap's free and gated flops and the
+# foot's are then delayed apart to the tiles' flops, which see the tile's
+# published insertion delay behind the pin.
+
+set trunk_buffer      BUFx16f_ASAP7_75t_L
+set tap_buffer        BUFx16f_ASAP7_75t_L
+set gate_buffer       BUFx12f_ASAP7_75t_L
+set gate_cell         ICGx4_ASAP7_75t_R
+set trunk_foot_y      3.0
+set foot_tap_y        18.0
+set trunk_ndr_width   *2
+set trunk_ndr_spacing *2
+set ring_clock_port   ring_clk
+set cts_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_root_buffer   BUFx12f_ASAP7_75t_L
+set cts_max_skew      30.0
+set cts_wire_layer    M5
+
+# BUFx2 delay cells left a 115 ps edge at the head of a tap's tree, and 61
+# clock pins over the 60 ps slew limit at TT, so the delay cells are BUFx4.
+set balance_buffer    BUFx4_ASAP7_75t_L
+set balance_window    10.0
+set balance_step      20.0
+
+# Repair behind the tree, setup at SS and hold at both corners with scan
+# free, as in the tile.
+set repair_post_setup 10.0
+set repair_post_hold  10.0
+
+# ============================================================================
+# Routing
+# ============================================================================
+# The cluster routes on M2 to M7, with M1 for pin access.
+
+set route_adjustments  {M2-M7 0.15}
+set repair_route_setup 10.0
+set repair_route_hold  10.0
+set route_iterations   64
+set route_time_limit   1800
+set fill_cells         {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
+
+# ============================================================================
+# ECO
+# ============================================================================
+# Each round routed some 3,000 nets again and lost setup (-38 to -42 ps at
+# SS in one round, -184 ps in two), and the extraction between rounds drops
+# the router's patches of the nets that are not routed again. No round is
+# made, so the stage extracts and reports only.
+
+set eco_setup_margin 0.0
+set eco_hold_margin  10.0
+set eco_rounds       0
 
 # ============================================================================
 # Timing report

@@ -24,6 +24,12 @@ set early_clock_master  fakeregfile_64x64
 set early_clock_pins    {rclk}
 set early_clock_advance 150.0
 
+# Hold into the IRF write port was estimated short by about 30 ps at FF
+# with the starting budgets, so behind the tree its clock pins carry 38 ps
+# of hold uncertainty in place of the clock's 8.
+set irf_write_pins        {wclk}
+set irf_hold_uncertainty  38.0
+
 # ============================================================================
 # Floorplan
 # ============================================================================
@@ -80,15 +86,18 @@ set tap_distance 25
 # ============================================================================
 # M1 and M2 rails, M5 and M6 straps, pins on M6. The M6 straps span the core
 # from edge to edge, so the cluster's M7 straps land on them in R0 and MY.
+# An IRF macro draws 2 mW through its M4 pins alone. At a strap pitch of
+# 5.4 um only one or two M5 straps of each net cross it, and its drop was
+# 1.6 % against the tile's 1.0 %, so both strap layers stand at 2.7 um.
 
 set pdn_rail_width   0.018
 set pdn_m5_width     0.120
 set pdn_m5_spacing   0.072
-set pdn_m5_pitch     5.400
+set pdn_m5_pitch     2.700
 set pdn_m5_offset    0.300
 set pdn_m6_width     0.288
 set pdn_m6_spacing   0.096
-set pdn_m6_pitch     5.400
+set pdn_m6_pitch     2.700
 set pdn_m6_offset    0.513
 set pdn_pin_layer    M6
 set pdn_connects     {{M1 M2} {M2 M5} {M5 M6}}
@@ -119,6 +128,66 @@ set place_density       0.62
 set place_seed          1
 set repair_setup_margin 0.0
 set case_held_ports    {scan_en test_mode}
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+# The tree is built from LVT buffers on the register sinks alone. The SRAMs'
+# clock pins are taken off first and get drivers of their own after, which
+# hang on the tree net that leaves time for the driver's delay and is
+# nearest (distance weighed at 1 ps an um). The IRF read clock aims 100 ps
+# ahead of the registers. A driver fed from the port's own net arrives about
+# that much ahead, which is the most that the tree gives without slowing
+# every register, so 100 ps is aimed for rather than the 150 ps that the
+# placement modelled. Clock wires are estimated as M5, whose resistance is
+# well below the platform's value. The skew bound is the tile's share of the
+# cluster's budget.
+
+set cts_buffers              {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_root_buffer          BUFx12f_ASAP7_75t_L
+set cts_max_skew             40.0
+set cts_wire_layer           M5
+set cts_macro_pins           {fakeram7_256x32 clk fakeregfile_64x64 wclk fakeregfile_64x64 rclk}
+set early_clock_aim          100.0
+set macro_clock_driver       BUFx16f_ASAP7_75t_L
+set macro_clock_driver_delay 65.0
+set macro_clock_ps_per_um    1.0
+set macro_clock_buffer       BUFx2_ASAP7_75t_L
+
+# Repair behind the tree: setup at SS, hold at both corners with scan free.
+# The margin covers flat timing at the cluster, where hold inside the tile
+# reads a few ps worse.
+set repair_corners      {ss ff}
+set repair_post_setup   10.0
+set repair_post_hold    10.0
+
+# ============================================================================
+# Routing
+# ============================================================================
+# Signal and clock routing keep to the floorplan's layers, M2 to M6 with M1
+# for pin access. With a quarter of each layer held back for detailed
+# routing, two gcell edges at the datapath's centre, where the slots meet
+# the north link's wires, kept an overflow of one track each. With 15 %
+# held back the route ends without overflow. The margins at global route
+# are the tree's. Rows take a filler of the flavour of the cells beside a
+# gap, so fillers of every flavour are given, and no decap, which could
+# break spacing to wires once they are routed.
+
+set route_adjustments  {M2-M6 0.15}
+set repair_route_setup 10.0
+set repair_route_hold  10.0
+set route_iterations   64
+set route_time_limit   1800
+set fill_cells         {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
+
+# ============================================================================
+# ECO
+# ============================================================================
+# Rounds on the extracted layout run only while an end misses these.
+
+set eco_setup_margin 0.0
+set eco_hold_margin  10.0
+set eco_rounds       2
 
 # ============================================================================
 # Timing report

@@ -1,0 +1,392 @@
+# ============================================================================
+# cts.tcl
+# Cluster clock trunk, row taps, trees and repair
+# ============================================================================
+
+source flow/load.tcl
+source flow/checks.tcl
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set db    [ord::get_db]
+
+proc um {value} {
+    global dbu
+    return [expr {round($value * $dbu)}]
+}
+
+# The tile's published insertion delay, by corner, from its hand-off.
+set insertion_file [file rootname [regsub {_[a-z]+\.lib$} [lindex $block_libs 0] {}]]_insertion.tcl
+source $insertion_file
+
+# ============================================================================
+# Trunk and taps
+# ============================================================================
+# The trunk runs from the foot up the spine to mid-height, splits into two
+# equal branches to the middle of each pair of rows, and each of these into
+# two equal branches to the row taps. Every tap is reached through the same
+# buffers and the same length of wire. The foot band's flops hang on a tap
+# of their own, fed from the trunk at the foot.
+
+set clock_net [[$block findBTerm $clock_port] getNet]
+
+proc place_buffer {name master x y} {
+    global block db
+    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    $inst setLocation [um [expr {$x - 0.5}]] [um $y]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+proc drive {inst net_name} {
+    global block
+    set net [odb::dbNet_create $block $net_name]
+    $net setSigType CLOCK
+    [$inst findITerm Y] connect $net
+    return $net
+}
+
+set tile_lib    [$db findMaster $tile_master]
+set tile_width  [expr {double([$tile_lib getWidth]) / $dbu}]
+set tile_height [expr {double([$tile_lib getHeight]) / $dbu}]
+
+set row_y {}
+for {set row 0} {$row < $row_stage_count} {incr row} {
+    lappend row_y [expr {$foot_height + $row * ($tile_height + $row_gap) + $tile_height / 2.0}]
+}
+set centre [expr {$tile_width + $spine_width / 2.0}]
+set middle [expr {([lindex $row_y 0] + [lindex $row_y end]) / 2.0}]
+set lower  [expr {([lindex $row_y 0] + [lindex $row_y 1]) / 2.0}]
+set upper  [expr {([lindex $row_y 2] + [lindex $row_y 3]) / 2.0}]
+
+# Sinks, taken off the port's net before the trunk is built
+set sinks {}
+foreach iterm [$clock_net getITerms] {
+    lappend sinks $iterm
+    $iterm disconnect
+}
+
+set foot_buffer [place_buffer clk_trunk_foot $trunk_buffer $centre $trunk_foot_y]
+[$foot_buffer findITerm A] connect $clock_net
+set trunk_net [drive $foot_buffer clk_trunk]
+
+set mid_buffer [place_buffer clk_trunk_mid $trunk_buffer $centre $middle]
+[$mid_buffer findITerm A] connect $trunk_net
+set mid_net [drive $mid_buffer clk_trunk_split]
+
+set tap_nets {}
+set row 0
+foreach {name y} [list clk_branch_lower $lower clk_branch_upper $upper] {
+    set branch [place_buffer $name $trunk_buffer $centre $y]
+    [$branch findITerm A] connect $mid_net
+    set branch_net [drive $branch ${name}_out]
+    foreach tap_y [lrange $row_y $row [expr {$row + 1}]] {
+        set tap [place_buffer clk_row_tap_$row $tap_buffer $centre $tap_y]
+        [$tap findITerm A] connect $branch_net
+        lappend tap_nets [drive $tap clk_row_$row] $tap_y
+        incr row
+    }
+}
+
+set foot_tap [place_buffer clk_foot_tap $tap_buffer $centre $foot_tap_y]
+[$foot_tap findITerm A] connect $trunk_net
+set foot_net [drive $foot_tap clk_foot]
+
+# Each sink joins the tap of its row: the tiles by their row, the rest by
+# height, and the foot band's its own tap.
+set tile_pins {}
+foreach iterm $sinks {
+    set inst [$iterm getInst]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        lassign [$inst getLocation] x y
+    }
+    set y [expr {double($y) / $dbu}]
+    if {[[$inst getMaster] isBlock]} {
+        lappend tile_pins [$iterm getName]
+    }
+    if {$y < $foot_height && ![[$inst getMaster] isBlock]} {
+        $iterm connect $foot_net
+        continue
+    }
+    set best {}
+    foreach {net tap_y} $tap_nets {
+        if {$best eq {} || abs($y - $tap_y) < [lindex $best 1]} { set best [list $net [expr {abs($y - $tap_y)}]] }
+    }
+    $iterm connect [lindex $best 0]
+}
+puts "cts: [llength $sinks] sinks on [expr {[llength $tap_nets] / 2}] row taps and the foot tap"
+
+# The clock gates of each tap hang on a driver of their own, so that the
+# gated branches and the free ones can be delayed apart.
+proc gate_driver {tap_net name} {
+    global block gate_buffer dbu
+    set gates {}
+    foreach iterm [$tap_net getITerms] {
+        if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} { lappend gates $iterm }
+    }
+    if {![llength $gates]} { return {} }
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $gates {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set driver [place_buffer $name $gate_buffer [expr {$sum_x / [llength $gates] / double($dbu)}] \
+        [expr {$sum_y / [llength $gates] / double($dbu)}]]
+    [$driver findITerm A] connect $tap_net
+    set net [drive $driver ${name}_out]
+    foreach iterm $gates {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    return $driver
+}
+
+# A gate of the smallest size drives its branch's root with a slow edge, so
+# every gate of the clock takes the stronger size.
+set gate_master [$db findMaster $gate_cell]
+foreach inst [$block getInsts] {
+    if {[string match ICGx1_* [[$inst getMaster] getName]]} {
+        $inst swapMaster $gate_master
+    }
+}
+
+set gate_drivers {}
+foreach {net tap_y} $tap_nets {
+    dict set gate_drivers [$net getName] [gate_driver $net [$net getName]_gates]
+}
+dict set gate_drivers [$foot_net getName] [gate_driver $foot_net clk_foot_gates]
+
+detailed_placement
+
+# Trunk and branches get double width and spacing.
+create_ndr -name clock_trunk -spacing $trunk_ndr_spacing -width $trunk_ndr_width
+foreach name {clk_trunk clk_trunk_split clk_branch_lower_out clk_branch_upper_out} {
+    assign_ndr -ndr clock_trunk -net $name
+}
+foreach {net tap_y} $tap_nets {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
+# ============================================================================
+# Trees below the taps
+# ============================================================================
+# The trunk stands as built. Trees grow on the tap nets alone, and on the
+# ring clock's own net.
+
+set_wire_rc -clock -layer $cts_wire_layer
+estimate_parasitics -placement
+
+# The tiles' pins and the gate drivers wait off their taps, so that no tree
+# buffer stands between a tap and either of them.
+set tile_taps {}
+foreach pin $tile_pins {
+    set iterm [$block findITerm $pin]
+    lappend tile_taps $iterm [$iterm getNet]
+    $iterm disconnect
+}
+dict for {name driver} $gate_drivers {
+    if {$driver eq {}} continue
+    set iterm [$driver findITerm A]
+    lappend tile_taps $iterm [$iterm getNet]
+    $iterm disconnect
+}
+
+# Nets behind clock gates get a tree only if they are named too.
+set tree_nets [lmap {net tap_y} $tap_nets { $net getName }]
+lappend tree_nets [$foot_net getName] [[[$block findBTerm $ring_clock_port] getNet] getName]
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated ne "NULL"} { lappend tree_nets [$gated getName] }
+}
+clock_tree_synthesis -clk_nets $tree_nets -buf_list $cts_buffers -root_buf $cts_root_buffer \
+    -max_skew $cts_max_skew
+
+foreach {iterm net} $tile_taps {
+    $iterm connect $net
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ============================================================================
+# Balance against the tiles
+# ============================================================================
+# A tile's flops see its clock pin's arrival plus the published insertion
+# delay. The spine's flops of each tap, and those of the foot, are brought
+# to the tiles' mean by delay buffers at the head of their tree, within
+# the window below.
+
+set ::clock_tree_built 1
+set timing_scene [lindex $flow_corner 0]
+
+proc pin_arrival {pin_name} {
+    global timing_scene
+    with_output_to_variable text { report_arrival -scene $timing_scene -digits 3 [sta::find_pin $pin_name] }
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        return {}
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+proc tile_arrival {} {
+    global tile_pins clock_insertion timing_scene
+    set sum 0.0
+    foreach pin $tile_pins {
+        set sum [expr {$sum + [pin_arrival $pin] + $clock_insertion($timing_scene)}]
+    }
+    return [expr {$sum / [llength $tile_pins]}]
+}
+
+# Mean arrival at the flops below a net, found through the tree's buffers.
+proc flops_below {net} {
+    set flops {}
+    set nets [list $net]
+    for {set at 0} {$at < [llength $nets]} {incr at} {
+        foreach iterm [[lindex $nets $at] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master]} {
+                set out [[$inst findITerm Y] getNet]
+                if {$out ne "NULL"} { lappend nets $out }
+            } elseif {[string match *DF* $master]} {
+                lappend flops [$iterm getName]
+            }
+        }
+    }
+    return $flops
+}
+
+# Gated flops, through each gate driver and its clock gates.
+proc gated_flops {driver} {
+    set flops {}
+    foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set gated [[[$iterm getInst] findITerm GCLK] getNet]
+        if {$gated ne "NULL"} { lappend flops {*}[flops_below $gated] }
+    }
+    return $flops
+}
+
+proc mean_of {pins} {
+    set times {}
+    foreach pin $pins {
+        set at [pin_arrival $pin]
+        if {$at ne {}} { lappend times $at }
+    }
+    if {![llength $times]} { return {} }
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# Each head is a tap with its free loads or its gate driver, and is delayed
+# by buffers in front of those loads.
+proc head_loads {net driver gated} {
+    set loads {}
+    if {$gated} {
+        return [list [sta::find_pin [[$driver findITerm A] getName]]]
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+        if {$driver ne {} && [$iterm getInst] eq $driver} continue
+        lappend loads [sta::find_pin [$iterm getName]]
+    }
+    return $loads
+}
+
+set heads {}
+foreach {net tap_y} $tap_nets {
+    lappend heads $net
+}
+lappend heads $foot_net
+
+for {set round 0} {$round < 24} {incr round} {
+    set aim [tile_arrival]
+    set trimmed 0
+    foreach net $heads {
+        set driver [dict get $gate_drivers [$net getName]]
+        foreach gated {0 1} {
+            if {$gated && $driver eq {}} continue
+            set mean [mean_of [expr {$gated ? [gated_flops $driver] : [flops_below $net]}]]
+            if {$mean eq {}} continue
+            puts [format "cts: round %d, %s flops of %s at %.1f ps, tiles at %.1f ps" $round \
+                [expr {$gated ? "gated" : "free"}] [$net getName] $mean $aim]
+            if {$mean >= $aim - $balance_window} continue
+            set count [expr {min(4, max(1, int(($aim - $mean) / $balance_step)))}]
+            for {set buffer 0} {$buffer < $count} {incr buffer} {
+                insert_buffer -buffer_cell $balance_buffer -load_pins [head_loads $net $driver $gated] \
+                    -buffer_name clk_balance -net_name clk_balance
+            }
+            incr trimmed
+        }
+    }
+    if {!$trimmed} break
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+# ============================================================================
+# Constraints behind the tree and repair
+# ============================================================================
+
+read_sdc $design_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Every port that switches gets a buffer of its own, which the repairs keep.
+foreach port $case_held_ports {
+    unset_case_analysis [get_ports $port]
+}
+buffer_ports
+foreach port $case_held_ports {
+    set_case_analysis 0 [get_ports $port]
+}
+repair_design
+repair_timing -setup -setup_margin $repair_post_setup
+foreach port $case_held_ports {
+    unset_case_analysis [get_ports $port]
+}
+repair_timing -hold -hold_margin $repair_post_hold
+foreach port $case_held_ports {
+    set_case_analysis 0 [get_ports $port]
+}
+repair_timing -setup -setup_margin $repair_post_setup
+
+detailed_placement
+check_placement
+global_connect
+check_supplies {VDD VSS}
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+estimate_parasitics -placement
+set report $report_dir/cts.rpt
+set handle [open $report w]
+puts $handle [format "%-28s %8.1f ps" "tiles' flops ($timing_scene)" [tile_arrival]]
+foreach net $heads {
+    puts $handle [format "%-28s %8.1f ps" "[$net getName], free" [mean_of [flops_below $net]]]
+    set driver [dict get $gate_drivers [$net getName]]
+    if {$driver ne {}} {
+        puts $handle [format "%-28s %8.1f ps" "[$net getName], gated" [mean_of [gated_flops $driver]]]
+    }
+}
+foreach pin $tile_pins {
+    puts $handle [format "%-28s %8.1f ps" $pin [pin_arrival $pin]]
+}
+close $handle
+foreach corner $flow_corner {
+    report_clock_skew -corner $corner >> $report
+    report_checks -path_delay max -scene $corner -format end -group_path_count 1 >> $report
+    report_checks -path_delay min -scene $corner -format end -group_path_count 1 >> $report
+}
+report_tns >> $report
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $report_dir/cts_setup.rpt
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} > $report_dir/cts_hold.rpt
+
+check_constrained $report_dir/cts_check_setup.rpt
+save_stage $flow_out

@@ -1,0 +1,251 @@
+# ============================================================================
+# cts.tcl
+# Tile clock tree, early IRF read clock and repair
+# ============================================================================
+
+source flow/load.tcl
+source flow/checks.tcl
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ============================================================================
+# SRAM clock pins off the tree
+# ============================================================================
+# The tree builder would give the SRAMs a macro tree of their own, clocked
+# well ahead of the flops. Their pins wait outside until the register tree
+# stands.
+
+unset_clock_latency $early_clock_sinks
+
+set macro_sinks {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    foreach {sink_master pin} $cts_macro_pins {
+        if {$master ne $sink_master} continue
+        set iterm [$inst findITerm $pin]
+        if {[$iterm getNet] eq "NULL"} {
+            error "cts: [$inst getName]/$pin has no clock"
+        }
+        lappend macro_sinks [list $iterm [$iterm getNet]]
+        $iterm disconnect
+    }
+}
+puts "cts: [llength $macro_sinks] SRAM clock pins taken off"
+
+# ============================================================================
+# Tree
+# ============================================================================
+
+set_wire_rc -clock -layer $cts_wire_layer
+estimate_parasitics -placement
+
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ============================================================================
+# SRAM clock pins on the register tree
+# ============================================================================
+# Each SRAM clock pin loads 25 fF, which would slow a leaf and its flops, so
+# every pin gets a driver of its own beside it. The driver hangs on a net of
+# the register tree that arrives early enough for the pin's aim (the
+# registers' mean arrival, less the planned advance for the IRF read clock),
+# the nearest such net among the latest, and delay buffers in front of the
+# driver trim it to within 15 ps below and 10 ps above that aim. Only nets that
+# the port's own net reaches through the tree's buffers take a driver, never
+# one behind a clock gate. Arrivals are the mean of early and late at SS.
+
+set timing_scene [lindex $repair_corners 0]
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return NULL
+}
+
+proc iterm_location {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+        return [list $x $y]
+    }
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc buffer_tree {root} {
+    set nets [list $root]
+    set seen [list [$root getName]]
+    for {set at 0} {$at < [llength $nets]} {incr at} {
+        foreach iterm [[lindex $nets $at] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![string match BUF* [[$inst getMaster] getName]]} continue
+            foreach out [$inst getITerms] {
+                if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
+                if {[[$out getNet] getName] in $seen} continue
+                lappend seen [[$out getNet] getName]
+                lappend nets [$out getNet]
+            }
+        }
+    }
+    return $nets
+}
+
+proc pin_arrival {pin_name} {
+    global timing_scene
+    with_output_to_variable text { report_arrival -scene $timing_scene -digits 3 [sta::find_pin $pin_name] }
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        return {}
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+# The registers' mean arrival counts flops alone, as the port budgets do.
+set ::clock_tree_built 1
+set register_arrival [mean_clock_arrival clk $timing_scene]
+
+set clock_root [[$block findBTerm $clock_port] getNet]
+set tree_nets {}
+foreach net [buffer_tree $clock_root] {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+        lappend tree_nets [list $net 0.0 [[$block findBTerm $clock_port] getBBox]]
+    } else {
+        lappend tree_nets [list $net [pin_arrival [$driver getName]] [[$driver getInst] getBBox]]
+    }
+}
+
+set sink_aims {}
+set driver_inputs {}
+foreach sink $macro_sinks {
+    lassign $sink iterm
+    set pin [[$iterm getMTerm] getName]
+    set advance 0.0
+    if {[[[$iterm getInst] getMaster] getName] eq $early_clock_master && $pin in $early_clock_pins} {
+        set advance $early_clock_aim
+    }
+    set aim [expr {$register_arrival - $advance}]
+    set latest [expr {$aim - $macro_clock_driver_delay}]
+    lassign [iterm_location $iterm] x y
+    set best {}
+    foreach tree $tree_nets {
+        lassign $tree net at box
+        if {$at eq {} || $at > $latest} continue
+        set gap [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+        set score [expr {$latest - $at + $gap / double($dbu) * $macro_clock_ps_per_um}]
+        if {$best eq {} || $score < [lindex $best 1]} { set best [list $net $score $at] }
+    }
+    if {$best eq {}} {
+        error "cts: no tree net arrives early enough for [$iterm getName]"
+    }
+    $iterm connect [lindex $best 0]
+    insert_buffer -buffer_cell $macro_clock_driver -load_pins [sta::find_pin [$iterm getName]] \
+        -location [list [expr {$x / double($dbu) + 1.0}] [expr {$y / double($dbu)}]] \
+        -buffer_name sram_clock_driver -net_name sram_clock
+    set driver [[net_driver [$iterm getNet]] getInst]
+    lappend sink_aims [$iterm getName] $advance
+    dict set driver_inputs [$iterm getName] [[$driver findITerm A] getName]
+    puts [format "cts: %s on %s (%.1f ps), aim %.1f ps" [$iterm getName] [[lindex $best 0] getName] \
+        [lindex $best 2] $aim]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# The drivers load the upper nets, so the registers' arrival is read again
+# in every round.
+for {set round 0} {$round < 12} {incr round} {
+    set register_arrival [mean_clock_arrival clk $timing_scene]
+    set trimmed 0
+    foreach {pin advance} $sink_aims {
+        set at [pin_arrival $pin]
+        set aim [expr {$register_arrival - $advance}]
+        puts [format "cts: round %d, %s at %.1f ps, aim %.1f ps" $round $pin $at $aim]
+        if {$at >= $aim - 15.0} continue
+        insert_buffer -buffer_cell $macro_clock_buffer -load_pins [sta::find_pin [dict get $driver_inputs $pin]] \
+            -buffer_name sram_clock_delay -net_name sram_clock_delay
+        incr trimmed
+    }
+    if {!$trimmed} break
+    detailed_placement
+    estimate_parasitics -placement
+}
+set register_arrival [mean_clock_arrival clk $timing_scene]
+foreach {pin advance} $sink_aims {
+    set at [pin_arrival $pin]
+    set aim [expr {$register_arrival - $advance}]
+    if {$at < $aim - 15.0 || $at > $aim + 10.0} {
+        report_checks -scene $timing_scene -path_delay max -through [sta::find_pin $pin] \
+            -format full_clock_expanded -fields {cap slew}
+        error [format "cts: %s arrives at %.1f ps, aim %.1f ps" $pin $at $aim]
+    }
+}
+
+# ============================================================================
+# Constraints behind the tree
+# ============================================================================
+# Port budgets now count from the registers' mean arrival.
+
+read_sdc $design_sdc
+source flow/$flow_level/timing.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ============================================================================
+# Repair
+# ============================================================================
+# Every port that switches gets a buffer of its own, which the repairs
+# keep. Hold is repaired with the test controls free, so that the shift
+# paths into the scan inputs get their buffers too.
+
+foreach port $case_held_ports {
+    unset_case_analysis [get_ports $port]
+}
+buffer_ports
+foreach port $case_held_ports {
+    set_case_analysis 0 [get_ports $port]
+}
+repair_design
+repair_timing -setup -setup_margin $repair_post_setup
+foreach port $case_held_ports {
+    unset_case_analysis [get_ports $port]
+}
+repair_timing -hold -hold_margin $repair_post_hold
+foreach port $case_held_ports {
+    set_case_analysis 0 [get_ports $port]
+}
+repair_timing -setup -setup_margin $repair_post_setup
+
+detailed_placement
+check_placement
+global_connect
+check_supplies {VDD VSS}
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+estimate_parasitics -placement
+set report $report_dir/cts.rpt
+set handle [open $report w]
+set register_arrival [mean_clock_arrival clk $timing_scene]
+puts $handle [format "%-32s %8.1f ps" "register mean arrival (SS)" $register_arrival]
+foreach {pin advance} $sink_aims {
+    puts $handle [format "%-32s %8.1f ps, %.1f ps ahead" $pin [pin_arrival $pin] \
+        [expr {$register_arrival - [pin_arrival $pin]}]]
+}
+close $handle
+foreach corner $repair_corners {
+    report_clock_skew -corner $corner >> $report
+    report_clock_latency -corner $corner >> $report
+    report_checks -path_delay max -scene $corner -format end -group_path_count 1 >> $report
+    report_checks -path_delay min -scene $corner -format end -group_path_count 1 >> $report
+}
+report_tns >> $report
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $report_dir/cts_setup.rpt
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} > $report_dir/cts_hold.rpt
+
+check_constrained $report_dir/cts_check_setup.rpt
+save_stage $flow_out
