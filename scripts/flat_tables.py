@@ -1,0 +1,447 @@
+#!/usr/bin/env python3
+# ============================================================================
+# flat_tables.py
+# Flat timing results as tables, and their check
+# ============================================================================
+
+import argparse
+import math
+import re
+import sys
+from pathlib import Path
+
+# The plan's limit on the spread of clock arrival at flops across the cluster
+SPREAD_LIMIT_PS = 100.0
+
+CORNERS = ("ss", "ff")
+MODES = ("func", "shift")
+CHECKS = {"ss": ("setup", "hold"), "ff": ("hold",)}
+
+# OpenDB names of the DEF orientations
+ORIENTATIONS = {"N": "R0", "S": "R180", "W": "R90", "E": "R270",
+                "FN": "MY", "FS": "MX", "FW": "MX90", "FE": "MY90"}
+
+
+class FlatError(Exception):
+    pass
+
+
+class TimingPath:
+    def __init__(self, slack, clock, start, end):
+        self.slack = slack
+        self.clock = clock
+        self.start = start
+        self.end = end
+
+
+class Session:
+    def __init__(self, file):
+        self.file = file
+        self.corner = None
+        self.mode = None
+        self.inputs = {}
+        self.sources = {}
+        self.tiles = []
+        self.annotation = {}
+        self.slack = {}
+        self.arrivals = {}
+        self.unclocked = None
+        self.ended = False
+
+
+def number(text, file, line_number):
+    try:
+        value = float(text)
+    except ValueError:
+        value = math.nan
+    if not math.isfinite(value):
+        raise FlatError(f"{file}:{line_number}: {text!r} is not a number")
+    return value
+
+
+def count(text, file, line_number):
+    if not re.fullmatch(r"\d+", text):
+        raise FlatError(f"{file}:{line_number}: {text!r} is not a count")
+    return int(text)
+
+
+# ============================================================================
+# Session files
+# ============================================================================
+
+FIELDS = {"session": 3, "input": 3, "source": 3, "tile": 2, "annotation": 6,
+          "slack": (4, 7), "arrival": 6, "unclocked": 2, "end": 1}
+
+
+def read_session(file):
+    session = Session(file)
+    try:
+        lines = Path(file).read_text().splitlines()
+    except OSError as error:
+        raise FlatError(f"{file}: {error.strerror}")
+
+    for line_number, line in enumerate(lines, 1):
+        fields = line.split("\t")
+        keyword = fields[0]
+        wanted = FIELDS.get(keyword)
+        if session.ended or wanted is None or len(fields) not in (wanted if isinstance(wanted, tuple) else (wanted,)):
+            raise FlatError(f"{file}:{line_number}: cannot read this line: {line!r}")
+
+        if keyword == "session":
+            session.corner, session.mode = fields[1:]
+            if session.corner not in CORNERS or session.mode not in MODES:
+                raise FlatError(f"{file}:{line_number}: unknown corner or mode: {line!r}")
+        elif keyword == "input":
+            session.inputs[fields[1]] = fields[2]
+        elif keyword == "source":
+            session.sources[fields[1]] = fields[2]
+        elif keyword == "tile":
+            session.tiles.append(fields[1])
+        elif keyword == "annotation":
+            session.annotation[fields[1]] = tuple(count(text, file, line_number) for text in fields[2:])
+        elif keyword == "slack":
+            part, check = fields[1:3]
+            if check not in ("setup", "hold"):
+                raise FlatError(f"{file}:{line_number}: unknown check {check!r}")
+            if len(fields) == 4:
+                if fields[3] != "none":
+                    raise FlatError(f"{file}:{line_number}: cannot read this line: {line!r}")
+                session.slack[(part, check)] = None
+            else:
+                slack = number(fields[3], file, line_number)
+                session.slack[(part, check)] = TimingPath(slack, *fields[4:])
+        elif keyword == "arrival":
+            clock, part, pin = fields[1:4]
+            early = number(fields[4], file, line_number)
+            late = number(fields[5], file, line_number)
+            session.arrivals.setdefault(clock, {})[pin] = (part, early, late)
+        elif keyword == "unclocked":
+            session.unclocked = count(fields[1], file, line_number)
+        elif keyword == "end":
+            session.ended = True
+
+    if not session.ended:
+        raise FlatError(f"{file}: ends before its last line, so the run did not finish")
+    if session.corner is None or not session.tiles or session.unclocked is None:
+        raise FlatError(f"{file}: has no session, tile or unclocked line")
+    parts = session.tiles + ["cluster"]
+    for part in parts:
+        if part not in session.annotation:
+            raise FlatError(f"{file}: no annotation line for {part}")
+        for check in CHECKS[session.corner]:
+            if (part, check) not in session.slack:
+                raise FlatError(f"{file}: no {check} slack for {part}")
+    return session
+
+
+def read_sessions(files):
+    sessions = {}
+    for file in files:
+        session = read_session(file)
+        key = (session.corner, session.mode)
+        if key in sessions:
+            raise FlatError(f"{file}: a second session of {session.corner} {session.mode}")
+        sessions[key] = session
+    for corner in CORNERS:
+        for mode in MODES:
+            if (corner, mode) not in sessions:
+                raise FlatError(f"no session of {corner} {mode} among {' '.join(files)}")
+    tiles = {tuple(session.tiles) for session in sessions.values()}
+    if len(tiles) != 1:
+        raise FlatError("the sessions name different tile copies")
+    return sessions
+
+
+def parts_of(sessions):
+    return next(iter(sessions.values())).tiles + ["cluster"]
+
+
+def part_label(part):
+    return "spine" if part == "cluster" else part
+
+
+def midway(early, late):
+    return (early + late) / 2
+
+
+# ============================================================================
+# Placement from the DEF
+# ============================================================================
+
+def read_orientations(def_file, tiles):
+    found = {}
+    component = ""
+    inside = False
+    try:
+        with open(def_file) as handle:
+            for line in handle:
+                if not inside:
+                    inside = line.startswith("COMPONENTS ")
+                    continue
+                if line.startswith("END COMPONENTS"):
+                    break
+                component += line
+                if ";" not in line:
+                    continue
+                match = re.match(r"\s*-\s+(\S+)\s+\S+.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)",
+                                 component, re.S)
+                if match and match.group(1) in tiles:
+                    found[match.group(1)] = ORIENTATIONS.get(match.group(4), match.group(4))
+                component = ""
+    except OSError as error:
+        raise FlatError(f"{def_file}: {error.strerror}")
+    missing = [tile for tile in tiles if tile not in found]
+    if missing:
+        raise FlatError(f"{def_file}: no placement of {', '.join(missing)}")
+    return found
+
+
+# ============================================================================
+# Tables
+# ============================================================================
+
+def rst_table(header, rows):
+    widths = [max(len(str(row[column])) for row in [header] + rows) for column in range(len(header))]
+    rule = " ".join("=" * width for width in widths)
+    lines = [rule, " ".join(str(cell).ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
+    for row in rows:
+        lines.append(" ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip())
+    lines.append(rule)
+    return "\n".join(lines)
+
+
+def slack_text(path):
+    return "none" if path is None else f"{path.slack:.1f}"
+
+
+def inputs_table(sessions):
+    roles = [("tile_netlist", "Tile netlist"), ("tile_spef", "Tile parasitics (each copy)"),
+             ("cluster_netlist", "Cluster netlist"), ("cluster_spef", "Cluster parasitics")]
+    rows = []
+    for role, label in roles:
+        files = [sessions[(corner, "func")].inputs.get(role, "") for corner in CORNERS]
+        for mode in MODES:
+            for corner in CORNERS:
+                if sessions[(corner, mode)].inputs.get(role, "") != files[CORNERS.index(corner)]:
+                    raise FlatError(f"the {mode} and func sessions at {corner} read different {label.lower()}")
+        rows.append([label] + files)
+    source = {session.sources.get("cluster_spef", "") for session in sessions.values()}
+    if len(source) != 1:
+        raise FlatError("the sessions give different sources of the cluster's parasitics")
+    text = ("Flat timing rests on the files below. Both levels are read as netlists, and each tile copy takes "
+            "the tile's parasitics by its instance path.\n\n")
+    text += rst_table(["Input", "SS", "FF"], rows)
+    source = source.pop()
+    if source:
+        text += f"\n\nThe cluster's parasitics are {source}.\n"
+    else:
+        text += "\n"
+    return text
+
+
+def annotation_table(sessions):
+    rows = []
+    for part in parts_of(sessions):
+        nets, absent, idle, untimed = sessions[("ss", "func")].annotation[part]
+        untimed_by_mode = [sessions[("ss", mode)].annotation[part][3] for mode in MODES]
+        rows.append([part_label(part), nets, absent, idle] + untimed_by_mode)
+    text = ("Every timed driver of each part has parasitics that reach all its loads. Drivers without a load, "
+            "and drivers that carry no arrival in a mode, are counted apart below from the SS sessions.\n\n")
+    return text + rst_table(["Part", "Nets", "Missing", "No load", "Untimed, func", "Untimed, shift"], rows) + "\n"
+
+
+def slack_table(sessions, orientations):
+    header = ["Placement", "Orientation"]
+    columns = []
+    for mode in MODES:
+        for corner in CORNERS:
+            for check in CHECKS[corner]:
+                header.append(f"{mode} {corner.upper()} {check}")
+                columns.append((mode, corner, check))
+    rows = []
+    for part in parts_of(sessions):
+        row = [part_label(part), orientations.get(part, "-")]
+        for mode, corner, check in columns:
+            row.append(slack_text(sessions[(corner, mode)].slack[(part, check)]))
+        rows.append(row)
+    text = ("The worst slack of each placement is listed below in ps. A path counts for each tile copy that it "
+            "starts in, ends in or passes through, and the spine's row holds the paths that touch no copy.\n\n")
+    return text + rst_table(header, rows) + "\n"
+
+
+def clock_groups(session):
+    """For each clock, the arrivals midway of each part and of all flops, by pin."""
+    groups = {}
+    for clock, pins in session.arrivals.items():
+        by_part = {}
+        for pin, (part, early, late) in pins.items():
+            by_part.setdefault(part, {})[pin] = midway(early, late)
+        groups[clock] = by_part
+    return groups
+
+
+def spread_of(times):
+    earliest = min(times, key=times.get)
+    latest = max(times, key=times.get)
+    return times[latest] - times[earliest], earliest, latest
+
+
+def clock_table(sessions):
+    order = parts_of(sessions)
+    slow = clock_groups(sessions[("ss", "func")])
+    fast = clock_groups(sessions[("ff", "func")])
+    if sorted(slow) != sorted(fast):
+        raise FlatError("the SS and FF sessions time different clocks")
+    rows = []
+    spreads = {}
+    for clock in sorted(slow):
+        parts = [part for part in order if part in slow[clock]]
+        groups = [(part_label(part), slow[clock][part], fast[clock].get(part, {})) for part in parts]
+        every_slow = {pin: time for part in parts for pin, time in slow[clock][part].items()}
+        every_fast = {pin: time for part in parts for pin, time in fast[clock].get(part, {}).items()}
+        groups.append(("cluster", every_slow, every_fast))
+        for label, times_slow, times_fast in groups:
+            if sorted(times_slow) != sorted(times_fast):
+                raise FlatError(f"{clock} reaches different flops of {label} at SS and FF")
+            row = [clock, label, len(times_slow)]
+            for times in (times_slow, times_fast):
+                spread, earliest, latest = spread_of(times)
+                row += [f"{times[earliest]:.1f}", f"{times[latest]:.1f}", f"{spread:.1f}"]
+            rows.append(row)
+        spreads[clock] = (spread_of(every_slow)[0], spread_of(every_fast)[0])
+
+    shift = {}
+    for clock in sorted(slow):
+        figures = []
+        for corner in CORNERS:
+            groups = clock_groups(sessions[(corner, "shift")]).get(clock, {})
+            times = {pin: time for part in groups.values() for pin, time in part.items()}
+            figures.append(spread_of(times)[0] if times else None)
+        shift[clock] = tuple(figures)
+
+    text = ("The clock arrival at the flops, midway between early and late, is listed below in ps for the func "
+            f"mode. The spread (latest less earliest) across the cluster must stay within {SPREAD_LIMIT_PS:.0f} ps at "
+            "SS and FF.\n\n")
+    text += rst_table(["Clock", "Part", "Flops", "SS earliest", "SS latest", "SS spread",
+                       "FF earliest", "FF latest", "FF spread"], rows)
+    text += "\n\n"
+    figures = [f"the spread of {clock} is {slow_spread:.1f} ps at SS and {fast_spread:.1f} ps at FF"
+               for clock, (slow_spread, fast_spread) in spreads.items()]
+    text += f"Across the cluster {', and '.join(figures)}. "
+    same = all(None not in shift[clock] and all(abs(value - func) < 0.05 for value, func in zip(shift[clock], spreads[clock]))
+               for clock in spreads)
+    if same:
+        text += "The shift mode gives the same spreads.\n"
+    else:
+        for clock, figures in shift.items():
+            shown = [f"{value:.1f} ps" if value is not None else "no flops" for value in figures]
+            text += f"In shift mode the spread of {clock} is {shown[0]} at SS and {shown[1]} at FF. "
+        text = text.rstrip() + "\n"
+    return text
+
+
+def write_arrivals(sessions, file):
+    slow = sessions[("ss", "func")].arrivals
+    fast = sessions[("ff", "func")].arrivals
+    lines = ["# clock part pin ss_early ss_late ss_midway ff_early ff_late ff_midway (ps, func mode)"]
+    for clock in sorted(slow):
+        for pin, (part, early, late) in sorted(slow[clock].items(), key=lambda item: (item[1][0], item[0])):
+            fast_part, fast_early, fast_late = fast[clock][pin]
+            lines.append(f"{clock} {part_label(part)} {pin} {early:.2f} {late:.2f} {midway(early, late):.2f} "
+                         f"{fast_early:.2f} {fast_late:.2f} {midway(fast_early, fast_late):.2f}")
+    Path(file).write_text("\n".join(lines) + "\n")
+
+
+def write_paths(sessions, file):
+    lines = []
+    for mode in MODES:
+        for corner in CORNERS:
+            session = sessions[(corner, mode)]
+            for check in CHECKS[corner]:
+                for part in parts_of(sessions):
+                    path = session.slack[(part, check)]
+                    if path is None:
+                        lines.append(f"{mode} {corner} {check} {part_label(part)}: no constrained path")
+                    else:
+                        lines.append(f"{mode} {corner} {check} {part_label(part)}: {path.slack:.2f} ps on {path.clock}, "
+                                     f"{path.start} to {path.end}")
+    Path(file).write_text("\n".join(lines) + "\n")
+
+
+def make_tables(arguments):
+    sessions = read_sessions(arguments.sessions)
+    orientations = read_orientations(arguments.def_file, parts_of(sessions)[:-1])
+    text = "\n".join([inputs_table(sessions), annotation_table(sessions),
+                      slack_table(sessions, orientations), clock_table(sessions)])
+    Path(arguments.tables).write_text(text)
+    write_paths(sessions, arguments.paths)
+    write_arrivals(sessions, arguments.arrivals)
+    print(text)
+
+
+# ============================================================================
+# Check
+# ============================================================================
+
+def check(arguments):
+    sessions = read_sessions(arguments.sessions)
+    failures = []
+    for mode in MODES:
+        for corner in CORNERS:
+            session = sessions[(corner, mode)]
+            for check_name in CHECKS[corner]:
+                for part in parts_of(sessions):
+                    path = session.slack[(part, check_name)]
+                    if path is None:
+                        failures.append(f"slack: {part_label(part)} {mode} {corner} {check_name}: no constrained path")
+                    elif path.slack < 0:
+                        failures.append(f"slack: {part_label(part)} {mode} {corner} {check_name} {path.slack:.2f} ps "
+                                        f"({path.start} to {path.end})")
+            if session.unclocked:
+                failures.append(f"unclocked: {mode} {corner}: {session.unclocked} flops reached by no clock")
+            if not session.arrivals:
+                failures.append(f"spread: {mode} {corner}: no clock reaches a flop")
+            for clock, groups in clock_groups(session).items():
+                times = {pin: time for part in groups.values() for pin, time in part.items()}
+                spread, earliest, latest = spread_of(times)
+                if spread > SPREAD_LIMIT_PS:
+                    failures.append(f"spread: {clock} {mode} {corner} {spread:.1f} ps, over the limit of "
+                                    f"{SPREAD_LIMIT_PS:.0f} ps (earliest {earliest} at {times[earliest]:.1f}, "
+                                    f"latest {latest} at {times[latest]:.1f})")
+    source = sessions[("ss", "func")].sources.get("cluster_spef")
+    if source:
+        print(f"flat-check: the cluster's parasitics are {source}")
+    for failure in failures:
+        print(f"flat-check: {failure}")
+    if failures:
+        print(f"flat-check: FAIL, {len(failures)} findings")
+        return 1
+    print("flat-check: PASS, no negative slack and every spread within "
+          f"{SPREAD_LIMIT_PS:.0f} ps in {len(sessions)} sessions")
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest="command", required=True)
+    tables = commands.add_parser("tables")
+    tables.add_argument("--def", dest="def_file", required=True)
+    tables.add_argument("--tables", required=True)
+    tables.add_argument("--paths", required=True)
+    tables.add_argument("--arrivals", required=True)
+    tables.add_argument("sessions", nargs="+")
+    checking = commands.add_parser("check")
+    checking.add_argument("sessions", nargs="+")
+    arguments = parser.parse_args()
+    try:
+        if arguments.command == "tables":
+            make_tables(arguments)
+            return 0
+        return check(arguments)
+    except FlatError as error:
+        print(f"flat: {error}", file=sys.stderr)
+        return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
