@@ -20,4 +20,7 @@ Run         Commit   Level   Stage        WNS ps  TNS ps  Hold ps  Overflow DRC 
 xrf_depth   495a45e  tile    synthesis    -109    n/a     n/a      n/a      n/a    4,669 (cells)
 place_1     f0b312a  tile    placement    0       0       -6.6     n/a      n/a    9,558 (core)
 place_1     f0b312a  cluster placement    0       0       +0.7     n/a      n/a    104,446 (core)
+route_1     0cf89a5  tile    sign-off     +30.7   0       +8.7     0        0      9,558 (core)
+route_1     0cf89a5  cluster sign-off     -44.9   -205    -20.7    0        0      104,446 (core)
+flat_1      0cf89a5  flat    flat timing  -27.2   n/a     +1.3     n/a      n/a    n/a
 =========== ======== ======= ============ ======= ======= ======== ======== ====== ===============
