@@ -414,6 +414,17 @@ signoff-early: tile-place tile-views tile-abstract cluster-place
 	$(SIGNOFF) run signoff/cluster.toml --early $(CLUSTER)/7_place.def -D tile_views=$(TILE)/views \
 	    --out $(SIGNOFF_OUT)/cluster-early
 
+# Every level to GDS, then the whole sign-off of each level, tile first,
+# and the project's own checks. Runs outside CI; each miss is listed in
+# signoff/pending.
+.PHONY: signoff
+signoff: tile-handoff cluster-gds
+	$(SIGNOFF) run signoff/tile.toml --out $(SIGNOFF_OUT)/tile-full
+	$(SIGNOFF) run signoff/tile.toml -D placement=my --only ir --out $(SIGNOFF_OUT)/tile-ir-my
+	$(SIGNOFF) run signoff/cluster.toml --out $(SIGNOFF_OUT)/cluster-full
+	$(MAKE) check-floorplan check-scan-shift check-fourstate
+	$(MAKE) flat-timing flat-check FLAT_CLUSTER_STAGE=12_final
+
 # Each layout stage writes its DEF beside its database
 $(TILE)/%.def: $(TILE)/%.odb ;
 $(CLUSTER)/%.def: $(CLUSTER)/%.odb ;
