@@ -74,7 +74,7 @@ name   = "murre_tile"
 lef    = "$tile_views/murre_tile.lef"
 lib    = { slow = "$tile_views/murre_tile_ss.lib", typical = "$tile_views/murre_tile_tt.lib", fast = "$tile_views/murre_tile_ff.lib" }
 gds    = "build/tile/handoff/murre_tile.gds"
-report = "build/signoff-runs/tile-full2/report.json"
+report = "build/signoff-runs/tile-full/report.json"
 
 # ============================================================================
 # Power
