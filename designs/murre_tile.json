@@ -71,6 +71,7 @@
       "+test=stream_backpressure",
       "+test=errors",
       "+test=links",
+      "+test=tile_sweep",
       "+test=random +seed=1"
     ],
     "timescale": "1ns/1ps"

@@ -284,6 +284,262 @@ package kpc_kernels_pkg;
   endfunction
 
   // ==========================================================================
+  // Link bursts
+  // ==========================================================================
+
+  localparam int BURST_DELAY = 60;
+
+  // Every tile sends four words to each neighbour, waits so that the words
+  // fill the neighbour's input and its own output queue, reads four from
+  // each into its A entries and pushes their sum. Ends with the HALT word.
+  function automatic void link_burst(ref word_t w[$], input int row, int salt);
+    bit north = row < 3;
+    bit south = row > 0;
+    int d     = north ? NORTH : SOUTH;
+    int self;
+
+    // Four words each way, FWD changing every word
+    if (north && south) begin
+      for (int i = 0; i < 4; i++)
+        w.push_back(iw((i == 3) ? setlc(1, BURST_DELAY) : SEQ_NEXT,
+                       alu(OP_ADD, SRC_FWD0, SRC_IMM, DST_NONE, 7 + salt),
+                       alu(OP_ADD, SRC_FWD1, SRC_IMM, DST_NONE, -11 - i),
+                       stl(NORTH, SD_FWD), stl(SOUTH, SD_FWD)));
+    end else begin
+      for (int i = 0; i < 2; i++)
+        w.push_back(iw((i == 1) ? setlc(1, BURST_DELAY) : SEQ_NEXT,
+                       alu(OP_ADD, SRC_FWD0, SRC_IMM, DST_NONE, 13 + salt),
+                       alu(OP_XOR, SRC_FWD1, SRC_IMM, DST_NONE, 21 + i),
+                       stl(d, SD_FWD), stl(d, SD_FWD)));
+    end
+    self = w.size();
+    w.push_back(iw(seq(SQ_LOOP1, self)));
+
+    // North words into slot 0 and south words into slot 1, or, at a column
+    // end, slot 0 and slot 1 in turn
+    if (north && south) begin
+      for (int i = 0; i < 4; i++)
+        w.push_back(iw(SEQ_NEXT, ALU_NOP, ALU_NOP, ldl(NORTH, dst_a(i)), ldl(SOUTH, dst_a(i))));
+    end else begin
+      for (int i = 0; i < 2; i++)
+        w.push_back(iw(SEQ_NEXT, ALU_NOP, ALU_NOP, ldl(d, dst_a(i)), ldl(d, dst_a(i))));
+    end
+    for (int i = 0; i < ((north && south) ? 4 : 2); i++)
+      w.push_back(iw(SEQ_NEXT, alu(OP_ADD, 3'(i), SRC_FWD0), alu(OP_ADD, 3'(i), SRC_FWD1)));
+    w.push_back(iw(seq(SQ_HALT), ALU_NOP, ALU_NOP, sts(0, SD_FWD), sts(1, SD_FWD)));
+  endfunction
+
+  // ==========================================================================
+  // Output bursts and multiplies in flight
+  // ==========================================================================
+
+  // Pushes count words from FWD, counted by LC1
+  function automatic void output_burst(ref word_t w[$], input int count, int salt);
+    w.delete();
+    w.push_back(iw(setlc(1, count - 1), pass_imm(DST_NONE, 16 * salt + 1), pass_imm(DST_NONE, 16 * salt + 2)));
+    w.push_back(iw(seq(SQ_LOOP1, 1), alu(OP_ADD, SRC_FWD0, SRC_IMM, DST_NONE, 3),
+                   alu(OP_ADD, SRC_FWD1, SRC_IMM, DST_NONE, 5 + salt), sts(0, SD_FWD), sts(1, SD_FWD)));
+    w.push_back(iw(seq(SQ_HALT)));
+  endfunction
+
+  // An endless loop in which one slot counts in its ORF A0 and FWD, and the
+  // other multiplies the count before each word by 1 into its B1, B2 and B3
+  // in turn. No word waits, so the B entries trail the count by exactly the
+  // multiply latency.
+  function automatic void multiply_loop(ref word_t w[$], input int slot);
+    logic [35:0] count = alu(OP_ADD, SRC_ORF0, SRC_IMM, dst_a(0), 1);
+    w.delete();
+    if (slot == 0)
+      w.push_back(iw(SEQ_NEXT, pass_imm(dst_b(0), 1), pass_imm(dst_a(0), 0)));
+    else
+      w.push_back(iw(SEQ_NEXT, pass_imm(dst_a(0), 0), pass_imm(dst_b(0), 1)));
+    for (int e = 1; e < 4; e++) begin
+      logic [35:0] product = alu(OP_MUL, (slot == 0) ? SRC_FWD1 : SRC_FWD0, SRC_ORF0, dst_b(e));
+      w.push_back(iw((e == 3) ? seq(SQ_JUMP, 1) : SEQ_NEXT,
+                     (slot == 0) ? product : count, (slot == 0) ? count : product));
+    end
+  endfunction
+
+  // ==========================================================================
+  // Tile sweep
+  // ==========================================================================
+
+  // Address register set-up of the sweep. Limits are spread over all ten
+  // bits. A limit with bit 7 clear gets a start that differs from it only
+  // in bit 7. CUR starts one stride before the limit.
+  function automatic ar_setup_t sweep_ar(int k, int slot, int ar);
+    int limit  = (137 + 211 * ar + 67 * slot + 29 * k) % 1024;
+    int stride = (ar % 2 == 0) ? 3 + ar + slot : -(2 + ar + k % 3);
+    int start  = ((limit & 128) != 0) ? (limit + 301 + 13 * ar) % 1024 : (limit | 128);
+    return ar_config(slot, ar, (limit - stride) & 1023, stride & 1023, start, limit);
+  endfunction
+
+  // Tile 0 sweeps every address register, the others two in each slot,
+  // in turn
+  function automatic bit sweep_tests_ar(int k, int ar);
+    return k == 0 || (ar - k) % 4 == 0 || (ar - k - 1) % 4 == 0;
+  endfunction
+
+  // ORF entry e of a slot: A entries hold the CUR start values, B0 the XRF
+  // fill step
+  function automatic logic [31:0] sweep_orf(int k, int slot, int e);
+    if (e < 4)
+      return {4'(k), 4'(slot), 4'(e), 10'd0, 10'(sweep_ar(k, slot, e).cur)};
+    if (e == 4)
+      return 32'h0103_0507 * 32'(2 * k + slot + 1);
+    return 32'h9E37_79B9 ^ {8'(k), 8'(slot), 8'(e), 8'h5A};
+  endfunction
+
+  // First block, in half 0: prefetch of the second block, ORF out, XRF
+  // filled, DMEM filled with its own addresses, then four loads through each
+  // address register swept, across its wrap
+  function automatic void sweep_first(ref word_t w[$], input int k);
+    int swept [$];
+    w.delete();
+    for (int e = 0; e < 9; e++) begin
+      logic [35:0] a   = ALU_NOP;
+      logic [15:0] sq  = SEQ_NEXT;
+      logic [19:0] l   = (e > 0) ? sts(1, SD_FWD) : LS_NONE;
+      if (e == 0) begin
+        a  = alu(OP_PASS, SRC_ORF0);
+        sq = seq(SQ_PREFETCH, 0, 1);
+      end else if (e < 4)
+        a = alu(OP_PASS, 3'(e));
+      else if (e < 8)
+        a = alu(OP_OR, SRC_IMM, 3'(e - 4));
+      else begin
+        a  = pass_imm(DST_XI0, 0);
+        sq = setlc(1, XRF_DEPTH - 1);
+      end
+      w.push_back(iw(sq, a, a, (e > 0) ? sts(0, SD_FWD) : LS_NONE, l));
+    end
+    w.push_back(iw(seq(SQ_LOOP1, w.size()),
+                   alu(OP_ADD, SRC_FWD0, SRC_ORF0, DST_XRF, 0, 6'd0, xind(0, 1)),
+                   alu(OP_ADD, SRC_FWD1, SRC_ORF0, DST_XRF, 0, 6'd0, xind(0, 1))));
+    w.push_back(iw(setlc(0, DMEM_SIZE / 2 - 1), pass_imm(dst_cur(3), 0), pass_imm(dst_cur(3), 1)));
+    w.push_back(iw(seq(SQ_LOOP0, w.size()),
+                   alu(OP_ADD, SRC_FWD0, SRC_IMM, dst_cur(3), 2), alu(OP_ADD, SRC_FWD1, SRC_IMM, dst_cur(3), 2),
+                   st(3, 0, SD_FWD), st(3, 0, SD_FWD)));
+    for (int a = 0; a < 4; a++)
+      if (sweep_tests_ar(k, a))
+        swept.push_back(a);
+    w.push_back(iw(SEQ_NEXT, alu(OP_PASS, 3'(swept[0]), SRC_ORF0, dst_cur(swept[0])),
+                   alu(OP_PASS, 3'(swept[0]), SRC_ORF0, dst_cur(swept[0]))));
+    foreach (swept[i])
+      for (int j = 0; j < 4; j++) begin
+        int          a    = swept[i];
+        logic [35:0] next = ALU_NOP;
+        if (i + 1 < swept.size() && j == 0)
+          next = alu(OP_PASS, 3'(swept[i + 1]), SRC_ORF0, dst_cur(swept[i + 1]));
+        // The last word puts CUR3 on bank 0 in slot 0 and bank 1 in slot 1
+        if (i + 1 == swept.size() && j == 3)
+          w.push_back(iw(seq(SQ_JUMP, 32), pass_imm(dst_cur(3), 8), pass_imm(dst_cur(3), 13),
+                         ld(a, 1, DST_XRF, 16 + 4 * a + j), ld(a, 1, DST_XRF, 16 + 4 * a + j)));
+        else
+          w.push_back(iw(SEQ_NEXT, next, next, ld(a, 1, DST_XRF, 16 + 4 * a + j), ld(a, 1, DST_XRF, 16 + 4 * a + j)));
+      end
+  endfunction
+
+  // Store data from XRF at this address, with no ALU operation
+  function automatic logic [35:0] xaddr(int address);
+    return alu(OP_NOP, SRC_ORF0, SRC_ORF0, DST_NONE, 0, xdir(address));
+  endfunction
+
+  // Load/store slot s alone, the other slot idle
+  function automatic word_t one_slot(int slot, logic [19:0] l, logic [35:0] a = ALU_NOP,
+                                     logic [15:0] sq = SEQ_NEXT);
+    return (slot == 0) ? iw(sq, a, ALU_NOP, l, LS_NONE) : iw(sq, ALU_NOP, a, LS_NONE, l);
+  endfunction
+
+  // Cycles between the timed output words of the second block
+  localparam int SWEEP_GAPS [6] = '{5, 5, 4, 4, 5, 5};
+
+  // Second block, in half 1. Each wait is met by one slot alone, so that
+  // the other slot's wait cannot stand in for it: loads against the XRF
+  // write port, XR right behind a load, link words from an entry that the
+  // word before loads, then a word that waits for input and reads the
+  // entry that it loads, and waits whose length shows at the output.
+  // Prefetches the third block into half 0 and jumps there.
+  function automatic void sweep_second(ref word_t w[$], input int row);
+    int first_link  = (row < 3) ? NORTH : SOUTH;
+    int second_link = (row > 0) ? SOUTH : NORTH;
+    w.delete();
+    // The ALU write two words after a load waits for the write port
+    for (int s = 0; s < 2; s++) begin
+      w.push_back(one_slot(s, ld(3, 0, DST_XRF, 3), ALU_NOP, (s == 0) ? seq(SQ_PREFETCH, 0, 2) : SEQ_NEXT));
+      w.push_back(iw());
+      w.push_back(iw(SEQ_NEXT, pass_xrf(55 + s, xdir(4 + 5 * s)), pass_xrf(66 + s, xdir(4 + 5 * s))));
+    end
+    // XR right behind a load of its entry
+    for (int s = 0; s < 2; s++) begin
+      w.push_back(one_slot(s, ld(3, 0, DST_XRF, 10)));
+      w.push_back(one_slot(s, LS_NONE, xread(xdir(10))));
+    end
+    w.push_back(iw(SEQ_NEXT, ALU_NOP, ALU_NOP, sts(0, SD_XR), sts(1, SD_XR)));
+    // One word to a neighbour from each slot, read by it in its third block
+    w.push_back(one_slot(0, ld(3, 0, DST_XRF, 13)));
+    w.push_back(iw(SEQ_NEXT, xaddr(13), ALU_NOP, stl(first_link, SD_XRF), ld(3, 0, DST_XRF, 13)));
+    w.push_back(one_slot(1, stl(second_link, SD_XRF), xaddr(13)));
+    // Waits for input, then reads entry 6 before the word's own load of it
+    w.push_back(iw(SEQ_NEXT, xread(xdir(6)), xread(xdir(6)), lds(1, DST_XRF, 6), lds(0, DST_XRF, 6)));
+    // Timed output words, the cycles between them in SWEEP_GAPS: load
+    // behind load on one ORF entry, load behind multiply, XRF load behind
+    // XRF load, each in slot 0 and then in slot 1. The ORF loads name XRF
+    // entry 11 in their unused field.
+    w.push_back(iw(SEQ_NEXT, ALU_NOP, ALU_NOP, sts(0, SD_XR), sts(1, SD_XR)));
+    for (int s = 0; s < 2; s++) begin
+      w.push_back(one_slot(s, ld(3, 0, dst_b(3), 11)));
+      w.push_back(one_slot(s, ld(3, 0, dst_b(3), 11)));
+      w.push_back(iw(SEQ_NEXT, (s == 1) ? alu(OP_MUL, SRC_ORF1, SRC_ORF1, dst_b(2)) : ALU_NOP, ALU_NOP,
+                     sts(0, SD_FWD), sts(1, SD_FWD)));
+    end
+    w.push_back(one_slot(0, ld(3, 0, dst_b(2), 11)));
+    w.push_back(iw(SEQ_NEXT, ALU_NOP, alu(OP_MULU, SRC_ORF2, SRC_ORF1, dst_b(2)), sts(0, SD_FWD), sts(1, SD_FWD)));
+    w.push_back(one_slot(1, ld(3, 0, dst_b(2), 11)));
+    w.push_back(iw(SEQ_NEXT, ALU_NOP, ALU_NOP, sts(0, SD_FWD), sts(1, SD_FWD)));
+    for (int s = 0; s < 2; s++) begin
+      w.push_back(one_slot(s, ld(3, 0, DST_XRF, 12)));
+      w.push_back(one_slot(s, ld(3, 0, DST_XRF, 12)));
+      w.push_back(iw((s == 1) ? seq(SQ_JUMP, 0) : SEQ_NEXT, ALU_NOP, ALU_NOP, sts(0, SD_FWD), sts(1, SD_FWD)));
+    end
+  endfunction
+
+  // Words that tile k receives from a direction in the sweep
+  function automatic int sweep_link_words(int k, int direction);
+    int row = k / 2;
+    if (direction == NORTH)
+      return (row == 3) ? 0 : (row == 2) ? 2 : 1;
+    return (row == 0) ? 0 : (row == 1) ? 2 : 1;
+  endfunction
+
+  // Third block, in half 0: two-cycle words whose ALU write meets a load
+  // of the word before, one for each slot, the neighbours' words into XRF
+  // entries 13 and 14, and the XRF dump, which starts at word dump
+  function automatic void sweep_third(ref word_t w[$], input int k, output int dump);
+    int north = sweep_link_words(k, NORTH);
+    int south = sweep_link_words(k, SOUTH);
+    w.delete();
+    w.push_back(iw(SEQ_NEXT, pass_imm(dst_cur(0), 4), pass_imm(dst_cur(0), 12), ld(3, 0, DST_XRF, 5), LS_NONE));
+    w.push_back(iw(SEQ_NEXT, pass_xrf(77, xdir(7)), ALU_NOP, ld(3, 0, dst_a(0)), ld(0, 0, dst_a(0))));
+    w.push_back(iw(SEQ_NEXT, ALU_NOP, ALU_NOP, LS_NONE, ld(3, 0, DST_XRF, 5)));
+    w.push_back(iw(SEQ_NEXT, ALU_NOP, pass_xrf(88, xdir(7)), ld(0, 0, dst_a(0)), ld(0, 0, dst_a(0))));
+    // North words land in slot 0, south words in slot 1, two of one
+    // direction in one word
+    if (north == 2)
+      w.push_back(iw(SEQ_NEXT, ALU_NOP, ALU_NOP, ldl(NORTH, DST_XRF, 13), ldl(NORTH, DST_XRF, 14)));
+    if (south == 2)
+      w.push_back(iw(SEQ_NEXT, ALU_NOP, ALU_NOP, ldl(SOUTH, DST_XRF, 13), ldl(SOUTH, DST_XRF, 14)));
+    if (north == 1 || south == 1)
+      w.push_back(iw(SEQ_NEXT, ALU_NOP, ALU_NOP, (north == 1) ? ldl(NORTH, DST_XRF, 14) : LS_NONE,
+                     (south == 1) ? ldl(SOUTH, DST_XRF, 13) : LS_NONE));
+    dump = w.size();
+    w.push_back(iw(SEQ_NEXT, pass_imm(DST_XI0, 0), pass_imm(DST_XI0, 0)));
+    w.push_back(iw(setlc(0, XRF_DEPTH - 1), xread(xind(0, 1)), xread(xind(0, 1))));
+    w.push_back(iw(seq(SQ_LOOP0, w.size()), xread(xind(0, 1)), xread(xind(0, 1)), sts(0, SD_XR), sts(1, SD_XR)));
+    w.push_back(iw(seq(SQ_HALT)));
+  endfunction
+
+  // ==========================================================================
   // Random kernels
   // ==========================================================================
 

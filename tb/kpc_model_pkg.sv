@@ -180,7 +180,9 @@ package kpc_model_pkg;
         k_pf_addr[n] = 0;
         k_pf_ctl[n]  = 0;
       end
-      k_start_pc     = 0;
+      // START_PC is reset to 0 like the PC
+      start_pc       = 0;
+      k_start_pc     = 1;
       k_dmem_addr    = 0;
       pc             = 0;
       running        = 0;

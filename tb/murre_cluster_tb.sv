@@ -527,6 +527,44 @@ module murre_cluster_tb;
     clocks(8);
   endtask
 
+  // Fills one half of every tile at once. Each burst holds after its first
+  // beat until the block of tile 7 has ended, so that the other tiles see
+  // the end of a block that is not theirs while their own is open.
+  task automatic load_together(word_t kernels[TILES][$], int half);
+    int beats [TILES];
+    int waited = 0;
+    bit held;
+    for (int k = 0; k < TILES; k++) begin
+      set_descriptor(k, half, place(kernels[k]), kernels[k].size(), half);
+      beats[k]             = u_mem.beat_count[k];
+      u_mem.pause_after[k] = 1;
+    end
+    for (int k = 0; k < TILES; k++)
+      reg_write(k, 8'h10, half);
+    do begin
+      @(posedge clk);
+      waited++;
+      held = 1;
+      for (int k = 0; k < TILES; k++)
+        if (u_mem.beat_count[k] == beats[k])
+          held = 0;
+    end while (!held && waited < 4000);
+    u_mem.pause_after[TILES - 1] = -1;
+    while (!u_mem.idle(TILES - 1) && waited < 8000) begin
+      @(posedge clk);
+      waited++;
+    end
+    for (int k = 0; k < TILES; k++)
+      u_mem.pause_after[k] = -1;
+    while (!u_mem.all_idle() && waited < 12000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 12000 || !held)
+      fail("blocks loaded together never filled");
+    clocks(8);
+  endtask
+
   task automatic apply_ar(int k, ar_setup_t setups[$]);
     foreach (setups[i]) begin
       bit [7:0] base = 8'(8'h20 + 16 * setups[i].slot + 4 * setups[i].ar);
@@ -537,8 +575,11 @@ module murre_cluster_tb;
     end
   endtask
 
+  // START_PC is written only when it holds another value
   task automatic start_tile(int k, int pc);
-    reg_write(k, 8'h03, pc);
+    tile_model t = model.tile[k];
+    if (t.start_pc != 6'(pc))
+      reg_write(k, 8'h03, pc);
     reg_write(k, 8'h01, 1);
   endtask
 
@@ -696,6 +737,13 @@ module murre_cluster_tb;
         t.stop_pc = -1;
       end
     void'(model.run());
+  endfunction
+
+  function automatic int model_outputs();
+    int total = 0;
+    for (int k = 0; k < TILES; k++)
+      total += model.tile[k].out_queue.size();
+    return total;
   endfunction
 
   function automatic void check_model();
@@ -1049,6 +1097,11 @@ module murre_cluster_tb;
       reg_check(k, 8'h12, "VALID1 after rst_n");
     end
 
+    // START_PC is reset like the PC. Every tile's last write before the
+    // reset had data 1, which a register without reset would keep.
+    for (int k = 0; k < TILES; k++)
+      reg_check(k, 8'h03, "START_PC after rst_n");
+
     // A block for tile 2 waits until its stale burst has ended
     stream_echo(words, 0, 24, -7, 12);
     set_descriptor(2, 0, place(words), words.size(), 0);
@@ -1216,6 +1269,49 @@ module murre_cluster_tb;
       fail($sformatf("rst_n %s sweep saw one outcome only", fall ? "fall" : "rise"));
   endtask
 
+  // Tiles 0 and 1 multiply in an endless loop when rst_n takes effect, in
+  // slot 0 and slot 1. The ORF has no reset, so it shows afterwards which
+  // products landed: never that of the last word executed, whose count is
+  // one less than the counter.
+  task automatic multiply_reset();
+    word_t     words [$];
+    bit        got;
+    bit        error;
+    bit [31:0] data;
+    for (int k = 0; k < 2; k++) begin
+      multiply_loop(words, k);
+      load_half(k, 0, words);
+      // The model must not run an endless loop, so the start goes past it
+      reg_raw(1, k, 8'h03, 32'd0, got, error, data);
+      reg_raw(1, k, 8'h01, 32'd1, got, error, data);
+    end
+    clocks(300);
+    core_reset(0);
+    clocks(12);
+    core_reset(1);
+    model.reset_all();
+    scratch_expected = 0;
+    wait_ring_ready();
+    for (int k = 0; k < 2; k++) begin
+      bit [31:0] count;
+      bit [31:0] newest = 0;
+      reg_read(k, 8'(8'h80 + 8 * (1 - k)), count);
+      for (int e = 1; e < 4; e++) begin
+        reg_read(k, 8'(8'h84 + 8 * k + e), data);
+        if (data > newest)
+          newest = data;
+      end
+      $display("NOTE tile %0d at rst_n: count %0d, newest product %0d", k, count, newest);
+      checks++;
+      if (count < 100 || newest + 4 < count)
+        fail($sformatf("tile %0d: multiply loop not running at rst_n (count %0d, product %0d)", k, count,
+                       newest));
+      else if (newest + 1 >= count)
+        fail($sformatf("tile %0d: product %0d of the last word before rst_n landed (count %0d)", k, newest,
+                       count));
+    end
+  endtask
+
   task automatic test_rst_ring();
     word_t     words [$];
     int        tiles [$];
@@ -1226,6 +1322,7 @@ module murre_cluster_tb;
     bit [31:0] data;
     realtime   base;
 
+    multiply_reset();
     sweep(1, 10, 14);
     sweep(0, -31, 14);
     scratch_expected = 0;
@@ -1332,7 +1429,75 @@ module murre_cluster_tb;
     check_tile(1, CHECK_KERNEL);
     reg_check(TARGET_SPINE, 8'h04, "IN_WORDS");
     reg_check(TARGET_SPINE, 8'h05, "OUT_WORDS");
+    output_fill();
   endtask
+
+  // Every tile pushes OUTPUT_BURST words while m_axis_tready is held at 0,
+  // which fills its output queue and its row buffer to their depth. The
+  // shorter kernel replaces the longer one of tiles 0 and 1 in half 0.
+  localparam int OUTPUT_BURST = 10;
+
+  task automatic output_fill();
+    word_t words [$];
+    int    first;
+
+    u_sink.ready_percent = 0;
+    clocks(4);
+    first = u_sink.received_order.size();
+    for (int k = 0; k < TILES; k++) begin
+      output_burst(words, OUTPUT_BURST, k);
+      load_half(k, 0, words);
+    end
+    for (int k = 0; k < TILES; k++)
+      start_tile(k, 0);
+    void'(model.run());
+    clocks(100);
+    u_sink.ready_percent = 100;
+    wait_outputs(model_outputs(), 500);
+    for (int k = 0; k < TILES; k++)
+      check_outputs(k);
+    for (int k = 0; k < 2; k++) begin
+      wait_halted(k);
+      reg_check(k, 8'h11, "VALID0 after a shorter block");
+    end
+    check_turns(first);
+  endtask
+
+  // The two tiles of a row take turns on the down-bus: while both still
+  // have words to send, neither sends more than two in a row. The words
+  // that the foot's landing queue and port register took before the
+  // release are skipped.
+  localparam int FOOT_WORDS = 5;
+
+  function automatic void check_turns(int first);
+    for (int row = 0; row < TILES / 2; row++) begin
+      int left [2];
+      int run     = 0;
+      int last    = -1;
+      int longest = 0;
+      left[0] = OUTPUT_BURST;
+      left[1] = OUTPUT_BURST;
+      for (int i = first; i < u_sink.received_order.size(); i++) begin
+        int k = u_sink.received_order[i];
+        if (k / 2 != row)
+          continue;
+        if (i < first + FOOT_WORDS) begin
+          left[k % 2]--;
+          continue;
+        end
+        if (left[0] > 0 && left[1] > 0) begin
+          run = (k == last) ? run + 1 : 1;
+          if (run > longest)
+            longest = run;
+        end
+        last = k;
+        left[k % 2]--;
+      end
+      checks++;
+      if (longest > 2)
+        fail($sformatf("row %0d: %0d words of one tile in a row while the other waited", row, longest));
+    end
+  endfunction
 
   // ==========================================================================
   // errors: fetch errors, refusals, illegal words, register errors, column ends
@@ -1547,25 +1712,121 @@ module murre_cluster_tb;
       w.push_back(iw(SEQ_NEXT, ALU_NOP, ALU_NOP, ldl(NORTH, dst_a(2)), ldl(SOUTH, dst_a(2))));
       w.push_back(iw(seq(SQ_LOOP0, 2), alu(OP_ADD, SRC_ORF2, SRC_FWD1), alu(OP_ADD, SRC_ORF2, SRC_FWD0)));
     end
-    w.push_back(iw(seq(SQ_HALT)));
+    link_burst(w, row, salt);
   endfunction
 
   task automatic test_links();
-    word_t words [$];
+    word_t words   [$];
+    word_t kernels [TILES][$];
     for (int k = 0; k < TILES; k++) begin
       link_kernel(words, k / 2, k);
-      load_half(k, 0, words);
+      kernels[k] = words;
     end
+    load_together(kernels, 0);
     for (int k = 0; k < TILES; k++)
       start_tile(k, 0);
     void'(model.run());
     for (int k = 0; k < TILES; k++)
       wait_halted(k);
-    wait_outputs(2 * LINK_ROUNDS, 200);
+    wait_outputs(model_outputs(), 200);
     for (int k = 0; k < TILES; k++) begin
       check_outputs(k);
       check_tile(k, CHECK_LIGHT);
     end
+  endtask
+
+  // ==========================================================================
+  // tile_sweep: registers, address registers and XRF hazards in every tile
+  // ==========================================================================
+
+  // First timed output word of the sweep kernel, after the ORF (8) and the
+  // first XR word
+  localparam int SWEEP_TIMED = 9;
+
+  task automatic test_tile_sweep();
+    bit [7:0]  unmapped [6] = '{8'h07, 8'h13, 8'h1C, 8'h94, 8'hA2, 8'hFF};
+    bit [7:0]  read_only [5] = '{8'h00, 8'h02, 8'h04, 8'h11, 8'h18};
+    word_t     first  [$];
+    word_t     second [$];
+    word_t     third  [$];
+    int        dump;
+    int        waited = 0;
+    bit        ready;
+
+    for (int k = 0; k < TILES; k++) begin
+      reg_expect(0, k, unmapped[k % 6], 32'd0, "unmapped");
+      reg_expect(1, k, read_only[k % 5], 32'h0000_0001, "read-only");
+      reg_write(k, 8'hA0, 32'(100 + 7 * k));
+      reg_write(k, 8'hA1, 32'hD0D0_0000 | 32'(k));
+      for (int s = 0; s < 2; s++) begin
+        for (int e = 0; e < 8; e++)
+          reg_write(k, 8'(8'h80 + 8 * s + e), sweep_orf(k, s, e));
+        for (int a = 0; a < 4; a++)
+          if (sweep_tests_ar(k, a)) begin
+            ar_setup_t ar   = sweep_ar(k, s, a);
+            bit [7:0]  base = 8'(8'h20 + 16 * s + 4 * a);
+            reg_write(k, base + 8'd1, ar.stride);
+            reg_write(k, base + 8'd2, ar.start);
+            reg_write(k, base + 8'd3, ar.limit);
+          end
+      end
+      sweep_first(first, k);
+      sweep_second(second, k / 2);
+      sweep_third(third, k, dump);
+      set_descriptor(k, 1, place(second), second.size(), 1);
+      set_descriptor(k, 2, place(third), third.size(), 0);
+      load_half(k, 0, first);
+    end
+    for (int k = 0; k < TILES; k++)
+      start_tile(k, 0);
+    void'(model.run());
+
+    // Every tile waits for its input word before the timed part
+    do begin
+      @(posedge clk);
+      waited++;
+      ready = 1;
+      for (int k = 0; k < TILES; k++)
+        if (u_sink.received[k].size() < SWEEP_TIMED)
+          ready = 0;
+    end while (!ready && waited < 20000);
+    if (!ready)
+      fail("sweep kernels never reached their input wait");
+
+    // One tile at a time, so that no other output delays the timed words
+    for (int k = 0; k < TILES; k++) begin
+      bit [63:0] data = sample_word();
+      u_source.send(k, data);
+      model_input(k, data);
+      void'(model.run());
+      waited = 0;
+      while (u_sink.received[k].size() < model.tile[k].out_queue.size() && waited < 2000) begin
+        @(posedge clk);
+        waited++;
+      end
+      for (int i = 0; i < $size(SWEEP_GAPS); i++)
+        if (u_sink.received_cycle[k].size() > SWEEP_TIMED + i + 1)
+          expect_equal($sformatf("tile %0d: cycles between timed output words %0d and %0d", k, i, i + 1),
+                       u_sink.received_cycle[k][SWEEP_TIMED + i + 1] - u_sink.received_cycle[k][SWEEP_TIMED + i],
+                       SWEEP_GAPS[i]);
+        else
+          fail($sformatf("tile %0d: timed output word %0d missing", k, i + 1));
+    end
+    for (int k = 0; k < TILES; k++) begin
+      wait_halted(k);
+      check_outputs(k);
+    end
+
+    // Every XRF entry of tile 0 through the register port, then out again
+    sweep_third(third, 0, dump);
+    for (int s = 0; s < 2; s++)
+      for (int e = 0; e < XRF_DEPTH; e++)
+        reg_write(0, 8'(8'h40 + 32 * s + e), {8'hE0 + 8'(s), 8'(e), 16'h5A3C ^ 16'(e * 2741)});
+    start_tile(0, dump);
+    void'(model.run());
+    wait_halted(0);
+    wait_outputs(model_outputs(), 200);
+    check_outputs(0);
   endtask
 
   // ==========================================================================
@@ -1717,6 +1978,7 @@ module murre_cluster_tb;
       "stream_backpressure": test_stream_backpressure();
       "errors":              test_errors();
       "links":               test_links();
+      "tile_sweep":          test_tile_sweep();
       "random":              test_random();
       default:               fail($sformatf("unknown test %s", test_name));
     endcase

@@ -24,6 +24,8 @@ module stream_sink
 
   int          ready_percent = 100;
   bit [63:0]   received [8][$];
+  longint      received_cycle [8][$];
+  bit [2:0]    received_order [$];
   int          received_total;
   int          violations;
   longint      cycle;
@@ -52,8 +54,11 @@ module stream_sink
   end
 
   function automatic void clear_logs();
-    for (int k = 0; k < 8; k++)
+    for (int k = 0; k < 8; k++) begin
       received[k].delete();
+      received_cycle[k].delete();
+    end
+    received_order.delete();
     received_total = 0;
     transfer_cycles.delete();
   endfunction
@@ -106,6 +111,8 @@ module stream_sink
         if ($isunknown(tdest) || $isunknown(tdata))
           fail("m_axis word unknown");
         received[tdest].push_back(tdata);
+        received_cycle[tdest].push_back(cycle);
+        received_order.push_back(tdest);
         received_total++;
         transfer_cycles.push_back(cycle);
       end
