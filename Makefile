@@ -6,6 +6,10 @@
 # a sum of its inputs, which is rewritten only when it differs, and the
 # stage's products depend on that sum alone.
 
+# Where the machine keeps the ASAP7 platform and kits, unless set already
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT  ?= /opt/pdk
+
 include tools/tools.mk
 include tools/sim.mk
 include tools/flat.mk
