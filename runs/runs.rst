@@ -14,6 +14,11 @@ constraints. Before the clock tree it is taken with ideal clocks and
 placement parasitics, and hold is then only indicative. Overflow and DRC
 count are given once a run reaches global and detailed routing.
 
+``runs/signoff.csv`` holds the main figures of the last recorded whole
+sign-off run of each level. It is written by the sign-off command itself
+(``signoff run signoff/tile.toml --record``), which later runs compare
+against, and is not edited by hand.
+
 =========== ======== ======= ============ ======= ======= ======== ======== ====== ===============
 Run         Commit   Level   Stage        WNS ps  TNS ps  Hold ps  Overflow DRC    Area um2
 =========== ======== ======= ============ ======= ======= ======== ======== ====== ===============
@@ -23,4 +28,5 @@ place_1     f0b312a  cluster placement    0       0       +0.7     n/a      n/a 
 route_1     0cf89a5  tile    sign-off     +30.7   0       +8.7     0        0      9,558 (core)
 route_1     0cf89a5  cluster sign-off     -44.9   -205    -20.7    0        0      104,446 (core)
 flat_1      0cf89a5  flat    flat timing  -27.2   n/a     +1.3     n/a      n/a    n/a
+signoff_1   fa46c7a  tile    sign-off     +30.7   0       +8.7     0        0      9,558 (core)
 =========== ======== ======= ============ ======= ======= ======== ======== ====== ===============
