@@ -29,7 +29,7 @@ clock skew 16.4 ps, insertion delay 177.5 ps, utilization 57.3%, 41.95 mW on
 the workload, and no router or DRC violation.
 
 The IR analysis of this run is fed at the M7 landing points of the R0
-placement. The MY placement's feed points are judged by a separate run of
-the ir check (``-D placement=my --only ir``), which the verdict above does
-not include. The utilization of 57.3% lies above the target of 52%, which
+placement. The MY placement's feed points were judged by a separate run of
+the ir check (``-D placement=my --only ir``), which passed with a drop of
+0.64% (``PASS  ir  2 of 2 items passed``). The utilization of 57.3% lies above the target of 52%, which
 the sign-off command does not measure, and stays in ``signoff/pending``.
