@@ -81,9 +81,11 @@ DR10 The tile's IR check is fed along all serious  The cluster's M7 straps are  
      the M7 landing points along the               the IRF. The tile's IR check is fed  2.0%
      tile's M6 to a bank stack (about 2%)          only at the M6 points under them.
      falls in neither.
-DR11 An AXI error response had no defined minor    The half is marked in error, and a   ``errors``
-     outcome.                                      branch into it halts the tile with
-                                                   STATUS.fetch_error.
+DR11 An AXI error response had no defined minor    The half is marked in error, and a   ``errors`` (a branch
+     outcome.                                      word at the PC that is not valid in  into the block and an
+                                                   it halts the tile with               error beat after the
+                                                   STATUS.fetch_error, also while the   branch)
+                                                   tile already waits for it.
 DR12 No room was left north of the top    minor    A 6 um band runs along the north     ``errors`` (column-end
      row for the column-end ties, and a            edge. The ties hold valid and ready  sends and STATUS)
      send past a column end was                    at 0, so such a send is never taken,

@@ -595,7 +595,8 @@ made and STATUS.pf_refused is set.
 
 A beat with an error is not written and marks the half in error. When the
 word at the PC is not valid and its half is in error, the tile halts with
-STATUS.fetch_error.
+STATUS.fetch_error, also when it was already waiting for that word, and PC
+keeps the word's address. The later beats of the block are still written.
 
 6.10 Start and halt
 -------------------

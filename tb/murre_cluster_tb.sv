@@ -1670,6 +1670,207 @@ module murre_cluster_tb;
     u_mem.pause_after[2] = -1;
     wait_block_closed(2);
     reg_check(2, 8'h12, "VALID1 after the block");
+
+    // Phase 3: tile 5 meets an AXI error inside a block that it has entered
+    error_in_entered_block(5);
+  endtask
+
+  // ==========================================================================
+  // errors, phase 3: an AXI error response inside a block that the tile has
+  // already entered (interface 6.8, 6.9, 7 STATUS, 1.2 rresp; plan 4.7)
+  // ==========================================================================
+
+  // Port events of the watched tile, in the bench's cycles
+  int          entered_tile = -1;       // tile watched, -1 none
+  int          entered_beats;           // R beats of the tile, in order
+  int          entered_err_beat;        // index of the first beat in error
+  longint      entered_beat0_cycle;     // first R beat
+  longint      entered_err_cycle;       // first R beat with rresp[1] = 1
+  longint      entered_in_cycle;        // first s_axis word for the tile
+  longint      entered_out_cycle [$];   // m_axis words of the tile
+  bit [63:0]   entered_out_data  [$];
+
+  function automatic void entered_watch(int k);
+    entered_tile        = k;
+    entered_beats       = 0;
+    entered_err_beat    = -1;
+    entered_beat0_cycle = -1;
+    entered_err_cycle   = -1;
+    entered_in_cycle    = -1;
+    entered_out_cycle.delete();
+    entered_out_data.delete();
+  endfunction
+
+  always @(posedge clk) begin
+    if (entered_tile >= 0) begin
+      if (m_axi_rvalid === 1'b1 && m_axi_rready === 1'b1 && m_axi_rid == 3'(entered_tile)) begin
+        if (entered_beats == 0)
+          entered_beat0_cycle = cycle;
+        if (m_axi_rresp[1] === 1'b1 && entered_err_cycle < 0) begin
+          entered_err_cycle = cycle;
+          entered_err_beat  = entered_beats;
+        end
+        entered_beats++;
+      end
+      if (s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1 && s_axis_tdest == 3'(entered_tile) &&
+          entered_in_cycle < 0)
+        entered_in_cycle = cycle;
+      if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1 && m_axis_tdest == 3'(entered_tile)) begin
+        entered_out_cycle.push_back(cycle);
+        entered_out_data.push_back(m_axis_tdata);
+      end
+    end
+  end
+
+  localparam int ENTERED_LENGTH = 16;   // words of the block
+  localparam int ENTERED_FAIL   = 10;   // block word whose beat is in error
+
+  // Word i of the block writes 0x20 + i into XRF0[i], counts in FWD1 and
+  // sends {FWD1, FWD0} as they stood before it, so that every word that
+  // executes leaves an output word, a count and an XRF entry behind.
+  function automatic bit [63:0] entered_output(int i);
+    return {32'(i), (i == 0) ? 32'h55 : 32'(32'h20 + i - 1)};
+  endfunction
+
+  task automatic error_in_entered_block(int k);
+    word_t     words [$];
+    word_t     block [$];
+    bit [27:0] address;
+    bit [63:0] sample;
+    int        waited;
+
+    for (int i = 0; i < ENTERED_LENGTH; i++)
+      block.push_back(iw((i == ENTERED_LENGTH - 1) ? seq(SQ_HALT) : SEQ_NEXT,
+                         alu(OP_PASS, SRC_IMM, SRC_IMM, DST_XRF, 32'h20 + i, 6'd0, xdir(i)),
+                         alu(OP_ADD, SRC_FWD1, SRC_IMM, DST_NONE, 1),
+                         sts(0, SD_FWD), sts(1, SD_FWD)));
+    address = place(block);
+    code_error[address + 28'(ENTERED_FAIL)] = 1;
+    set_descriptor(k, 1, address, ENTERED_LENGTH, 1);
+
+    // Half 0: PREFETCH of the block, then a JUMP to its word 0 that waits
+    // for an input word, which the bench sends only after word 0 has come
+    words.push_back(iw(seq(SQ_PREFETCH, 0, 1), pass_imm(DST_NONE, 32'h55), pass_imm(DST_NONE, 0)));
+    words.push_back(iw(seq(SQ_JUMP, 32), ALU_NOP, ALU_NOP, lds(1, dst_a(3)), LS_NONE));
+    load_half(k, 0, words);
+    for (int i = 0; i < ENTERED_LENGTH; i++)
+      reg_write(k, 8'(8'h40 + i), 32'hDEAD_0000 | 32'(i));
+
+    // Word 0 comes 4 cycles after the AR, and the burst then holds
+    u_mem.latency_id[k]  = 4;
+    u_mem.pause_after[k] = 1;
+    u_mem.gap_min        = 2;
+    u_mem.gap_max        = 5;
+    entered_watch(k);
+    sample = sample_word();
+    model_input(k, sample);
+    start_tile(k, 0);
+    void'(model.run());
+
+    waited = 0;
+    while (entered_beats < 1 && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    clocks(20);
+    expect_equal("block beats before the jump", entered_beats, 1);
+    expect_equal("outputs before the jump", entered_out_cycle.size(), 0);
+
+    // The JUMP executes, word 0 runs and the tile waits for word 1
+    u_source.send(k, sample);
+    waited = 0;
+    while (entered_out_cycle.size() < 1 && waited < 500) begin
+      @(posedge clk);
+      waited++;
+    end
+    expect_equal("outputs of block word 0 alone", entered_out_cycle.size(), 1);
+    expect_equal("block beats when word 0 has run", entered_beats, 1);
+
+    // Words 1 to 9 arrive 2 to 5 cycles apart; the tile runs into each as it lands
+    u_mem.pause_after[k] = ENTERED_FAIL;
+    waited = 0;
+    while (entered_out_cycle.size() < ENTERED_FAIL && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    clocks(40);
+    expect_equal("outputs of block words 0 to 9", entered_out_cycle.size(), ENTERED_FAIL);
+    expect_equal("error beats while the tile waits for word 10", entered_err_cycle, -1);
+    reg_read_expect(k, 8'h02, 32'h0000_0081, 32'h0000_039F, "STATUS waiting for block word 10");
+    reg_read_expect(k, 8'h04, 32'd32 + ENTERED_FAIL, 32'h3F, "PC waiting for block word 10");
+    reg_read_expect(k, 8'h12, 32'h0000_03FF, 32'hFFFF_FFFF, "VALID1 waiting for block word 10");
+    reg_read_expect(k, 8'h19, ENTERED_FAIL, 32'hFFFF_FFFF, "FWD1 waiting for block word 10");
+
+    // The beat of word 10 returns SLVERR while the tile waits for it, and the
+    // rest of the block stays held
+    u_mem.pause_after[k] = ENTERED_FAIL + 1;
+    waited = 0;
+    while (entered_err_cycle < 0 && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_halted(k);
+    reg_read_expect(k, 8'h02, 32'h0000_0284, 32'h0000_039F, "STATUS after the error beat, block open");
+    reg_read_expect(k, 8'h04, 32'd32 + ENTERED_FAIL, 32'h3F, "PC after the error beat");
+    u_mem.pause_after[k] = -1;
+    wait_block_closed(k);
+    u_mem.latency_id[k] = -1;
+    u_mem.gap_min       = 0;
+    u_mem.gap_max       = 0;
+    clocks(40);
+
+    $display("NOTE entered block: word 0 beat at cycle %0d, input word (jump) at %0d, block word 0 out at %0d, word 9 out at %0d, error beat %0d at %0d",
+             entered_beat0_cycle, entered_in_cycle, entered_out_cycle[0],
+             entered_out_cycle[entered_out_cycle.size() - 1], entered_err_beat, entered_err_cycle);
+    begin
+      string list = "";
+      foreach (entered_out_cycle[i])
+        list = {list, $sformatf(" %0d", entered_out_cycle[i])};
+      $display("NOTE entered block: outputs of words 0 to %0d at cycles%s", entered_out_cycle.size() - 1, list);
+    end
+    expect_equal("beat in error", entered_err_beat, ENTERED_FAIL);
+    expect_equal("beats of the block", entered_beats, ENTERED_LENGTH);
+    checks++;
+    if (!(entered_beat0_cycle >= 0 && entered_beat0_cycle < entered_in_cycle &&
+          entered_in_cycle < entered_out_cycle[0] &&
+          entered_out_cycle[ENTERED_FAIL - 1] < entered_err_cycle))
+      fail($sformatf("entered block out of order: word 0 beat %0d, input %0d, word 0 out %0d, word 9 out %0d, error beat %0d",
+                     entered_beat0_cycle, entered_in_cycle, entered_out_cycle[0],
+                     entered_out_cycle[ENTERED_FAIL - 1], entered_err_cycle));
+
+    // Words 0 to 9 once each, and nothing of word 10 or later
+    expect_equal("outputs of the entered block", entered_out_cycle.size(), ENTERED_FAIL);
+    foreach (entered_out_data[i])
+      expect_equal($sformatf("output of block word %0d", i), entered_out_data[i], entered_output(i));
+    for (int i = 0; i < ENTERED_LENGTH; i++)
+      reg_read_expect(k, 8'(8'h40 + i), (i < ENTERED_FAIL) ? 32'h20 + i : 32'hDEAD_0000 | 32'(i),
+                      32'hFFFF_FFFF, $sformatf("XRF0[%0d] after the error", i));
+    reg_read_expect(k, 8'h18, 32'h20 + ENTERED_FAIL - 1, 32'hFFFF_FFFF, "FWD0 after the error");
+    reg_read_expect(k, 8'h19, ENTERED_FAIL, 32'hFFFF_FFFF, "FWD1 after the error");
+    reg_read_expect(k, 8'h12, 32'h0000_FFFF & ~(32'd1 << ENTERED_FAIL), 32'hFFFF_FFFF,
+                    "VALID1 after the block");
+    reg_read_expect(k, 8'h02, 32'h0000_0204, 32'h0000_039F, "STATUS after the block");
+    check_outputs(k);
+    check_tile(k, CHECK_KERNEL);
+
+    // A new start: its PREFETCH fetches the block again, now without the
+    // error, and the whole block runs
+    code_error.delete(address + 28'(ENTERED_FAIL));
+    entered_watch(k);
+    sample = sample_word();
+    model_input(k, sample);
+    u_source.send(k, sample);
+    start_tile(k, 0);
+    void'(model.run());
+    wait_halted(k);
+    clocks(40);
+    expect_equal("beats of the block fetched again", entered_beats, ENTERED_LENGTH);
+    expect_equal("error beats of the block fetched again", entered_err_cycle, -1);
+    expect_equal("outputs of the whole block", entered_out_cycle.size(), ENTERED_LENGTH);
+    reg_read_expect(k, 8'h02, 32'h0000_0002, 32'h0000_039F, "STATUS after the block ran whole");
+    check_outputs(k);
+    check_tile(k, CHECK_KERNEL);
+    entered_tile = -1;
   endtask
 
   // ==========================================================================
