@@ -20,7 +20,8 @@ SYNTHESIS_FILES   := tools/synth.tcl
 
 LAYOUT         := laypnr
 LAYOUT_VERSION := $(shell $(LAYOUT) --version 2>/dev/null)
-RUN_LAYOUT      = $(LAYOUT) -threads $(THREADS) -no_splash -exit
+LAYOUT_HOOKS   := tools/layout_hooks.tcl
+RUN_LAYOUT      = FLOW_HOOKS=$(LAYOUT_HOOKS) $(LAYOUT) -threads $(THREADS) -no_splash -exit
 
 # ============================================================================
 # Equivalence
