@@ -46,6 +46,8 @@ class Session:
         self.slack = {}
         self.arrivals = {}
         self.unclocked = None
+        self.tile_clock = {}
+        self.boundary = {}
         self.ended = False
 
 
@@ -70,7 +72,7 @@ def count(text, file, line_number):
 # ============================================================================
 
 FIELDS = {"session": 3, "input": 3, "source": 3, "tile": 2, "annotation": 6,
-          "slack": (4, 7), "arrival": 6, "unclocked": 2, "end": 1}
+          "slack": (4, 7), "arrival": 6, "unclocked": 2, "tile_clock": 3, "boundary": 5, "end": 1}
 
 
 def read_session(file):
@@ -117,6 +119,13 @@ def read_session(file):
             session.arrivals.setdefault(clock, {})[pin] = (part, early, late)
         elif keyword == "unclocked":
             session.unclocked = count(fields[1], file, line_number)
+        elif keyword == "tile_clock":
+            session.tile_clock[fields[1]] = number(fields[2], file, line_number)
+        elif keyword == "boundary":
+            tile, port, direction, figure = fields[1:]
+            if direction not in ("input", "output"):
+                raise FlatError(f"{file}:{line_number}: unknown direction {direction!r}")
+            session.boundary[(tile, port)] = (direction, None if figure == "untimed" else number(figure, file, line_number))
         elif keyword == "end":
             session.ended = True
 
@@ -124,6 +133,10 @@ def read_session(file):
         raise FlatError(f"{file}: ends before its last line, so the run did not finish")
     if session.corner is None or not session.tiles or session.unclocked is None:
         raise FlatError(f"{file}: has no session, tile or unclocked line")
+    if (session.corner, session.mode) == ("ss", "func"):
+        for tile in session.tiles:
+            if tile not in session.tile_clock or not any(key[0] == tile for key in session.boundary):
+                raise FlatError(f"{file}: no boundary figures of {tile}")
     parts = session.tiles + ["cluster"]
     for part in parts:
         if part not in session.annotation:
@@ -340,6 +353,35 @@ def clock_table(sessions):
     return text
 
 
+def port_group(port):
+    return re.sub(r"\[\d+\]$", "", port)
+
+
+def boundary_table(sessions):
+    """Worst time used outside the copies, by port group, from the SS func session."""
+    session = sessions[("ss", "func")]
+    groups = {}
+    for (tile, port), (direction, figure) in session.boundary.items():
+        entry = groups.setdefault(port_group(port), {"direction": direction, "worst": None, "copy": "-",
+                                                     "bits": set(), "untimed": 0})
+        entry["bits"].add(port)
+        if figure is None:
+            entry["untimed"] += 1
+        elif entry["worst"] is None or figure > entry["worst"]:
+            entry["worst"] = figure
+            entry["copy"] = tile
+    rows = []
+    for name in sorted(groups, key=lambda group: (groups[group]["direction"], group)):
+        entry = groups[name]
+        worst = "untimed" if entry["worst"] is None else f"{entry['worst']:.1f}"
+        rows.append([name, entry["direction"], len(entry["bits"]), worst, entry["copy"]])
+    text = ("The time that the cluster uses outside the tile copies is listed below by port group, in ps from "
+            "the copy's mean clock arrival at its flops, for the func mode at SS. An input's figure is its latest "
+            "arrival at the copy's first cells, and an output's the time from the copy's driver to the capturing "
+            "register with setup uncertainty. Untimed ports carry no arrival in func.\n\n")
+    return text + rst_table(["Port group", "Direction", "Bits", "Worst outside", "Copy"], rows) + "\n"
+
+
 def write_arrivals(sessions, file):
     slow = sessions[("ss", "func")].arrivals
     fast = sessions[("ff", "func")].arrivals
@@ -372,7 +414,7 @@ def make_tables(arguments):
     sessions = read_sessions(arguments.sessions)
     orientations = read_orientations(arguments.def_file, parts_of(sessions)[:-1])
     text = "\n".join([inputs_table(sessions), annotation_table(sessions),
-                      slack_table(sessions, orientations), clock_table(sessions)])
+                      slack_table(sessions, orientations), clock_table(sessions), boundary_table(sessions)])
     Path(arguments.tables).write_text(text)
     write_paths(sessions, arguments.paths)
     write_arrivals(sessions, arguments.arrivals)

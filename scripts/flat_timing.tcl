@@ -332,6 +332,72 @@ foreach clock [all_clocks] {
     }
 }
 
+# ============================================================================
+# Time used outside each tile copy
+# ============================================================================
+# For the tile's port budgets, in func at SS. An input's figure is its latest
+# arrival at the copy's first cells, and an output's is the time that the
+# cluster takes behind the copy's driver, setup uncertainty included. Both
+# count from the copy's mean clock arrival at its flops, as the tile's own
+# constraints do. The setup uncertainty is the specification's, which the
+# tile's constraints take off an output's time as well.
+
+if {$corner eq "ss" && $mode eq "func"} {
+    set clock        [get_clocks $clock_port]
+    set period       [get_property $clock period]
+    set setup_margin 30.0
+    foreach tile $tiles {
+        set times {}
+        foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+            set pin_name [get_full_name $pin]
+            if {[part_of $pin_name] ne $tile || ![is_tree_flop [get_cells -of_objects $pin]]} continue
+            lappend times [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+        }
+        if {![llength $times]} {
+            error "flat: no flop of $tile on $clock_port"
+        }
+        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        record tile_clock $tile [format %.2f $mean]
+
+        foreach port [get_pins $tile/* -filter "direction == input"] {
+            set name [string range [get_full_name $port] [string length $tile/] end]
+            if {$name eq $clock_port} continue
+            set latest {}
+            foreach load [get_pins -quiet -of_objects [get_nets -quiet $tile/$name] -filter "direction == input"] {
+                if {[part_of [get_full_name $load]] ne $tile} continue
+                foreach edge {rise fall} {
+                    set time [get_property $load arrival_max_$edge]
+                    if {[finite $time] && ($latest eq {} || $time > $latest)} { set latest $time }
+                }
+            }
+            if {$latest eq {}} {
+                record boundary $tile $name input untimed
+            } else {
+                record boundary $tile $name input [format %.2f [expr {$latest - $mean}]]
+            }
+        }
+        foreach port [get_pins $tile/* -filter "direction == output"] {
+            set name [string range [get_full_name $port] [string length $tile/] end]
+            set required {}
+            foreach driver [get_pins -quiet -of_objects [get_nets -quiet $tile/$name] -filter "direction == output"] {
+                if {[part_of [get_full_name $driver]] ne $tile} continue
+                foreach edge {rise fall} {
+                    set time  [get_property $driver arrival_max_$edge]
+                    set slack [get_property $driver slack_max_$edge]
+                    if {[finite $time] && [finite $slack] && ($required eq {} || $time + $slack < $required)} {
+                        set required [expr {$time + $slack}]
+                    }
+                }
+            }
+            if {$required eq {}} {
+                record boundary $tile $name output untimed
+            } else {
+                record boundary $tile $name output [format %.2f [expr {$period + $mean - $setup_margin - $required}]]
+            }
+        }
+    }
+}
+
 set unclocked 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
     if {![dict exists $clocked [get_full_name $pin]] && [is_tree_flop [get_cells -of_objects $pin]]} {
