@@ -92,6 +92,7 @@ arrives earlier is answered with an error and has no effect.
 
 Scan is full, with 36 chains that never mix clock domains (Murre-KPC
 Interface, section 1.5). In ``func``, ``scan_en`` and ``test_mode`` must be
-held at 0. ``scan_out`` is forced to 0 while ``scan_en`` is 0, so that the
-long path from the top tiles' chains to the foot does not bound the
+held at 0. ``scan_out`` is forced to 0 while ``scan_en`` is 0, and the tiles'
+chains do not see ``scan_in`` (bits 0 to 31) while it is 0, so that the long
+paths between the foot and the top tiles' chains do not bound the
 functional budget of those pins.

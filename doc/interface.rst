@@ -108,8 +108,8 @@ Port           Width Direction Description
 ============== ===== ========= ==========================================================
 scan_en        1     in        Shift enable, 0 in functional mode
 test_mode      1     in        Opens every clock gate, 0 in functional mode
-scan_in        36    in        Chain inputs
-scan_out       36    out       Chain outputs
+scan_in        36    in        Chain inputs, bits 0 to 31 taken only while scan_en is 1
+scan_out       36    out       Chain outputs, 0 while scan_en is 0
 ============== ===== ========= ==========================================================
 
 2. Resets

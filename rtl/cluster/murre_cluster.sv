@@ -88,6 +88,13 @@ module murre_cluster (
   logic [7:0][31:0]  south_out_data;
   // verilator lint_on UNUSEDSIGNAL
 
+  // Scan inputs of the tiles, held at 0 unless the chains shift. Their paths
+  // from the ports to the far tiles are longer than the functional budget,
+  // so no functional path may start at these ports.
+  logic [31:0]       tile_scan_in;
+
+  assign tile_scan_in = scan_in[31:0] & {32{scan_en}};
+
   // ==========================================================================
   // Spine
   // ==========================================================================
@@ -162,7 +169,7 @@ module murre_cluster (
     .rst_n           (tile_rst_n[0]),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
-    .scan_in         (scan_in[3:0]),
+    .scan_in         (tile_scan_in[3:0]),
     .scan_out        (scan_out[3:0]),
     .code_req_valid  (code_req_valid[0]),
     .code_req_ready  (code_req_ready[0]),
@@ -205,7 +212,7 @@ module murre_cluster (
     .rst_n           (tile_rst_n[1]),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
-    .scan_in         (scan_in[7:4]),
+    .scan_in         (tile_scan_in[7:4]),
     .scan_out        (scan_out[7:4]),
     .code_req_valid  (code_req_valid[1]),
     .code_req_ready  (code_req_ready[1]),
@@ -248,7 +255,7 @@ module murre_cluster (
     .rst_n           (tile_rst_n[2]),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
-    .scan_in         (scan_in[11:8]),
+    .scan_in         (tile_scan_in[11:8]),
     .scan_out        (scan_out[11:8]),
     .code_req_valid  (code_req_valid[2]),
     .code_req_ready  (code_req_ready[2]),
@@ -291,7 +298,7 @@ module murre_cluster (
     .rst_n           (tile_rst_n[3]),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
-    .scan_in         (scan_in[15:12]),
+    .scan_in         (tile_scan_in[15:12]),
     .scan_out        (scan_out[15:12]),
     .code_req_valid  (code_req_valid[3]),
     .code_req_ready  (code_req_ready[3]),
@@ -334,7 +341,7 @@ module murre_cluster (
     .rst_n           (tile_rst_n[4]),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
-    .scan_in         (scan_in[19:16]),
+    .scan_in         (tile_scan_in[19:16]),
     .scan_out        (scan_out[19:16]),
     .code_req_valid  (code_req_valid[4]),
     .code_req_ready  (code_req_ready[4]),
@@ -377,7 +384,7 @@ module murre_cluster (
     .rst_n           (tile_rst_n[5]),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
-    .scan_in         (scan_in[23:20]),
+    .scan_in         (tile_scan_in[23:20]),
     .scan_out        (scan_out[23:20]),
     .code_req_valid  (code_req_valid[5]),
     .code_req_ready  (code_req_ready[5]),
@@ -420,7 +427,7 @@ module murre_cluster (
     .rst_n           (tile_rst_n[6]),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
-    .scan_in         (scan_in[27:24]),
+    .scan_in         (tile_scan_in[27:24]),
     .scan_out        (scan_out[27:24]),
     .code_req_valid  (code_req_valid[6]),
     .code_req_ready  (code_req_ready[6]),
@@ -463,7 +470,7 @@ module murre_cluster (
     .rst_n           (tile_rst_n[7]),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
-    .scan_in         (scan_in[31:28]),
+    .scan_in         (tile_scan_in[31:28]),
     .scan_out        (scan_out[31:28]),
     .code_req_valid  (code_req_valid[7]),
     .code_req_ready  (code_req_ready[7]),
