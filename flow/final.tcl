@@ -12,12 +12,17 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # An inner net may carry the name of a port that it does not reach, which a
-# flat reading of the DEF takes for the port itself.
+# flat reading of the DEF takes for the port itself. The new name has no
+# brackets, which parasitics readers take for a bus.
 foreach net [$block getNets] {
     set bterm [$block findBTerm [$net getName]]
     if {$bterm eq "NULL" || [$bterm getNet] eq $net} continue
-    puts "final: net [$net getName] renamed, the port's net is [[$bterm getNet] getName]"
-    $net rename [$net getName]_inner
+    set new [string trim [regsub -all {[^A-Za-z0-9]+} [$net getName] _] _]_inner
+    while {[$block findNet $new] ne "NULL"} {
+        append new _
+    }
+    puts "final: net [$net getName] renamed $new, the port's net is [[$bterm getNet] getName]"
+    $net rename $new
 }
 
 # The database and DEF are written ahead of the extraction.

@@ -179,7 +179,12 @@ dict for {clock insts} $domains {
 # ============================================================================
 # Where the level asks for it, each scan output passes an AND with the scan
 # enable, so that it stays at 0 in functional mode as the RTL has it and no
-# functional path runs to it.
+# functional path runs to it. Names of the new gates and nets carry no
+# brackets, which parasitics readers take for a bus.
+
+proc plain_name {name} {
+    string trim [regsub -all {[^A-Za-z0-9]+} $name _] _
+}
 
 if {[llength $scan_out_gate]} {
     lassign $scan_out_gate gate_master enable_pin data_pin out_pin
@@ -189,10 +194,10 @@ if {[llength $scan_out_gate]} {
     foreach bterm [$block getBTerms] {
         if {![string match $scan_gated_outputs [$bterm getName]]} continue
         set chain_net [$bterm getNet]
-        set port_net  [odb::dbNet_create $block [$bterm getName]__gated]
+        set port_net  [odb::dbNet_create $block [plain_name [$bterm getName]]_gated]
         $bterm disconnect
         $bterm connect $port_net
-        set gate [odb::dbInst_create $block $master [$bterm getName]__gate]
+        set gate [odb::dbInst_create $block $master [plain_name [$bterm getName]]_gate]
         [$gate findITerm $enable_pin] connect $enable_net
         [$gate findITerm $data_pin] connect $chain_net
         [$gate findITerm $out_pin] connect $port_net

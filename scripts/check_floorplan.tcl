@@ -270,7 +270,8 @@ proc is_repeater {inst} {
     regexp {^(BUF|INV|HB)[a-z0-9]*x} [[$inst getMaster] getName]
 }
 
-# An AND of the scan enable that holds a scan output at 0 in functional mode.
+# An AND of the scan enable that holds a scan port at 0 in functional mode,
+# at a scan output or at a tile's scan input.
 proc is_enable_gate {inst} {
     global enable_tree
     if {![string match AND2* [[$inst getMaster] getName]]} { return 0 }
