@@ -77,42 +77,74 @@ set_load $port_load [all_outputs]
 # ============================================================================
 # Port budgets, clk
 # ============================================================================
-# Every port is on clk, with half the period outside on each side, counted
-# from the registers' mean clock arrival.
+# Counted from the registers' mean clock arrival. In func each group's
+# budget outside the tile is its worst time outside the eight copies in the
+# first flat timing run, plus a tenth of the period, rounded up to 10 ps,
+# and at least half the period, which sign-off asks of every port. The
+# scan and test controls and every port in shift keep half the period.
 
-set budget  [expr {$clk_period / 2.0}]
+set half [expr {$clk_period / 2.0}]
 set outside [at_mean_arrival clk]
 
+proc budget {value} {
+    global sdc_mode half
+    expr {$sdc_mode eq "func" ? $value : $half}
+}
+
+proc port_budget {direction ports value} {
+    global outside
+    set ports [get_ports $ports]
+    if {$direction eq "in"} {
+        set_input_delay  {*}$outside -max [budget $value] $ports
+        set_input_delay  {*}$outside -min 0.0             $ports
+    } else {
+        set_output_delay {*}$outside -max [budget $value] $ports
+        set_output_delay {*}$outside -min 0.0             $ports
+    }
+}
+
 # Code port
-set_input_delay  {*}$outside -max $budget [get_ports {code_req_ready code_fill_*}]
-set_input_delay  {*}$outside -min 0.0     [get_ports {code_req_ready code_fill_*}]
-set_output_delay {*}$outside -max $budget [get_ports {code_req_valid code_req_addr* code_req_len*}]
-set_output_delay {*}$outside -min 0.0     [get_ports {code_req_valid code_req_addr* code_req_len*}]
+port_budget in  code_req_ready   $half
+port_budget in  code_fill_valid  $half
+port_budget in  code_fill_last   $half
+port_budget in  code_fill_err    $half
+port_budget in  code_fill_data*  $half
+port_budget out code_req_valid   $half
+port_budget out code_req_addr*   520.0
+port_budget out code_req_len*    $half
 
 # Sample ports
-set_input_delay  {*}$outside -max $budget [get_ports {samp_in_valid samp_in_data* samp_out_credit}]
-set_input_delay  {*}$outside -min 0.0     [get_ports {samp_in_valid samp_in_data* samp_out_credit}]
-set_output_delay {*}$outside -max $budget [get_ports {samp_in_credit samp_out_valid samp_out_data*}]
-set_output_delay {*}$outside -min 0.0     [get_ports {samp_in_credit samp_out_valid samp_out_data*}]
+port_budget in  samp_in_valid    $half
+port_budget in  samp_in_data*    $half
+port_budget in  samp_out_credit  $half
+port_budget out samp_in_credit   $half
+port_budget out samp_out_valid   $half
+port_budget out samp_out_data*   $half
 
 # Register port
-set_input_delay  {*}$outside -max $budget [get_ports {reg_req_*}]
-set_input_delay  {*}$outside -min 0.0     [get_ports {reg_req_*}]
-set_output_delay {*}$outside -max $budget [get_ports {reg_rsp_*}]
-set_output_delay {*}$outside -min 0.0     [get_ports {reg_rsp_*}]
+port_budget in  reg_req_valid    $half
+port_budget in  reg_req_write    $half
+port_budget in  reg_req_addr*    $half
+port_budget in  reg_req_wdata*   $half
+port_budget out reg_rsp_valid    $half
+port_budget out reg_rsp_err      510.0
+port_budget out reg_rsp_rdata*   570.0
 
 # Neighbour links
-set_input_delay  {*}$outside -max $budget [get_ports {north_in_valid north_in_data* north_out_ready}]
-set_input_delay  {*}$outside -min 0.0     [get_ports {north_in_valid north_in_data* north_out_ready}]
-set_input_delay  {*}$outside -max $budget [get_ports {south_in_valid south_in_data* south_out_ready}]
-set_input_delay  {*}$outside -min 0.0     [get_ports {south_in_valid south_in_data* south_out_ready}]
-set_output_delay {*}$outside -max $budget [get_ports {north_in_ready north_out_valid north_out_data*}]
-set_output_delay {*}$outside -min 0.0     [get_ports {north_in_ready north_out_valid north_out_data*}]
-set_output_delay {*}$outside -max $budget [get_ports {south_in_ready south_out_valid south_out_data*}]
-set_output_delay {*}$outside -min 0.0     [get_ports {south_in_ready south_out_valid south_out_data*}]
+port_budget in  north_in_valid   650.0
+port_budget in  north_in_data*   590.0
+port_budget in  north_out_ready  $half
+port_budget in  south_in_valid   $half
+port_budget in  south_in_data*   $half
+port_budget in  south_out_ready  $half
+port_budget out north_in_ready   $half
+port_budget out north_out_valid  510.0
+port_budget out north_out_data*  $half
+port_budget out south_in_ready   630.0
+port_budget out south_out_valid  710.0
+port_budget out south_out_data*  550.0
 
 # Reset and test
-set_input_delay  {*}$outside -max $budget [get_ports {rst_n scan_en test_mode scan_in*}]
-set_input_delay  {*}$outside -min 0.0     [get_ports {rst_n scan_en test_mode scan_in*}]
-set_output_delay {*}$outside -max $budget [get_ports {scan_out*}]
-set_output_delay {*}$outside -min 0.0     [get_ports {scan_out*}]
+port_budget in  rst_n            $half
+port_budget in  {scan_en test_mode scan_in*} $half
+port_budget out scan_out*        $half
