@@ -81,7 +81,7 @@ define timed
 	    >> $(firstword $(subst /logs/, ,$(1)))/reports/runtimes.txt
 endef
 
-FLOW_COMMON := flow/platform.tcl flow/load.tcl flow/checks.tcl
+FLOW_COMMON := flow/platform.tcl flow/load.tcl flow/checks.tcl flow/repair.tcl $(LAYOUT_HOOKS)
 
 # Settings sections that each stage reads. Clock_plan feeds every stage's
 # timing through flow/LEVEL/timing.tcl.
@@ -250,7 +250,7 @@ $(CLUSTER)/1_synth.v: $(CLUSTER)/1_synth.sum
 $(eval $(call layout_stage,cluster,2_floorplan,flow/cluster/floorplan.tcl,$(CLUSTER)/1_synth.v,$(TILE_VIEWS)))
 $(eval $(call layout_stage,cluster,3_pdn,flow/cluster/pdn.tcl,$(CLUSTER)/2_floorplan.odb,$(TILE_VIEWS)))
 $(eval $(call layout_stage,cluster,4_scan,flow/scan_swap.tcl,$(CLUSTER)/3_pdn.odb,$(TILE_VIEWS)))
-$(eval $(call layout_stage,cluster,5_gplace,flow/global_place.tcl,$(CLUSTER)/4_scan.odb,$(TILE_VIEWS)))
+$(eval $(call layout_stage,cluster,5_gplace,flow/global_place.tcl,$(CLUSTER)/4_scan.odb,$(TILE_VIEWS) flow/cluster/upbus.tcl))
 $(eval $(call layout_stage,cluster,6_stitch,flow/scan_stitch.tcl,$(CLUSTER)/5_gplace.odb,$(TILE_VIEWS)))
 $(eval $(call layout_stage,cluster,7_place,flow/detail_place.tcl,$(CLUSTER)/6_stitch.odb,$(TILE_VIEWS)))
 $(eval $(call layout_stage,cluster,timing_place,flow/report.tcl,$(CLUSTER)/7_place.odb,$(TILE_VIEWS),$(CLUSTER)/reports/timing_place.rpt))
@@ -407,10 +407,11 @@ sram-models:
 	$(BUILD)/sram_models/obj/Vsram_models_tb > $(BUILD)/sram_models/run.log 2>&1
 	@grep -v '^- ' $(BUILD)/sram_models/run.log | tail -1 | grep -x 'BENCH PASS'
 
-# Lock, design description and bench of both levels; mutants on the cluster
+# Lock, design description, bench and coverage of both levels; mutants on
+# the cluster
 signoff-function:
-	$(SIGNOFF) run signoff/tile.toml --only lock,design,bench --out $(SIGNOFF_OUT)/tile-function
-	$(SIGNOFF) run signoff/cluster.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/cluster-function
+	$(SIGNOFF) run signoff/tile.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/tile-function
+	$(SIGNOFF) run signoff/cluster.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/cluster-function
 
 # Constraints and taps of both placed levels
 signoff-early: tile-place tile-views tile-abstract cluster-place

@@ -14,10 +14,32 @@ estimate_parasitics -placement
 foreach port $case_held_ports {
     unset_case_analysis [get_ports $port]
 }
-repair_design
+repair_design -slew_margin $repair_slew_margin
 foreach port $case_held_ports {
     set_case_analysis 0 [get_ports $port]
 }
+
+# Where the level asks for it, the scan enable's buffer tree stands as built
+# here. Later setup repairs take buffers out of nets that case analysis holds
+# constant, and in the cluster that left 21 scan enable pins at twice the
+# slew limit.
+set kept 0
+foreach port $keep_enable_trees {
+    set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+    for {set at 0} {$at < [llength $nets]} {incr at} {
+        foreach iterm [[lindex $nets $at] getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+            $inst setDoNotTouch 1
+            incr kept
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+            }
+        }
+    }
+}
+puts "detail_place: $kept buffers of enable trees kept"
+
 repair_timing -setup -setup_margin $repair_setup_margin
 
 # Cells that the repairs added inside a fenced region join its group, so

@@ -6,6 +6,7 @@
 set ::clock_tree_built 1
 source flow/load.tcl
 source flow/checks.tcl
+source flow/repair.tcl
 
 set_propagated_clock [all_clocks]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
@@ -84,15 +85,11 @@ while {($setup < $eco_setup_margin || $hold < $eco_hold_margin || $limits) && $r
         dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] { $iterm getName }]]
     }
 
-    repair_design
+    repair_design -slew_margin $repair_slew_margin
     repair_timing -setup -setup_margin $eco_setup_margin
-    foreach port $case_held_ports {
-        unset_case_analysis [get_ports $port]
-    }
+    free_test_controls
     repair_timing -hold -hold_margin $eco_hold_margin
-    foreach port $case_held_ports {
-        set_case_analysis 0 [get_ports $port]
-    }
+    hold_test_controls
 
     set locked {}
     foreach inst [$block getInsts] {

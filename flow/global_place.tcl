@@ -12,6 +12,11 @@ source flow/checks.tcl
 set driven [expr {$place_timing_driven ? {-timing_driven} : {}}]
 global_placement {*}$driven -density $place_density -random_seed $place_seed
 
+# Moves of the level's own, ahead of chain stitching and legalization
+foreach script $global_place_scripts {
+    source $script
+}
+
 global_connect
 check_supplies {VDD VSS} 0
 check_constrained $report_dir/global_place_check_setup.rpt

@@ -6,6 +6,7 @@
 set ::clock_tree_built 1
 source flow/load.tcl
 source flow/checks.tcl
+source flow/repair.tcl
 
 set_propagated_clock [all_clocks]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
@@ -23,16 +24,7 @@ estimate_parasitics -global_routing
 # As behind the tree, hold is repaired with the test controls free.
 
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $repair_route_setup
-foreach port $case_held_ports {
-    unset_case_analysis [get_ports $port]
-}
-repair_timing -hold -hold_margin $repair_route_hold
-foreach port $case_held_ports {
-    set_case_analysis 0 [get_ports $port]
-}
-repair_timing -setup -setup_margin $repair_route_setup
+repair_stage $repair_route_setup $repair_route_hold
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repaired.rpt

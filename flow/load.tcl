@@ -73,3 +73,8 @@ if {[file exists flow/$flow_level/timing.tcl]} {
 }
 source $rc_script
 set_dont_use $layout_dont_use
+
+# Settings of the tool itself, kept apart from the flow
+if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
+    source $::env(FLOW_HOOKS)
+}

@@ -5,6 +5,7 @@
 
 source flow/load.tcl
 source flow/checks.tcl
+source flow/repair.tcl
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -200,23 +201,10 @@ estimate_parasitics -placement
 # keep. Hold is repaired with the test controls free, so that the shift
 # paths into the scan inputs get their buffers too.
 
-foreach port $case_held_ports {
-    unset_case_analysis [get_ports $port]
-}
+free_test_controls
 buffer_ports
-foreach port $case_held_ports {
-    set_case_analysis 0 [get_ports $port]
-}
-repair_design
-repair_timing -setup -setup_margin $repair_post_setup
-foreach port $case_held_ports {
-    unset_case_analysis [get_ports $port]
-}
-repair_timing -hold -hold_margin $repair_post_hold
-foreach port $case_held_ports {
-    set_case_analysis 0 [get_ports $port]
-}
-repair_timing -setup -setup_margin $repair_post_setup
+hold_test_controls
+repair_stage $repair_post_setup $repair_post_hold
 
 detailed_placement
 check_placement

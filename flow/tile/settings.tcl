@@ -127,6 +127,9 @@ set place_timing_driven 1
 set place_density       0.62
 set place_seed          1
 set repair_setup_margin 0.0
+set repair_slew_margin  0
+set keep_enable_trees   {}
+set global_place_scripts {}
 set case_held_ports    {scan_en test_mode}
 
 # ============================================================================
