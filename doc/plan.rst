@@ -590,10 +590,74 @@ instead of being left unconstrained.
 7.3 Tile port budgets
 ---------------------
 
-The tile's port budgets are not among the locked limits. They start at half
-the ``clk`` period on each side with a minimum of 0, and they are revised once
-from the first flat timing run, with the worst slack of each placement
-recorded before and after.
+The tile's port budgets are not among the locked limits. They started at half
+the ``clk`` period on each side with a minimum of 0, and they were revised
+once, from the layouts of the first flat timing run (run flat_1). For each
+port group that run gives the worst time that the cluster uses outside the
+eight copies, counted from the copy's mean clock arrival at its flops. For an
+input that is the latest arrival at the copy's first cells, and for an output
+the time from the copy's driver to the capturing register, with setup and its
+uncertainty. The revised budget outside the tile is that figure plus a tenth
+of the period (101.7 ps), rounded up to 10 ps, so one constraint set serves
+the far and the near copies alike. Sign-off holds every port of a partition
+to at least half the period outside, so a group whose figure and margin come
+to less keeps half the period (508.6 ps). The minimum stays at 0. The scan
+and test controls carry no functional path at the cluster, because the
+cluster gates the tiles' scan ports with ``scan_en``, so they keep half the
+period, as does every port in ``shift``.
+
+The table below gives the revised budgets in ps. The tile keeps the period
+less the budget and the 30 ps of setup uncertainty for its own part.
+
+================ ===== ============= ====== ====== ==================
+Port group       Dir.  Worst outside Budget Tile's Worst copy
+                       (flat_1)              part
+================ ===== ============= ====== ====== ==================
+code_req_ready   in    284.7         508.6  478.6  u_tile_1
+code_fill_valid  in    236.2         508.6  478.6  u_tile_5
+code_fill_last   in    296.8         508.6  478.6  u_tile_5
+code_fill_err    in    330.4         508.6  478.6  u_tile_2
+code_fill_data   in    351.0         508.6  478.6  u_tile_2
+code_req_valid   out   391.0         508.6  478.6  u_tile_5
+code_req_addr    out   413.9         520    467    u_tile_5
+code_req_len     out   297.4         508.6  478.6  u_tile_4
+samp_in_valid    in    243.5         508.6  478.6  u_tile_4
+samp_in_data     in    230.3         508.6  478.6  u_tile_1
+samp_out_credit  in    194.7         508.6  478.6  u_tile_0
+samp_in_credit   out   269.6         508.6  478.6  u_tile_2
+samp_out_valid   out   329.0         508.6  478.6  u_tile_3
+samp_out_data    out   166.8         508.6  478.6  u_tile_6
+reg_req_valid    in    261.8         508.6  478.6  u_tile_2
+reg_req_write    in    310.1         508.6  478.6  u_tile_0
+reg_req_addr     in    343.6         508.6  478.6  u_tile_0
+reg_req_wdata    in    346.6         508.6  478.6  u_tile_0
+reg_rsp_valid    out   269.1         508.6  478.6  u_tile_5
+reg_rsp_err      out   398.6         510    477    u_tile_4
+reg_rsp_rdata    out   459.7         570    417    u_tile_4
+north_in_valid   in    545.3         650    337    u_tile_5
+north_in_data    in    481.7         590    397    u_tile_4
+north_out_ready  in    390.3         508.6  478.6  u_tile_5
+south_in_valid   in    350.8         508.6  478.6  u_tile_5
+south_in_data    in    219.5         508.6  478.6  u_tile_5
+south_out_ready  in    308.5         508.6  478.6  u_tile_5
+north_in_ready   out   379.0         508.6  478.6  u_tile_3
+north_out_valid  out   399.0         510    477    u_tile_3
+north_out_data   out   205.3         508.6  478.6  u_tile_3
+south_in_ready   out   519.3         630    357    u_tile_7
+south_out_valid  out   602.8         710    277    u_tile_7
+south_out_data   out   444.3         550    437    u_tile_6
+rst_n            in    187.8         508.6  478.6  u_tile_0
+scan_en,         in    untimed       508.6  478.6  -
+test_mode,
+scan_in
+scan_out         out   untimed       508.6  478.6  -
+================ ===== ============= ====== ====== ==================
+
+The links between vertically adjacent tiles took the largest figures. In
+flat_1 each of them ran from the tile's pin into the spine and back, because
+repair buffers could stand only there, which cost a link about 205 ps. The
+cluster now keeps the nets between two tiles as drawn, so the link budgets
+hold that time as margin.
 
 8. Sizes and margins
 ====================
@@ -782,7 +846,8 @@ Total   3.0%
 ======= ===== =========================================== ===========================
 
 The power of the logic is taken from the activity of the bench's sustained
-workload, which has not been run yet.
+workload. The tile's own sign-off run gives its power, and the cluster's IR
+analysis adds that power at each of the eight copies.
 
 8.8 Path budgets
 ----------------
@@ -894,12 +959,18 @@ Spine       x 100 to 127, y 36 to    the four row stages and the buses between t
             454
 Row stage r centred at x 113.5, y 86 the row's sample buffers in both directions, bus
             + 106 r                  registers, the ``rst_n`` register for the row
+Up-bus last y 245, in the spine         the last stage of the up-bus, from which every row's
+stage                                buffers are written
 Row gaps    6 um between rows        link wires and straps only
 North band  y 454 to 460             north column-end ties of tiles 6 and 7
 =========== ======================== ========================================================
 
 Both tiles of a row face the spine, the west tile placed MY and the east tile
-R0. The cluster's ports stand on the south edge at the spine's foot, as
+R0. The up-bus's port register and first stages stand near the foot, and its
+last stage is moved to the rows' mid-height after global placement, so no
+row's buffers are more than two rows from it. The nets between two tiles'
+link pins are kept as drawn, so no repair buffer takes them into the spine
+and back. The cluster's ports stand on the south edge at the spine's foot, as
 section 8.4 derives. The cluster routes on M1 to M7, and the keep-out carries placement and
 routing blockages on M1 to M7.
 
@@ -928,8 +999,16 @@ um) and of the upper pair (y = 351 um). Each of these splits again into two
 branches of 53 um to the row taps at the rows' mid-height. A row tap drives
 the clock pins of both tiles, on their spine edges at mid-height, and the row
 stage. Trunk and branches are routed on M7 and the taps on M6, with a
-non-default rule of double width and double spacing. The foot band's flops
-are fed from the trunk and balanced against the taps.
+non-default rule of double width and double spacing. The foot band's tap is
+fed back down from the split at mid-height, so its clock passes as much wire
+as the rows' clocks and follows them from SS to FF, and its flops are
+balanced against the taps. In the first routed cluster the foot's tap hung
+on the trunk's foot and was delayed by buffers alone, and at FF its flops
+were clocked 69 ps before the first row's, which broke hold between them.
+
+Every free port register of the spine, the registers that a port reaches or
+that reach a port through logic alone, hangs on the foot's tap wherever it
+is placed, so that the port budgets count from one tree.
 
 The tile's tree is built once, inside the tile, and its insertion delay is
 published with the tile's timing views. The cluster's tree takes that delay
@@ -955,3 +1034,11 @@ and its ``ring_clk`` logic one, numbered as in the Murre-KPC Interface,
 section 1.5. The chains of one domain are balanced in length. Clock gates take
 ``test_mode`` on their test enable, and a tile's ``scan_out`` stays tied to 0
 until its chains are stitched.
+
+At the cluster every ``scan_out`` port passes an AND with ``scan_en``, which
+the flow inserts when it stitches the chains, and every tile's ``scan_in``
+passes one in ``murre_cluster``. A scan output then stays at 0 in ``func``,
+as the RTL has it, and no functional path starts or ends at a tile's scan
+port. The paths between the ports and the far tiles are longer than the
+functional budget of 510 ps allows, and in the first routed cluster the
+scan inputs missed it by up to 44.9 ps.

@@ -47,6 +47,46 @@ stage  = "layout"
 reason = "scan flops are swapped after the floorplan and chains stitched after global placement"
 
 # ============================================================================
+# Crossings
+# ============================================================================
+# Each reset is asynchronous at its port and enters a two-stage
+# synchronizer of its own domain in the spine.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_spine.u_core_reset.u_sync.stage1_q"]
+reason = "core reset, synchronized to clk in two stages"
+
+[[crossing]]
+scheme = "reset"
+from   = ["m_axi_aresetn"]
+to     = ["u_spine.u_axi_reset.u_sync.stage1_q"]
+reason = "AXI reset, synchronized to clk in two stages"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_spine.u_ring_reset.u_sync.stage1_q"]
+reason = "ring reset, synchronized to ring_clk in two stages"
+
+# The register ring's four-phase handshake. Request, acknowledge and the
+# core's ready flag each pass a two-stage synchronizer.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_spine.u_handshake.req_q", "u_spine.u_handshake.ack_q", "u_spine.u_handshake.flag_q"]
+reason = "handshake request, acknowledge and ready flag, each one bit through two stages"
+
+# The handshake's data words pass two-stage synchronizers bit by bit. The
+# request word is loaded a ring_clk cycle before the request rises and held
+# until the acknowledge returns. The response word is loaded a clk cycle
+# before the acknowledge rises and held until the next request, and both
+# paths are bounded to one clk period.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_spine.u_handshake.req_data_q", "u_spine.u_handshake.rsp_data_q"]
+reason = "handshake data, held stable around the request and acknowledge that qualify them"
+
+# ============================================================================
 # Code port
 # ============================================================================
 # The interface fixes these bits: every burst is INCR with 16-byte beats,

@@ -5,6 +5,7 @@
 
 source flow/load.tcl
 source flow/checks.tcl
+source flow/repair.tcl
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -88,12 +89,66 @@ foreach {name y} [list clk_branch_lower $lower clk_branch_upper $upper] {
     }
 }
 
+# The foot's tap hangs on the trunk's split at mid-height, like the rows'
+# branches, and not on the trunk's foot. Its clock then runs through as
+# much wire as theirs, so it follows them from SS to FF. Fed from the foot
+# and delayed by buffers alone, it came 69 ps before the first row at FF
+# when balanced at SS.
 set foot_tap [place_buffer clk_foot_tap $tap_buffer $centre $foot_tap_y]
-[$foot_tap findITerm A] connect $trunk_net
+[$foot_tap findITerm A] connect $mid_net
 set foot_net [drive $foot_tap clk_foot]
 
+# Port registers: the flops that a port reaches, or that reach a port,
+# through logic alone. Clock, scan and test ports start none.
+proc is_register {inst} {
+    set master [$inst getMaster]
+    expr {![$master isBlock] && [$inst findITerm CLK] ne "NULL" && ![string match ICG* [$master getName]]}
+}
+
+proc port_registers {} {
+    global block port_register_skip
+    set found {}
+    set seen {}
+    set nets {}
+    foreach bterm [$block getBTerms] {
+        set skip 0
+        foreach pattern $port_register_skip {
+            if {[string match $pattern [$bterm getName]]} { set skip 1 }
+        }
+        if {$skip || [$bterm getNet] eq "NULL" || [[$bterm getNet] getSigType] in {POWER GROUND}} continue
+        lappend nets [list [$bterm getNet] [expr {[$bterm getIoType] eq "INPUT" ? "forward" : "backward"}]]
+    }
+    while {[llength $nets]} {
+        lassign [lindex $nets end] net way
+        set nets [lrange $nets 0 end-1]
+        if {[dict exists $seen "$way [$net getName]"]} continue
+        dict set seen "$way [$net getName]" 1
+        foreach iterm [$net getITerms] {
+            if {$way eq "forward" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[is_register $inst]} {
+                dict set found [$inst getName] 1
+                continue
+            }
+            if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} continue
+            foreach other [$inst getITerms] {
+                if {[$other getNet] eq "NULL" || [[$other getNet] getSigType] in {POWER GROUND}} continue
+                if {$way eq "forward" ? [$other isOutputSignal] : [$other isInputSignal]} {
+                    lappend nets [list [$other getNet] $way]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+set registers [port_registers]
+puts "cts: [dict size $registers] port registers join the foot's tap"
+
 # Each sink joins the tap of its row: the tiles by their row, the rest by
-# height, and the foot band's its own tap.
+# height. The foot band's flops and every free port register, wherever it
+# stands, join the foot's own tap, so that the port budgets count from one
+# tree.
 set tile_pins {}
 foreach iterm $sinks {
     set inst [$iterm getInst]
@@ -105,7 +160,7 @@ foreach iterm $sinks {
     if {[[$inst getMaster] isBlock]} {
         lappend tile_pins [$iterm getName]
     }
-    if {$y < $foot_height && ![[$inst getMaster] isBlock]} {
+    if {![[$inst getMaster] isBlock] && ($y < $foot_height || [dict exists $registers [$inst getName]])} {
         $iterm connect $foot_net
         continue
     }
@@ -202,6 +257,7 @@ foreach inst [$block getInsts] {
     set gated [[$inst findITerm GCLK] getNet]
     if {$gated ne "NULL"} { lappend tree_nets [$gated getName] }
 }
+set_max_transition -clock_path $cts_max_slew [all_clocks]
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $cts_buffers -root_buf $cts_root_buffer \
     -max_skew $cts_max_skew
 
@@ -217,8 +273,8 @@ estimate_parasitics -placement
 # ============================================================================
 # A tile's flops see its clock pin's arrival plus the published insertion
 # delay. The spine's flops of each tap, and those of the foot, are brought
-# to the tiles' mean by delay buffers at the head of their tree, within
-# the window below.
+# to the tiles' mean, less the offset that routing adds to them, by delay
+# buffers at the head of their tree, within the window below.
 
 set ::clock_tree_built 1
 set timing_scene [lindex $flow_corner 0]
@@ -304,7 +360,7 @@ foreach {net tap_y} $tap_nets {
 lappend heads $foot_net
 
 for {set round 0} {$round < 24} {incr round} {
-    set aim [tile_arrival]
+    set aim [expr {[tile_arrival] + $balance_aim_offset}]
     set trimmed 0
     foreach net $heads {
         set driver [dict get $gate_drivers [$net getName]]
@@ -337,23 +393,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Every port that switches gets a buffer of its own, which the repairs keep.
-foreach port $case_held_ports {
-    unset_case_analysis [get_ports $port]
-}
+free_test_controls
 buffer_ports
-foreach port $case_held_ports {
-    set_case_analysis 0 [get_ports $port]
-}
-repair_design
-repair_timing -setup -setup_margin $repair_post_setup
-foreach port $case_held_ports {
-    unset_case_analysis [get_ports $port]
-}
-repair_timing -hold -hold_margin $repair_post_hold
-foreach port $case_held_ports {
-    set_case_analysis 0 [get_ports $port]
-}
-repair_timing -setup -setup_margin $repair_post_setup
+hold_test_controls
+repair_stage $repair_post_setup $repair_post_hold
 
 detailed_placement
 check_placement

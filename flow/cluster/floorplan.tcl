@@ -146,6 +146,29 @@ for {set row 0} {$row < $row_stage_count} {incr row} {
 }
 
 # ============================================================================
+# Links between tiles
+# ============================================================================
+# A net from one tile's pin to the next tile's pin crosses the row gap
+# alone. Repair buffers can stand only in the spine, and in the first
+# routed layout such a detour cost a link 205 ps, so these nets stay as
+# drawn.
+
+set links 0
+foreach net [$block getNets] {
+    set pins [$net getITerms]
+    if {[llength $pins] < 2 || [llength [$net getBTerms]]} continue
+    set tiles_only 1
+    foreach iterm $pins {
+        if {![[[$iterm getInst] getMaster] isBlock]} { set tiles_only 0; break }
+    }
+    if {$tiles_only} {
+        $net setDoNotTouch 1
+        incr links
+    }
+}
+puts "floorplan: $links nets between tiles kept as drawn"
+
+# ============================================================================
 # Pins
 # ============================================================================
 # Every port on the south edge, centred on the spine, with the clock in the

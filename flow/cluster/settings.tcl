@@ -91,7 +91,8 @@ set pdn_m7_cut_pitch     {0.34 0.08}
 # The spine's own chains. Each tile's four chains pass through its ports.
 # A chain never ends on the first stage of a synchronizer. Every scan output
 # passes an AND with the scan enable, as its path from the far tiles is
-# longer than the functional budget allows.
+# longer than the functional budget allows. The tiles' scan inputs have
+# theirs in the RTL.
 
 set scan_flop_map      {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_enable        scan_en
@@ -115,6 +116,21 @@ set place_seed          1
 set repair_setup_margin 0.0
 set case_held_ports    {scan_en test_mode}
 
+# Sign-off's extraction gave the scan enable tree 6 ps more slew than the
+# limit where the flow's own met it, so repairs keep a tenth in hand.
+set repair_slew_margin  10
+set keep_enable_trees   {scan_en}
+
+# The up-bus's four stages are moved after global placement: the port
+# register into the foot band, the last stage to the rows' mid-height and
+# the two between evenly. Their registers are the flattened bits of the
+# four stages, a field's width apart.
+set global_place_scripts {flow/cluster/upbus.tcl}
+set upbus_stage_pattern  {^u_spine\.u_sample_in\.stage_(data|dest|valid)_q\[([0-9]+)\]}
+set upbus_stage_widths   {data 64 dest 3 valid 1}
+set upbus_stage_heights  {0 20.0 1 95.0 2 170.0 3 245.0}
+set upbus_margin         2.0
+
 # ============================================================================
 # Clock tree
 # ============================================================================
@@ -123,7 +139,8 @@ set case_held_ports    {scan_en test_mode}
 # rows and in two more to the row taps, each of these a buffer at the row's
 # mid-height between the tiles' clock pins. Trunk and branches are double
 # width and spacing. The foot band's flops have a tap of their own beside
-# the foot buffer. The clock gates of each tap share a driver on it. Trees
+# the foot buffer, fed back down from mid-height. The clock gates of each
+# tap share a driver on it. Trees
 # are built below the taps and the gates only, since gated branches are not
 # balanced against free ones, and each tap's free and gated flops and the
 # foot's are then delayed apart to the tiles' flops, which see the tile's
@@ -143,16 +160,32 @@ set cts_root_buffer   BUFx12f_ASAP7_75t_L
 set cts_max_skew      30.0
 set cts_wire_layer    M5
 
+# The trees aim at 40 ps of slew at the clock pins at SS. With the
+# libraries' limit, sign-off's extraction read 70 ps at TT in the row
+# stages, over the 60 ps that it allows.
+set cts_max_slew      40.0
+
+# Ports that start or end no port path of the foot's tap
+set port_register_skip {clk ring_clk scan_en test_mode scan_in* scan_out*}
+
 # BUFx2 delay cells left a 115 ps edge at the head of a tap's tree, and 61
 # clock pins over the 60 ps slew limit at TT, so the delay cells are BUFx4.
 set balance_buffer    BUFx4_ASAP7_75t_L
 set balance_window    10.0
 set balance_step      20.0
 
+# Routed, the spine's trees came out 25 ps later on average against the
+# tiles than the placement estimate at this stage gave, and the flops'
+# arrivals spread over 98.5 ps at SS, so the heads aim that much earlier.
+set balance_aim_offset -25.0
+
 # Repair behind the tree, setup at SS and hold at both corners with scan
-# free, as in the tile.
-set repair_post_setup 10.0
-set repair_post_hold  10.0
+# free, as in the tile. Sign-off's extraction put the rows' taps up to 21 ps
+# later at FF than the flow's own, and 73 hold ends between the foot and
+# the rows missed by up to 20.7 ps. It also read the long up-bus paths to
+# the top row up to 47 ps slower. Both checks keep 30 ps in hand.
+set repair_post_setup 30.0
+set repair_post_hold  30.0
 
 # ============================================================================
 # Routing
@@ -160,8 +193,8 @@ set repair_post_hold  10.0
 # The cluster routes on M2 to M7, with M1 for pin access.
 
 set route_adjustments  {M2-M7 0.15}
-set repair_route_setup 10.0
-set repair_route_hold  10.0
+set repair_route_setup 30.0
+set repair_route_hold  30.0
 set route_iterations   64
 set route_time_limit   1800
 set fill_cells         {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
@@ -169,14 +202,13 @@ set fill_cells         {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
 # ============================================================================
 # ECO
 # ============================================================================
-# Each round routed some 3,000 nets again and lost setup (-38 to -42 ps at
-# SS in one round, -184 ps in two), and the extraction between rounds drops
-# the router's patches of the nets that are not routed again. No round is
-# made, so the stage extracts and reports only.
+# One round mends the few hold misses that routing leaves. In the first
+# routed cluster, with setup missed, each round routed some 3,000 nets
+# again and lost setup (-38 to -42 ps at SS in one round, -184 ps in two).
 
 set eco_setup_margin 0.0
 set eco_hold_margin  10.0
-set eco_rounds       0
+set eco_rounds       1
 
 # ============================================================================
 # Timing report
