@@ -688,13 +688,14 @@ instead of 15%, the cells reach 2,904 x 1.24 = 3,601 um2 and utilization about
 55% (5,473 / 10,023). The outline is therefore set at RTL freeze from the area
 measured after the first placement, and 100 x 100 um is used until then.
 
-The routed tile of run route_1 holds 3,605 um2 of cells and taps and 1,873 um2
-of macros, 5,478 um2 in all, which is 57.3% of the present core of 9,558 um2.
-At 52% the core must be 5,478 / 0.52 = 10,535 um2, a square of 102.6 um, and
-with the core margin of 1.08 um on each side the tile becomes about 104.8 x
-104.8 um. The cluster that follows is 2 x 104.8 + 27 = 236.6 um wide and
-36 + 4 x 104.8 + 3 x 6 + 6 = 479.2 um tall. These outlines take effect at RTL
-freeze, after the last RTL changes that the runs call for.
+The routed tile of run route_2, at RTL freeze, holds 3,698 um2 of cells and
+taps and 1,873 um2 of macros, 5,571 um2 in all, which is 58.3% of the present
+core of 9,558 um2. At 52% the core must be 5,571 / 0.52 = 10,713 um2, a square
+of 103.5 um, and with the present margin between die and core (100 um
+against 97.8 um) the tile becomes about 105.7 x 105.7 um. The cluster that
+follows is 2 x 105.7 + 27 = 238.4 um wide and 36 + 4 x 105.7 + 3 x 6 + 6 =
+482.8 um tall. These outlines are stated at RTL freeze and taken by the next
+layout pass. The layouts of this freeze still use 100 x 100 um.
 
 8.2 Cluster outline
 -------------------

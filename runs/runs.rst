@@ -29,4 +29,13 @@ route_1     0cf89a5  tile    sign-off     +30.7   0       +8.7     0        0   
 route_1     0cf89a5  cluster sign-off     -44.9   -205    -20.7    0        0      104,446 (core)
 flat_1      0cf89a5  flat    flat timing  -27.2   n/a     +1.3     n/a      n/a    n/a
 signoff_1   fa46c7a  tile    sign-off     +30.7   0       +8.7     0        0      9,558 (core)
+route_2     acbf183  tile    final        +27.1   0       +11.3    0        0      9,558 (core)
+route_2     acbf183  cluster final        +73.7   0       +10.2    0        0      104,446 (core)
+flat_2      acbf183  flat    flat timing  +31.6   n/a     +10.2    n/a      n/a    n/a
+signoff_2   acbf183  tile    sign-off     +32.8   0       +9.9     0        0      9,558 (core)
+signoff_2   acbf183  cluster sign-off     +46.8   0       +9.9     0        0      104,446 (core)
 =========== ======== ======= ============ ======= ======= ======== ======== ====== ===============
+
+The RTL is frozen at commit fd42a01, the RTL of route_2, flat_2 and
+signoff_2. A later RTL change needs a reason from a report, a review or a
+failing test, and its run record names it.
