@@ -1673,6 +1673,9 @@ module murre_cluster_tb;
 
     // Phase 3: tile 5 meets an AXI error inside a block that it has entered
     error_in_entered_block(5);
+
+    // Phase 4: tile 0 runs in half 1 while a block for half 0 is held
+    other_half_block(0);
   endtask
 
   // ==========================================================================
@@ -1870,6 +1873,158 @@ module murre_cluster_tb;
     reg_read_expect(k, 8'h02, 32'h0000_0002, 32'h0000_039F, "STATUS after the block ran whole");
     check_outputs(k);
     check_tile(k, CHECK_KERNEL);
+    entered_tile = -1;
+  endtask
+
+  // ==========================================================================
+  // errors, phase 4: a block for half 0 held while the kernel runs in half 1
+  // ==========================================================================
+
+  localparam int OTHER_ROUNDS  = 4;    // rounds of the half 1 loop, one input word each
+  localparam int OTHER_LENGTH  = 8;    // words of the block for half 0
+  localparam int OTHER_EARLY   = 3;    // beats let through ahead of the rest
+  localparam int OTHER_LATENCY = 32;   // cycles from an input word to its output, at most
+
+  // Round r of the loop sends {count, input bits 31:0 xor count}
+  function automatic bit [63:0] other_round_output(int r, bit [63:0] data);
+    return {32'(r + 1), data[31:0] ^ 32'(r + 1)};
+  endfunction
+
+  // Word i of the block sends {FWD1, FWD0} as they stood before it
+  function automatic bit [63:0] other_block_output(int i, bit [63:0] last_input);
+    if (i == 0)
+      return other_round_output(OTHER_ROUNDS - 1, last_input);
+    return {32'(OTHER_ROUNDS + 16 * i), 32'(32'h40 + i - 1)};
+  endfunction
+
+  task automatic other_half_block(int k);
+    word_t     stale  [$];
+    word_t     kernel [$];
+    word_t     block  [$];
+    bit [63:0] data;
+    int        ar_before;
+    int        waited;
+    int        latency [$];
+    longint    ar_cycle;
+    longint    sent_cycle;
+    longint    release_cycle;
+    string     list = "";
+
+    // Stale half 0 jumps into half 1, and its later words halt with an output
+    stale.push_back(iw(seq(SQ_JUMP, 32)));
+    for (int i = 1; i < 32; i++)
+      stale.push_back(iw(seq(SQ_HALT), pass_imm(DST_NONE, -i), pass_imm(DST_NONE, -i),
+                         sts(0, SD_FWD), sts(1, SD_FWD)));
+    load_half(k, 0, stale);
+
+    // Half 1 starts the block for half 0, runs a round per input word and
+    // jumps to word 0
+    kernel.push_back(iw(seq(SQ_PREFETCH, 0, 2), pass_imm(DST_NONE, 32'h11), pass_imm(DST_NONE, 0)));
+    kernel.push_back(iw(setlc(0, OTHER_ROUNDS - 1)));
+    kernel.push_back(iw(SEQ_NEXT, ALU_NOP, alu(OP_ADD, SRC_FWD1, SRC_IMM, DST_NONE, 1), lds(1, dst_a(0))));
+    kernel.push_back(iw(SEQ_NEXT, alu(OP_XOR, SRC_ORF0, SRC_FWD1)));
+    kernel.push_back(iw(seq(SQ_LOOP0, 34), ALU_NOP, ALU_NOP, sts(0, SD_FWD), sts(1, SD_FWD)));
+    kernel.push_back(iw(seq(SQ_JUMP, 0)));
+    load_half(k, 1, kernel);
+
+    // New block for half 0
+    for (int i = 0; i < OTHER_LENGTH; i++)
+      block.push_back(iw((i == OTHER_LENGTH - 1) ? seq(SQ_HALT) : SEQ_NEXT, pass_imm(DST_NONE, 32'h40 + i),
+                         alu(OP_ADD, SRC_FWD1, SRC_IMM, DST_NONE, 16), sts(0, SD_FWD), sts(1, SD_FWD)));
+    set_descriptor(k, 2, place(block), OTHER_LENGTH, 0);
+    reg_read_expect(k, 8'h11, 32'hFFFF_FFFF, 32'hFFFF_FFFF, "VALID0 before the block");
+    reg_read_expect(k, 8'h12, 32'h0000_003F, 32'hFFFF_FFFF, "VALID1 before the block");
+
+    // Start in half 0 and hold every beat of the block
+    u_mem.pause_after[k] = 0;
+    ar_before = u_mem.ar_count[k];
+    entered_watch(k);
+    start_tile(k, 0);
+    void'(model.run());
+    waited = 0;
+    while (u_mem.ar_count[k] == ar_before && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    ar_cycle = cycle;
+    expect_equal("ARs of the block for half 0", u_mem.ar_count[k] - ar_before, 1);
+    reg_read_expect(k, 8'h11, 32'd0, 32'hFFFF_FFFF, "VALID0 with the block held");
+    reg_read_expect(k, 8'h12, 32'h0000_003F, 32'hFFFF_FFFF, "VALID1 with the block held");
+    reg_read_expect(k, 8'h02, 32'h0000_0081, 32'h0000_039F, "STATUS with the block held");
+    reg_read_expect(k, 8'h04, 32'd34, 32'h3F, "PC waiting for input in half 1");
+
+    // Every round in half 1 answers its input word while the block is held
+    for (int r = 0; r < OTHER_ROUNDS; r++) begin
+      data = sample_word();
+      model_input(k, data);
+      void'(model.run());
+      u_source.send(k, data);
+      sent_cycle = cycle;
+      waited     = 0;
+      while (entered_out_cycle.size() <= r && waited < 500) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (entered_out_cycle.size() <= r) begin
+        fail($sformatf("tile %0d: no output of round %0d in half 1 with the block held", k, r));
+        break;
+      end
+      latency.push_back(int'(entered_out_cycle[r] - sent_cycle));
+      expect_equal($sformatf("output of round %0d in half 1", r), entered_out_data[r],
+                   other_round_output(r, data));
+      checks++;
+      if (latency[r] > OTHER_LATENCY)
+        fail($sformatf("tile %0d: round %0d in half 1 took %0d cycles with the block held", k, r,
+                       latency[r]));
+    end
+
+    // The jump waits at word 0, which is not valid yet
+    clocks(20);
+    reg_read_expect(k, 8'h04, 32'd0, 32'h3F, "PC waiting for block word 0");
+    reg_read_expect(k, 8'h02, 32'h0000_0081, 32'h0000_039F, "STATUS waiting for block word 0");
+    reg_read_expect(k, 8'h11, 32'd0, 32'hFFFF_FFFF, "VALID0 waiting for block word 0");
+    expect_equal("beats of the held block", entered_beats, 0);
+    expect_equal("outputs before the first beat", entered_out_cycle.size(), OTHER_ROUNDS);
+
+    // Words 0 to 2 land and run. Word 3 was valid before the PREFETCH, and
+    // the tile must wait for its new copy.
+    release_cycle        = cycle;
+    u_mem.pause_after[k] = OTHER_EARLY;
+    waited = 0;
+    while (entered_out_cycle.size() < OTHER_ROUNDS + OTHER_EARLY && waited < 500) begin
+      @(posedge clk);
+      waited++;
+    end
+    clocks(20);
+    expect_equal("outputs of block words 0 to 2", entered_out_cycle.size(), OTHER_ROUNDS + OTHER_EARLY);
+    reg_read_expect(k, 8'h04, OTHER_EARLY, 32'h3F, "PC waiting for block word 3");
+    reg_read_expect(k, 8'h11, (32'd1 << OTHER_EARLY) - 1, 32'hFFFF_FFFF, "VALID0 waiting for block word 3");
+    reg_read_expect(k, 8'h02, 32'h0000_0081, 32'h0000_039F, "STATUS waiting for block word 3");
+
+    // The rest of the block, 1 to 4 cycles apart
+    u_mem.gap_min        = 1;
+    u_mem.gap_max        = 4;
+    u_mem.pause_after[k] = -1;
+    wait_halted(k);
+    u_mem.gap_min = 0;
+    u_mem.gap_max = 0;
+    clocks(20);
+
+    foreach (latency[i])
+      list = {list, $sformatf(" %0d", latency[i])};
+    $display("NOTE block for half 0: AR by cycle %0d, held until %0d, first beat at %0d, round latencies%s",
+             ar_cycle, release_cycle, entered_beat0_cycle, list);
+    list = "";
+    foreach (entered_out_cycle[i])
+      list = {list, $sformatf(" %0d", entered_out_cycle[i])};
+    $display("NOTE block for half 0: outputs at cycles%s", list);
+    expect_equal("beats of the block for half 0", entered_beats, OTHER_LENGTH);
+    expect_equal("outputs of the loop and the block", entered_out_cycle.size(), OTHER_ROUNDS + OTHER_LENGTH);
+    for (int i = 0; i < OTHER_LENGTH && OTHER_ROUNDS + i < entered_out_data.size(); i++)
+      expect_equal($sformatf("output of block word %0d", i), entered_out_data[OTHER_ROUNDS + i],
+                   other_block_output(i, data));
+    check_outputs(k);
+    check_tile(k, CHK_BASIC);
     entered_tile = -1;
   endtask
 
