@@ -58,9 +58,9 @@ DR6  A clock gate whose enable decodes    serious  The clock gate wrapper is for
      reset.
 DR7  The operand loop at SS with the SRAM serious  ORF read and forwarding form one mux run place_1 (placed tile
      derate adds up to 917 to 992 ps               level, the result select is merged   at SS through each slot's
-     against about 940 ps, and only with           into the ORF write, and the slots    ORF, SLVT share), planned:
-     every cell SLVT.                              lie side by side at the IRF outputs. flat timing in all eight
-                                                   The IRF read clock is early by up to placements
+     against about 940 ps, and only with           into the ORF write, and the slots    ORF, SLVT share),
+     every cell SLVT.                              lie side by side at the IRF outputs. run flat_2 (all eight
+                                                   The IRF read clock is early by up to placements)
                                                    150 ps, with hold out of the IRF
                                                    checked at FF.
 DR8  Both slots load bank 2 while slot    serious  The bank is addressed with the       ``conflicts`` (a conflict
@@ -69,16 +69,16 @@ DR8  Both slots load bank 2 while slot    serious  The bank is addressed with th
      the bank pins take about 1,047 ps,            only the register. Both paths come   address pins at SS)
      and the wait path to the IRF read             to about 520 ps.
      address as much.
-DR9  A clock trunk up the spine with a    serious  The tree splits at mid-height into   planned: flat timing clock
-     tap at each row gives 150 to 200 ps           equal, equally buffered branches to  arrival table
+DR9  A clock trunk up the spine with a    serious  The tree splits at mid-height into   run flat_2 (clock arrival
+     tap at each row gives 150 to 200 ps           equal, equally buffered branches to  table, 77.8 ps at SS)
      between the lowest and highest row            each pair of rows and then to each
      at SS, before the tile's own skew.            row. Skew is shared as 40 ps in the
                                                    tile, 30 ps between row taps and 30
                                                    ps in the spine.
-DR10 The tile's IR check is fed along all serious  The cluster's M7 straps are          planned: tile IR run with
-     its M6 pins and the cluster's stops           symmetric about each tile's centre   M7 feed points, R0 and MY,
-     at the tile's pins, so the drop from          and run over both bank stacks and    planned: cluster IR run at
-     the M7 landing points along the               the IRF. The tile's IR check is fed  2.0%
+DR10 The tile's IR check is fed along all serious  The cluster's M7 straps are          run signoff_2 (tile IR at
+     its M6 pins and the cluster's stops           symmetric about each tile's centre   the M7 feed points, R0 and
+     at the tile's pins, so the drop from          and run over both bank stacks and    MY, and cluster IR at
+     the M7 landing points along the               the IRF. The tile's IR check is fed  1.10%)
      tile's M6 to a bank stack (about 2%)          only at the M6 points under them.
      falls in neither.
 DR11 An AXI error response had no defined minor    The half is marked in error, and a   ``errors`` (a branch
@@ -102,12 +102,12 @@ DR15 The ring node is busy for several    minor    The spacing that the ring mas
      ring cycles on each request.                  must keep is specified, and a        refusal)
                                                    request to a busy node gets an error
                                                    response.
-DR16 With 24% growth from the tree and    minor    The outline is set at RTL freeze     run place_1 (54.9%
-     repair, tile utilization reaches              from the measured area.              measured), planned:
-     about 55%.                                                                         outline at RTL freeze
-DR17 The tile's starting port budgets had minor    Budgets start with a minimum of 0,   planned: hold at FF in
-     no minimum, and hold into the IRF             and the tile keeps extra hold margin flat timing, all eight
-     write pins at FF is short by about            at the IRF write pins for flat       placements
+DR16 With 24% growth from the tree and    minor    The outline is stated at RTL freeze  run signoff_2 (58.3%
+     repair, tile utilization reaches              from the measured area and taken by  measured), planned:
+     about 55%.                                    the next layout pass.                outline of plan 8.1
+DR17 The tile's starting port budgets had minor    Budgets start with a minimum of 0,   run flat_2 (hold at FF in
+     no minimum, and hold into the IRF             and the tile keeps extra hold margin all eight placements)
+     write pins at FF is short by about            at the IRF write pins for flat
      30 ps.                                        timing.
 DR18 With synchronous resets, the port    minor    The edge at which each reset takes   ``rst_core``, ``rst_axi``,
      handshakes stay active for the                effect at each port is specified.    ``rst_ring``
