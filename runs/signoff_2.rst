@@ -63,8 +63,9 @@ Static IR drop                 0.63 % (R0),    1.10 % (VDD),
                                0.64 % (MY)     1.07 % (VSS)
 Power on the workload          42.1 mW         341.6 mW
 Utilization                    58.3 %          81.8 %
-Mutants caught                 all             30 of 30, 20 of
-                                               20 in control
+Mutants caught                 30 of 30, 20    30 of 30, 20 of
+                               of 20 in        20 in control
+                               control
 Coverage, lines and branches   through the     99.6 %, 99.5 %
                                cluster's bench
 ============================== =============== ===============
@@ -75,3 +76,25 @@ of 52%, which the sign-off command does not measure. The plan states the
 outline that 52% gives from this area, and the next layout pass takes it.
 The cluster's lines and branches left uncovered are two lines of
 ``tile_seq`` and two of ``xrf``.
+
+4. From a clean checkout
+========================
+
+The whole sequence was then run once more by ``make signoff`` in a fresh
+clone of commit 86575ef, whose bench adds the check that caught the tile's
+last surviving mutant. It rebuilt both levels from the RTL to GDS in 40
+minutes in all, with sign-off, and gave layouts identical to those above
+(the same DEF files), so the recorded figures were met again::
+
+    SIGNOFF PASS tile: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+    PASS  ir           2 of 2 items passed   (MY feed points)
+    SIGNOFF PASS cluster: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    check_floorplan: all 10 checks passed    (tile)
+    check_floorplan: all 13 checks passed    (cluster)
+    scan_shift: 4 passed, 0 failed
+    fourstate cluster: 5 passed, 0 failed
+    fourstate tile: 9 passed, 0 failed
+    flat-check: PASS, no negative slack and every spread within 100 ps in 4 sessions
+
+In that run the tile's mutants were caught 30 of 30 and 20 of 20 in control
+logic. The lock is not compared in a clone that stands alone.
