@@ -350,29 +350,55 @@ endef
 .PHONY: flow-fails
 $(foreach case,$(FLOW_CASES),$(eval $(call flow_case,$(case))))
 
-# The floorplan check must fail on a placed tile with one IRF macro turned
-# and on a placed cluster with a cell in the keep-out.
+# The floorplan check must fail on each placed level edited as below: a
+# tile with one IRF macro turned, its flops grown or its cells in SLVT, and
+# a cluster with a cell or a pin in the keep-out, its lowest row moved down
+# or a pin on M8. Each case names its level, its edit and the report line.
 
 CASES := $(BUILD)/flowtest/cases
 
-check-floorplan-fails: $(TILE)/7_place.def $(CLUSTER)/7_place.def $(TILE_VIEWS)
-	@mkdir -p $(CASES)/check_irf_orientation $(CASES)/check_keepout_cell
-	sed -f tests/cases/check_irf_orientation.sed $(TILE)/7_place.def > $(CASES)/check_irf_orientation/placed.def
-	awk -f tests/cases/check_keepout_cell.awk $(CLUSTER)/7_place.def > $(CASES)/check_keepout_cell/placed.def
-	@if cmp -s $(TILE)/7_place.def $(CASES)/check_irf_orientation/placed.def; then \
-	    echo "check_irf_orientation: the edit changed nothing"; exit 1; fi
-	@if CHECK_LEVEL=tile CHECK_DEF=$(CASES)/check_irf_orientation/placed.def \
-	    CHECK_REPORT=$(CASES)/check_irf_orientation/check.rpt \
-	    $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl > $(CASES)/check_irf_orientation/run.log 2>&1; then \
-	    echo "check_irf_orientation: the check passed, but must fail"; exit 1; fi
-	@grep -E '^macros +FAIL .*u_irf.u_ram_lo is R0, planned MY' $(CASES)/check_irf_orientation/check.rpt
-	@echo "check_irf_orientation: failed as expected"
-	@if CHECK_LEVEL=cluster CHECK_DEF=$(CASES)/check_keepout_cell/placed.def \
-	    CHECK_BLOCK_LEFS="$(filter %.lef,$(TILE_VIEWS))" CHECK_REPORT=$(CASES)/check_keepout_cell/check.rpt \
-	    $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl > $(CASES)/check_keepout_cell/run.log 2>&1; then \
-	    echo "check_keepout_cell: the check passed, but must fail"; exit 1; fi
-	@grep -E '^keepout +FAIL .*1 objects inside' $(CASES)/check_keepout_cell/check.rpt
-	@echo "check_keepout_cell: failed as expected"
+CHECK_CASES := check_irf_orientation check_util_flops check_slvt_cells \
+               check_keepout_cell check_keepout_pin check_channel_row check_pin_layer
+
+CHECK_CASE_check_irf_orientation := tile    tests/cases/check_irf_orientation.sed
+CHECK_CASE_check_util_flops      := tile    tests/cases/check_util_flops.sed
+CHECK_CASE_check_slvt_cells      := tile    tests/cases/check_slvt_cells.sed
+CHECK_CASE_check_keepout_cell    := cluster tests/cases/check_keepout_cell.awk
+CHECK_CASE_check_keepout_pin     := cluster tests/cases/check_keepout_pin.awk
+CHECK_CASE_check_channel_row     := cluster tests/cases/check_channel_row.sed
+CHECK_CASE_check_pin_layer       := cluster tests/cases/check_pin_layer.awk
+
+CHECK_LINE_check_irf_orientation := ^macros +FAIL .*u_irf.u_ram_lo is R0, planned MY
+CHECK_LINE_check_util_flops      := ^utilization +FAIL
+CHECK_LINE_check_slvt_cells      := ^slvt_share +FAIL
+CHECK_LINE_check_keepout_cell    := ^keepout +FAIL .*1 objects inside
+CHECK_LINE_check_keepout_pin     := ^keepout +FAIL .*pin m_axi_arvalid
+CHECK_LINE_check_channel_row     := ^channels +FAIL .*widest 12\.98 um
+CHECK_LINE_check_pin_layer       := ^routing_layers +FAIL .*pin m_axi_arvalid on M8
+
+# $(1) case
+define check_case
+.PHONY: check-floorplan-fails-$(1)
+check-floorplan-fails: check-floorplan-fails-$(1)
+check-floorplan-fails-$(1): $(TILE)/7_place.def $(CLUSTER)/7_place.def $(TILE_VIEWS)
+	@rm -rf $(CASES)/$(1) && mkdir -p $(CASES)/$(1)
+	@level=$(word 1,$(CHECK_CASE_$(1))); edit=$(word 2,$(CHECK_CASE_$(1))); \
+	case $$$$edit in \
+	    *.sed) sed -f $$$$edit $(BUILD)/$$$$level/7_place.def > $(CASES)/$(1)/placed.def ;; \
+	    *.awk) awk -f $$$$edit $(BUILD)/$$$$level/7_place.def > $(CASES)/$(1)/placed.def ;; \
+	esac; \
+	if cmp -s $(BUILD)/$$$$level/7_place.def $(CASES)/$(1)/placed.def; then \
+	    echo "$(1): the edit changed nothing"; exit 1; fi
+	@if CHECK_LEVEL=$(word 1,$(CHECK_CASE_$(1))) CHECK_DEF=$(CASES)/$(1)/placed.def \
+	    CHECK_BLOCK_LEFS="$(filter %.lef,$(TILE_VIEWS))" CHECK_REPORT=$(CASES)/$(1)/check.rpt \
+	    $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl > $(CASES)/$(1)/run.log 2>&1; then \
+	    echo "$(1): the check passed, but must fail"; exit 1; fi
+	@if ! grep -Eq '$(CHECK_LINE_$(1))' $(CASES)/$(1)/check.rpt; then \
+	    tail -5 $(CASES)/$(1)/run.log; echo "$(1): failed without the expected line"; exit 1; fi
+	@echo "$(1): failed as expected ($$$$(grep -E '$(CHECK_LINE_$(1))' $(CASES)/$(1)/check.rpt | head -1 | cut -c1-110))"
+endef
+
+$(foreach case,$(CHECK_CASES),$(eval $(call check_case,$(case))))
 
 # The equivalence job must fail on the placed netlist with one gate changed.
 .PHONY: eq-fails
