@@ -11,13 +11,9 @@ estimate_parasitics -placement
 # Repair leaves the nets of ports under case analysis unbuffered, so the
 # test controls are set free while the design is repaired, and the scan
 # enable gets its buffer tree.
-foreach port $case_held_ports {
-    unset_case_analysis [get_ports $port]
-}
+free_test_controls
 repair_design -slew_margin $repair_slew_margin
-foreach port $case_held_ports {
-    set_case_analysis 0 [get_ports $port]
-}
+hold_test_controls
 
 # Where the level asks for it, the scan enable's buffer tree stands as built
 # here. Later setup repairs take buffers out of nets that case analysis holds

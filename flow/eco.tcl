@@ -30,15 +30,10 @@ proc extract_corners {spef} {
 # Worst setup at the slow corner, worst hold at every corner with the test
 # controls free, and the count of slew and load violations.
 proc eco_misses {} {
-    global case_held_ports flow_corner
     set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-    foreach port $case_held_ports {
-        unset_case_analysis [get_ports $port]
-    }
+    free_test_controls
     set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-    foreach port $case_held_ports {
-        set_case_analysis 0 [get_ports $port]
-    }
+    hold_test_controls
     set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
     return [list $setup $hold $limits]
 }

@@ -52,15 +52,11 @@ foreach corner $flow_corner {
     line "setup TNS $corner" [format "%.2f ps" [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] max]]]
     line "hold worst $corner" [format "%.2f ps" [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]]
 }
-foreach port $case_held_ports {
-    unset_case_analysis [get_ports $port]
-}
+free_test_controls
 foreach corner $flow_corner {
     line "hold worst $corner, scan free" [format "%.2f ps" [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]]
 }
-foreach port $case_held_ports {
-    set_case_analysis 0 [get_ports $port]
-}
+hold_test_controls
 line "slew violations" [sta::max_slew_violation_count]
 line "capacitance violations" [sta::max_capacitance_violation_count]
 line "fanout violations" [sta::max_fanout_violation_count]

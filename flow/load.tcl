@@ -74,6 +74,19 @@ if {[file exists flow/$flow_level/timing.tcl]} {
 source $rc_script
 set_dont_use $layout_dont_use
 
+# The test controls, held at 0 by the constraints, set free and held again
+proc free_test_controls {} {
+    foreach port $::case_held_ports {
+        unset_case_analysis [get_ports $port]
+    }
+}
+
+proc hold_test_controls {} {
+    foreach port $::case_held_ports {
+        set_case_analysis 0 [get_ports $port]
+    }
+}
+
 # Settings of the tool itself, kept apart from the flow
 if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
     source $::env(FLOW_HOOKS)

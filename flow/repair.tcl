@@ -3,18 +3,6 @@
 # Repair sequence shared by the stages behind the tree
 # ============================================================================
 
-proc free_test_controls {} {
-    foreach port $::case_held_ports {
-        unset_case_analysis [get_ports $port]
-    }
-}
-
-proc hold_test_controls {} {
-    foreach port $::case_held_ports {
-        set_case_analysis 0 [get_ports $port]
-    }
-}
-
 # Slew and load, setup, hold with the test controls free, so that the shift
 # paths get their hold buffers, and setup again.
 proc repair_stage {setup_margin hold_margin} {

@@ -363,11 +363,9 @@ def boundary_table(sessions):
     groups = {}
     for (tile, port), (direction, figure) in session.boundary.items():
         entry = groups.setdefault(port_group(port), {"direction": direction, "worst": None, "copy": "-",
-                                                     "bits": set(), "untimed": 0})
+                                                     "bits": set()})
         entry["bits"].add(port)
-        if figure is None:
-            entry["untimed"] += 1
-        elif entry["worst"] is None or figure > entry["worst"]:
+        if figure is not None and (entry["worst"] is None or figure > entry["worst"]):
             entry["worst"] = figure
             entry["copy"] = tile
     rows = []

@@ -346,17 +346,17 @@ if {$corner eq "ss" && $mode eq "func"} {
     set clock        [get_clocks $clock_port]
     set period       [get_property $clock period]
     set setup_margin 30.0
+    set times {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        set part [part_of [get_full_name $pin]]
+        if {$part eq "cluster" || ![is_tree_flop [get_cells -of_objects $pin]]} continue
+        dict lappend times $part [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+    }
     foreach tile $tiles {
-        set times {}
-        foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-            set pin_name [get_full_name $pin]
-            if {[part_of $pin_name] ne $tile || ![is_tree_flop [get_cells -of_objects $pin]]} continue
-            lappend times [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
-        }
-        if {![llength $times]} {
+        if {![dict exists $times $tile]} {
             error "flat: no flop of $tile on $clock_port"
         }
-        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        set mean [expr {[tcl::mathop::+ {*}[dict get $times $tile]] / [llength [dict get $times $tile]]}]
         record tile_clock $tile [format %.2f $mean]
 
         foreach port [get_pins $tile/* -filter "direction == input"] {
