@@ -97,3 +97,8 @@ The links between rows fell by 230 to 310 ps, because their nets no longer
 run into the spine and back. Every other group stays within half the period,
 its budget. The figures of this run rest on the flow's own extraction, and
 the SRAMs' typical-only views make every path through them an estimate.
+
+The cluster timed here is that of route_2.
+
+.. image:: img/cluster_route_2.png
+   :width: 30%

@@ -122,5 +122,11 @@ Flow's hold, SS and FF         not judged       -3.2 and +2.0 ps before the
                                                 ECO, +22.4 and +10.2 ps after
 ============================== ================ ================
 
-The pictures of both routed levels are ``runs/img/tile_route_2.png`` and
-``runs/img/cluster_route_2.png``.
+The pictures of both routed levels follow, the tile and the cluster. Flat_2
+and signoff_2 are made on these layouts.
+
+.. image:: img/tile_route_2.png
+   :width: 45%
+
+.. image:: img/cluster_route_2.png
+   :width: 45%

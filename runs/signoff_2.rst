@@ -12,7 +12,11 @@ Both levels of route_2 were signed off whole, the tile first, each with
 ``--record``, which wrote their main figures into ``runs/signoff.csv``. The
 RTL is that of the freeze (commit fd42a01) and the flow that of commit
 acbf183. Both runs give SIGNOFF PASS, so ``signoff/pending`` holds no row for
-either level's checks.
+either level's checks. The layouts are those of route_2, whose record holds
+their pictures; the cluster's is below.
+
+.. image:: img/cluster_route_2.png
+   :width: 30%
 
 1. Tile
 =======
