@@ -19,9 +19,8 @@ set block [ord::get_db_block]
 # Each corner reads the extraction on its own, or the fast corner's hold
 # drifts from sign-off's by a few ps.
 proc extract_corners {spef} {
-    global rcx_rules flow_corner
-    extract_parasitics -ext_model_file $rcx_rules
-    write_spef $spef
+    global flow_corner flow_out
+    extract_routed $flow_out.def $spef
     foreach corner $flow_corner {
         read_spef -corner $corner $spef
     }
@@ -40,8 +39,48 @@ proc eco_misses {} {
     return [list $setup $hold $limits]
 }
 
-# Extraction drops the router's patches, so the layout is saved and its
-# markers counted ahead of every extraction.
+# Each net that breaks a slew or load limit gets the next drive strength of
+# its driver's kind and flavour.
+proc upsize_limit_drivers {} {
+    global block layout_dont_use
+    with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
+    set drivers {}
+    foreach {line pin} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)$} $text] {
+        set iterm [$block findITerm $pin]
+        if {$iterm eq "NULL"} continue
+        foreach member [[$iterm getNet] getITerms] {
+            if {[$member isOutputSignal]} {
+                dict set drivers [[$member getInst] getName] [$member getInst]
+            }
+        }
+    }
+    dict for {name inst} $drivers {
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.*x)([0-9]+)(f?)(_ASAP7_75t_[A-Z]+)$} $master -> kind drive fast flavour]} {
+            error "eco: no stronger cell for $name ($master)"
+        }
+        set stronger {}
+        foreach candidate [get_lib_cells ${kind}*$flavour] {
+            set cell [get_name $candidate]
+            if {![regexp "^[string map {. \\.} $kind](\[0-9\]+)f?$flavour\$" $cell -> size]} continue
+            if {$size <= $drive} continue
+            foreach pattern $layout_dont_use {
+                if {[string match $pattern $cell]} { set size 0 }
+            }
+            if {$size && ($stronger eq "" || $size < [lindex $stronger 0])} {
+                set stronger [list $size $cell]
+            }
+        }
+        if {$stronger eq ""} {
+            error "eco: no stronger cell for $name ($master)"
+        }
+        replace_cell $name [lindex $stronger 1]
+        puts "eco: $name from $master to [lindex $stronger 1]"
+    }
+}
+
+# The layout is saved and its markers counted ahead of every extraction,
+# which reads the saved DEF.
 proc save_routed {} {
     global flow_out report_dir
     save_stage $flow_out
@@ -82,11 +121,17 @@ while {($setup < $eco_setup_margin || $hold < $eco_hold_margin || $limits) && $r
         dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] { $iterm getName }]]
     }
 
-    repair_design -slew_margin $repair_slew_margin
-    repair_timing -setup -setup_margin $eco_setup_margin
-    free_test_controls
-    repair_timing -hold -hold_margin $eco_hold_margin
-    hold_test_controls
+    # Only what misses is repaired. A round of the whole repair on the
+    # extracted cluster buffered 186 long nets again for two slew misses and
+    # lost 470 ps of setup on the up-bus, so a slew or load miss takes a
+    # stronger driver of the same kind instead.
+    if {$limits} {
+        upsize_limit_drivers
+    }
+    if {$setup < $eco_setup_margin} {
+        repair_timing -setup -setup_margin $eco_setup_margin
+    }
+    repair_hold $eco_hold_margin
 
     set locked {}
     foreach inst [$block getInsts] {

@@ -29,8 +29,7 @@ foreach net [$block getNets] {
 save_stage $flow_out
 write_verilog $flow_out.v
 
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $flow_out.spef
+extract_routed $flow_out.def $flow_out.spef
 foreach corner $flow_corner {
     read_spef -corner $corner $flow_out.spef
 }

@@ -95,6 +95,23 @@ proc hold_test_controls {} {
     }
 }
 
+# Routed layouts are extracted by OpenROAD's extraction from their DEF, as
+# sign-off extracts them. The router's own extraction splits a long wire
+# into resistors of 50 ohms with its capacitance spread along them, where
+# sign-off's keeps each straight wire as one resistor with its capacitance
+# at the ends, and read the cluster's clock trunk up to 30 ps earlier.
+proc extract_routed {def spef} {
+    global block_lefs
+    file delete $spef
+    set ::env(EXTRACT_DEF)        $def
+    set ::env(EXTRACT_SPEF)       $spef
+    set ::env(EXTRACT_BLOCK_LEFS) $block_lefs
+    exec openroad -no_splash -no_init -threads 1 -exit flow/extract.tcl > $spef.log 2>@1
+    if {![file exists $spef] || [file size $spef] == 0} {
+        error "extraction: no parasitics in $spef, see $spef.log"
+    }
+}
+
 # Mean of the early and late rising arrival of clk at a pin, in the scene
 # that timing_scene names
 proc pin_arrival {pin_name} {

@@ -62,6 +62,11 @@ set tracks_script $platform_dir/openRoad/make_tracks.tcl
 set rc_script     $platform_dir/setRC.tcl
 set rcx_rules     $platform_dir/rcx_patterns.rules
 
+# Ohms per via cut, from the platform's RC script (set_layer_rc -via, in
+# kilohms there). The technology LEF gives the cut layers no resistance, so
+# the extraction counts vias only once these are set on its layers.
+set cut_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3}
+
 set tap_master    TAPCELL_ASAP7_75t_[lindex $vt_flavours 0]
 set tie_high      [list TIEHIx1_ASAP7_75t_[lindex $vt_flavours 0] H]
 set tie_low       [list TIELOx1_ASAP7_75t_[lindex $vt_flavours 0] L]
@@ -75,6 +80,10 @@ set tie_low       [list TIELOx1_ASAP7_75t_[lindex $vt_flavours 0] L]
 
 set layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
 set synth_dont_use  [concat $layout_dont_use {SDF* ICG*}]
+
+# The kit's delay cells fall under that bar too. Hold repair takes them, as
+# one gives two to three times a small buffer's delay for the same area.
+set hold_delay_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
 
 # Flops of the first flavour only, so that every scan flop shares one view.
 foreach vt [lrange $vt_flavours 1 end] {

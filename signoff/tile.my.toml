@@ -5,142 +5,140 @@
 # Written by scripts/feed_points.tcl (make feed-points) from the layouts.
 [power]
 sources.VDD = [
-    ["M6", 9.884, 1.977], ["M6", 9.884, 4.677], ["M6", 9.884, 7.377], ["M6", 9.884, 10.077],
-    ["M6", 9.884, 12.777], ["M6", 9.884, 15.477], ["M6", 9.884, 18.177], ["M6", 9.884, 20.877],
-    ["M6", 9.884, 23.577], ["M6", 9.884, 26.277], ["M6", 9.884, 28.977], ["M6", 9.884, 31.677],
-    ["M6", 9.884, 34.377], ["M6", 9.884, 37.077], ["M6", 9.884, 39.777], ["M6", 9.884, 42.477],
-    ["M6", 9.884, 45.177], ["M6", 9.884, 47.877], ["M6", 9.884, 50.577], ["M6", 9.884, 53.277],
-    ["M6", 9.884, 55.977], ["M6", 9.884, 58.677], ["M6", 9.884, 61.377], ["M6", 9.884, 64.077],
-    ["M6", 9.884, 66.777], ["M6", 9.884, 69.477], ["M6", 9.884, 72.177], ["M6", 9.884, 74.877],
-    ["M6", 9.884, 77.577], ["M6", 9.884, 80.277], ["M6", 9.884, 82.977], ["M6", 9.884, 85.677],
-    ["M6", 9.884, 88.377], ["M6", 9.884, 91.077], ["M6", 9.884, 93.777], ["M6", 9.884, 96.477],
-    ["M6", 9.884, 99.177], ["M6", 9.884, 101.877], ["M6", 24.184, 1.977], ["M6", 24.184, 4.677],
-    ["M6", 24.184, 7.377], ["M6", 24.184, 10.077], ["M6", 24.184, 12.777], ["M6", 24.184, 15.477],
-    ["M6", 24.184, 18.177], ["M6", 24.184, 20.877], ["M6", 24.184, 23.577], ["M6", 24.184, 26.277],
-    ["M6", 24.184, 28.977], ["M6", 24.184, 31.677], ["M6", 24.184, 34.377], ["M6", 24.184, 37.077],
-    ["M6", 24.184, 39.777], ["M6", 24.184, 42.477], ["M6", 24.184, 45.177], ["M6", 24.184, 47.877],
-    ["M6", 24.184, 50.577], ["M6", 24.184, 53.277], ["M6", 24.184, 55.977], ["M6", 24.184, 58.677],
-    ["M6", 24.184, 61.377], ["M6", 24.184, 64.077], ["M6", 24.184, 66.777], ["M6", 24.184, 69.477],
-    ["M6", 24.184, 72.177], ["M6", 24.184, 74.877], ["M6", 24.184, 77.577], ["M6", 24.184, 80.277],
-    ["M6", 24.184, 82.977], ["M6", 24.184, 85.677], ["M6", 24.184, 88.377], ["M6", 24.184, 91.077],
-    ["M6", 24.184, 93.777], ["M6", 24.184, 96.477], ["M6", 24.184, 99.177], ["M6", 24.184, 101.877],
-    ["M6", 38.259, 1.977], ["M6", 38.259, 4.677], ["M6", 38.259, 7.377], ["M6", 38.259, 10.077],
-    ["M6", 38.259, 12.777], ["M6", 38.259, 15.477], ["M6", 38.259, 18.177], ["M6", 38.259, 20.877],
-    ["M6", 38.259, 23.577], ["M6", 38.259, 26.277], ["M6", 38.259, 28.977], ["M6", 38.259, 31.677],
-    ["M6", 38.259, 34.377], ["M6", 38.259, 37.077], ["M6", 38.259, 39.777], ["M6", 38.259, 42.477],
-    ["M6", 38.259, 45.177], ["M6", 38.259, 47.877], ["M6", 38.259, 50.577], ["M6", 38.259, 53.277],
-    ["M6", 38.259, 55.977], ["M6", 38.259, 58.677], ["M6", 38.259, 61.377], ["M6", 38.259, 64.077],
-    ["M6", 38.259, 66.777], ["M6", 38.259, 69.477], ["M6", 38.259, 72.177], ["M6", 38.259, 74.877],
-    ["M6", 38.259, 77.577], ["M6", 38.259, 80.277], ["M6", 38.259, 82.977], ["M6", 38.259, 85.677],
-    ["M6", 38.259, 88.377], ["M6", 38.259, 91.077], ["M6", 38.259, 93.777], ["M6", 38.259, 96.477],
-    ["M6", 38.259, 99.177], ["M6", 38.259, 101.877], ["M6", 52.334, 1.977], ["M6", 52.334, 4.677],
-    ["M6", 52.334, 7.377], ["M6", 52.334, 10.077], ["M6", 52.334, 12.777], ["M6", 52.334, 15.477],
-    ["M6", 52.334, 18.177], ["M6", 52.334, 20.877], ["M6", 52.334, 23.577], ["M6", 52.334, 26.277],
-    ["M6", 52.334, 28.977], ["M6", 52.334, 31.677], ["M6", 52.334, 34.377], ["M6", 52.334, 37.077],
-    ["M6", 52.334, 39.777], ["M6", 52.334, 42.477], ["M6", 52.334, 45.177], ["M6", 52.334, 47.877],
-    ["M6", 52.334, 50.577], ["M6", 52.334, 53.277], ["M6", 52.334, 55.977], ["M6", 52.334, 58.677],
-    ["M6", 52.334, 61.377], ["M6", 52.334, 64.077], ["M6", 52.334, 66.777], ["M6", 52.334, 69.477],
-    ["M6", 52.334, 72.177], ["M6", 52.334, 74.877], ["M6", 52.334, 77.577], ["M6", 52.334, 80.277],
-    ["M6", 52.334, 82.977], ["M6", 52.334, 85.677], ["M6", 52.334, 88.377], ["M6", 52.334, 91.077],
-    ["M6", 52.334, 93.777], ["M6", 52.334, 96.477], ["M6", 52.334, 99.177], ["M6", 52.334, 101.877],
-    ["M6", 66.409, 1.977], ["M6", 66.409, 4.677], ["M6", 66.409, 7.377], ["M6", 66.409, 10.077],
-    ["M6", 66.409, 12.777], ["M6", 66.409, 15.477], ["M6", 66.409, 18.177], ["M6", 66.409, 20.877],
-    ["M6", 66.409, 23.577], ["M6", 66.409, 26.277], ["M6", 66.409, 28.977], ["M6", 66.409, 31.677],
-    ["M6", 66.409, 34.377], ["M6", 66.409, 37.077], ["M6", 66.409, 39.777], ["M6", 66.409, 42.477],
-    ["M6", 66.409, 45.177], ["M6", 66.409, 47.877], ["M6", 66.409, 50.577], ["M6", 66.409, 53.277],
-    ["M6", 66.409, 55.977], ["M6", 66.409, 58.677], ["M6", 66.409, 61.377], ["M6", 66.409, 64.077],
-    ["M6", 66.409, 66.777], ["M6", 66.409, 69.477], ["M6", 66.409, 72.177], ["M6", 66.409, 74.877],
-    ["M6", 66.409, 77.577], ["M6", 66.409, 80.277], ["M6", 66.409, 82.977], ["M6", 66.409, 85.677],
-    ["M6", 66.409, 88.377], ["M6", 66.409, 91.077], ["M6", 66.409, 93.777], ["M6", 66.409, 96.477],
-    ["M6", 66.409, 99.177], ["M6", 66.409, 101.877], ["M6", 80.484, 1.977], ["M6", 80.484, 4.677],
-    ["M6", 80.484, 7.377], ["M6", 80.484, 10.077], ["M6", 80.484, 12.777], ["M6", 80.484, 15.477],
-    ["M6", 80.484, 18.177], ["M6", 80.484, 20.877], ["M6", 80.484, 23.577], ["M6", 80.484, 26.277],
-    ["M6", 80.484, 28.977], ["M6", 80.484, 31.677], ["M6", 80.484, 34.377], ["M6", 80.484, 37.077],
-    ["M6", 80.484, 39.777], ["M6", 80.484, 42.477], ["M6", 80.484, 45.177], ["M6", 80.484, 47.877],
-    ["M6", 80.484, 50.577], ["M6", 80.484, 53.277], ["M6", 80.484, 55.977], ["M6", 80.484, 58.677],
-    ["M6", 80.484, 61.377], ["M6", 80.484, 64.077], ["M6", 80.484, 66.777], ["M6", 80.484, 69.477],
-    ["M6", 80.484, 72.177], ["M6", 80.484, 74.877], ["M6", 80.484, 77.577], ["M6", 80.484, 80.277],
-    ["M6", 80.484, 82.977], ["M6", 80.484, 85.677], ["M6", 80.484, 88.377], ["M6", 80.484, 91.077],
-    ["M6", 80.484, 93.777], ["M6", 80.484, 96.477], ["M6", 80.484, 99.177], ["M6", 80.484, 101.877],
-    ["M6", 94.784, 1.977], ["M6", 94.784, 4.677], ["M6", 94.784, 7.377], ["M6", 94.784, 10.077],
-    ["M6", 94.784, 12.777], ["M6", 94.784, 15.477], ["M6", 94.784, 18.177], ["M6", 94.784, 20.877],
-    ["M6", 94.784, 23.577], ["M6", 94.784, 26.277], ["M6", 94.784, 28.977], ["M6", 94.784, 31.677],
-    ["M6", 94.784, 34.377], ["M6", 94.784, 37.077], ["M6", 94.784, 39.777], ["M6", 94.784, 42.477],
-    ["M6", 94.784, 45.177], ["M6", 94.784, 47.877], ["M6", 94.784, 50.577], ["M6", 94.784, 53.277],
-    ["M6", 94.784, 55.977], ["M6", 94.784, 58.677], ["M6", 94.784, 61.377], ["M6", 94.784, 64.077],
-    ["M6", 94.784, 66.777], ["M6", 94.784, 69.477], ["M6", 94.784, 72.177], ["M6", 94.784, 74.877],
-    ["M6", 94.784, 77.577], ["M6", 94.784, 80.277], ["M6", 94.784, 82.977], ["M6", 94.784, 85.677],
-    ["M6", 94.784, 88.377], ["M6", 94.784, 91.077], ["M6", 94.784, 93.777], ["M6", 94.784, 96.477],
-    ["M6", 94.784, 99.177], ["M6", 94.784, 101.877],
+    ["M6", 9.848, 1.977], ["M6", 9.848, 4.677], ["M6", 9.848, 7.377], ["M6", 9.848, 10.077],
+    ["M6", 9.848, 12.777], ["M6", 9.848, 15.477], ["M6", 9.848, 18.177], ["M6", 9.848, 20.877],
+    ["M6", 9.848, 23.577], ["M6", 9.848, 26.277], ["M6", 9.848, 28.977], ["M6", 9.848, 31.677],
+    ["M6", 9.848, 34.377], ["M6", 9.848, 37.077], ["M6", 9.848, 39.777], ["M6", 9.848, 42.477],
+    ["M6", 9.848, 45.177], ["M6", 9.848, 47.877], ["M6", 9.848, 50.577], ["M6", 9.848, 53.277],
+    ["M6", 9.848, 55.977], ["M6", 9.848, 58.677], ["M6", 9.848, 61.377], ["M6", 9.848, 64.077],
+    ["M6", 9.848, 66.777], ["M6", 9.848, 69.477], ["M6", 9.848, 72.177], ["M6", 9.848, 74.877],
+    ["M6", 9.848, 77.577], ["M6", 9.848, 80.277], ["M6", 9.848, 82.977], ["M6", 9.848, 85.677],
+    ["M6", 9.848, 88.377], ["M6", 9.848, 91.077], ["M6", 9.848, 93.777], ["M6", 9.848, 96.477],
+    ["M6", 9.848, 99.177], ["M6", 9.848, 101.877], ["M6", 24.148, 1.977], ["M6", 24.148, 4.677],
+    ["M6", 24.148, 7.377], ["M6", 24.148, 10.077], ["M6", 24.148, 12.777], ["M6", 24.148, 15.477],
+    ["M6", 24.148, 18.177], ["M6", 24.148, 20.877], ["M6", 24.148, 23.577], ["M6", 24.148, 26.277],
+    ["M6", 24.148, 28.977], ["M6", 24.148, 31.677], ["M6", 24.148, 34.377], ["M6", 24.148, 37.077],
+    ["M6", 24.148, 39.777], ["M6", 24.148, 42.477], ["M6", 24.148, 45.177], ["M6", 24.148, 47.877],
+    ["M6", 24.148, 50.577], ["M6", 24.148, 53.277], ["M6", 24.148, 55.977], ["M6", 24.148, 58.677],
+    ["M6", 24.148, 61.377], ["M6", 24.148, 64.077], ["M6", 24.148, 66.777], ["M6", 24.148, 69.477],
+    ["M6", 24.148, 72.177], ["M6", 24.148, 74.877], ["M6", 24.148, 77.577], ["M6", 24.148, 80.277],
+    ["M6", 24.148, 82.977], ["M6", 24.148, 85.677], ["M6", 24.148, 88.377], ["M6", 24.148, 91.077],
+    ["M6", 24.148, 93.777], ["M6", 24.148, 96.477], ["M6", 24.148, 99.177], ["M6", 24.148, 101.877],
+    ["M6", 38.088, 1.977], ["M6", 38.088, 4.677], ["M6", 38.088, 7.377], ["M6", 38.088, 10.077],
+    ["M6", 38.088, 12.777], ["M6", 38.088, 15.477], ["M6", 38.088, 18.177], ["M6", 38.088, 20.877],
+    ["M6", 38.088, 23.577], ["M6", 38.088, 26.277], ["M6", 38.088, 28.977], ["M6", 38.088, 31.677],
+    ["M6", 38.088, 34.377], ["M6", 38.088, 37.077], ["M6", 38.088, 39.777], ["M6", 38.088, 42.477],
+    ["M6", 38.088, 45.177], ["M6", 38.088, 47.877], ["M6", 38.088, 50.577], ["M6", 38.088, 53.277],
+    ["M6", 38.088, 55.977], ["M6", 38.088, 58.677], ["M6", 38.088, 61.377], ["M6", 38.088, 64.077],
+    ["M6", 38.088, 66.777], ["M6", 38.088, 69.477], ["M6", 38.088, 72.177], ["M6", 38.088, 74.877],
+    ["M6", 38.088, 77.577], ["M6", 38.088, 80.277], ["M6", 38.088, 82.977], ["M6", 38.088, 85.677],
+    ["M6", 38.088, 88.377], ["M6", 38.088, 91.077], ["M6", 38.088, 93.777], ["M6", 38.088, 96.477],
+    ["M6", 38.088, 99.177], ["M6", 38.088, 101.877], ["M6", 52.028, 1.977], ["M6", 52.028, 4.677],
+    ["M6", 52.028, 7.377], ["M6", 52.028, 10.077], ["M6", 52.028, 12.777], ["M6", 52.028, 15.477],
+    ["M6", 52.028, 18.177], ["M6", 52.028, 20.877], ["M6", 52.028, 23.577], ["M6", 52.028, 26.277],
+    ["M6", 52.028, 28.977], ["M6", 52.028, 31.677], ["M6", 52.028, 34.377], ["M6", 52.028, 37.077],
+    ["M6", 52.028, 39.777], ["M6", 52.028, 42.477], ["M6", 52.028, 45.177], ["M6", 52.028, 47.877],
+    ["M6", 52.028, 50.577], ["M6", 52.028, 53.277], ["M6", 52.028, 55.977], ["M6", 52.028, 58.677],
+    ["M6", 52.028, 61.377], ["M6", 52.028, 64.077], ["M6", 52.028, 66.777], ["M6", 52.028, 69.477],
+    ["M6", 52.028, 72.177], ["M6", 52.028, 74.877], ["M6", 52.028, 77.577], ["M6", 52.028, 80.277],
+    ["M6", 52.028, 82.977], ["M6", 52.028, 85.677], ["M6", 52.028, 88.377], ["M6", 52.028, 91.077],
+    ["M6", 52.028, 93.777], ["M6", 52.028, 96.477], ["M6", 52.028, 99.177], ["M6", 52.028, 101.877],
+    ["M6", 65.968, 1.977], ["M6", 65.968, 4.677], ["M6", 65.968, 7.377], ["M6", 65.968, 10.077],
+    ["M6", 65.968, 12.777], ["M6", 65.968, 15.477], ["M6", 65.968, 18.177], ["M6", 65.968, 20.877],
+    ["M6", 65.968, 23.577], ["M6", 65.968, 26.277], ["M6", 65.968, 28.977], ["M6", 65.968, 31.677],
+    ["M6", 65.968, 34.377], ["M6", 65.968, 37.077], ["M6", 65.968, 39.777], ["M6", 65.968, 42.477],
+    ["M6", 65.968, 45.177], ["M6", 65.968, 47.877], ["M6", 65.968, 50.577], ["M6", 65.968, 53.277],
+    ["M6", 65.968, 55.977], ["M6", 65.968, 58.677], ["M6", 65.968, 61.377], ["M6", 65.968, 64.077],
+    ["M6", 65.968, 66.777], ["M6", 65.968, 69.477], ["M6", 65.968, 72.177], ["M6", 65.968, 74.877],
+    ["M6", 65.968, 77.577], ["M6", 65.968, 80.277], ["M6", 65.968, 82.977], ["M6", 65.968, 85.677],
+    ["M6", 65.968, 88.377], ["M6", 65.968, 91.077], ["M6", 65.968, 93.777], ["M6", 65.968, 96.477],
+    ["M6", 65.968, 99.177], ["M6", 65.968, 101.877], ["M6", 79.908, 1.977], ["M6", 79.908, 4.677],
+    ["M6", 79.908, 7.377], ["M6", 79.908, 10.077], ["M6", 79.908, 12.777], ["M6", 79.908, 15.477],
+    ["M6", 79.908, 18.177], ["M6", 79.908, 20.877], ["M6", 79.908, 23.577], ["M6", 79.908, 26.277],
+    ["M6", 79.908, 28.977], ["M6", 79.908, 31.677], ["M6", 79.908, 34.377], ["M6", 79.908, 37.077],
+    ["M6", 79.908, 39.777], ["M6", 79.908, 42.477], ["M6", 79.908, 45.177], ["M6", 79.908, 47.877],
+    ["M6", 79.908, 50.577], ["M6", 79.908, 53.277], ["M6", 79.908, 55.977], ["M6", 79.908, 58.677],
+    ["M6", 79.908, 61.377], ["M6", 79.908, 64.077], ["M6", 79.908, 66.777], ["M6", 79.908, 69.477],
+    ["M6", 79.908, 72.177], ["M6", 79.908, 74.877], ["M6", 79.908, 77.577], ["M6", 79.908, 80.277],
+    ["M6", 79.908, 82.977], ["M6", 79.908, 85.677], ["M6", 79.908, 88.377], ["M6", 79.908, 91.077],
+    ["M6", 79.908, 93.777], ["M6", 79.908, 96.477], ["M6", 79.908, 99.177], ["M6", 79.908, 101.877],
+    ["M6", 94.208, 1.977], ["M6", 94.208, 4.677], ["M6", 94.208, 7.377], ["M6", 94.208, 10.077],
+    ["M6", 94.208, 12.777], ["M6", 94.208, 15.477], ["M6", 94.208, 18.177], ["M6", 94.208, 20.877],
+    ["M6", 94.208, 23.577], ["M6", 94.208, 26.277], ["M6", 94.208, 28.977], ["M6", 94.208, 31.677],
+    ["M6", 94.208, 34.377], ["M6", 94.208, 37.077], ["M6", 94.208, 39.777], ["M6", 94.208, 42.477],
+    ["M6", 94.208, 45.177], ["M6", 94.208, 47.877], ["M6", 94.208, 50.577], ["M6", 94.208, 53.277],
+    ["M6", 94.208, 55.977], ["M6", 94.208, 58.677], ["M6", 94.208, 61.377], ["M6", 94.208, 64.077],
+    ["M6", 94.208, 66.777], ["M6", 94.208, 69.477], ["M6", 94.208, 72.177], ["M6", 94.208, 74.877],
+    ["M6", 94.208, 77.577], ["M6", 94.208, 80.277], ["M6", 94.208, 82.977], ["M6", 94.208, 85.677],
+    ["M6", 94.208, 88.377], ["M6", 94.208, 91.077], ["M6", 94.208, 93.777], ["M6", 94.208, 96.477],
+    ["M6", 94.208, 99.177], ["M6", 94.208, 101.877],
 ]
 sources.VSS = [
-    ["M6", 10.588, 1.593], ["M6", 10.588, 4.293], ["M6", 10.588, 6.993], ["M6", 10.588, 9.693],
-    ["M6", 10.588, 12.393], ["M6", 10.588, 15.093], ["M6", 10.588, 17.793], ["M6", 10.588, 20.493],
-    ["M6", 10.588, 23.193], ["M6", 10.588, 25.893], ["M6", 10.588, 28.593], ["M6", 10.588, 31.293],
-    ["M6", 10.588, 33.993], ["M6", 10.588, 36.693], ["M6", 10.588, 39.393], ["M6", 10.588, 42.093],
-    ["M6", 10.588, 44.793], ["M6", 10.588, 47.493], ["M6", 10.588, 50.193], ["M6", 10.588, 52.893],
-    ["M6", 10.588, 55.593], ["M6", 10.588, 58.293], ["M6", 10.588, 60.993], ["M6", 10.588, 63.693],
-    ["M6", 10.588, 66.393], ["M6", 10.588, 69.093], ["M6", 10.588, 71.793], ["M6", 10.588, 74.493],
-    ["M6", 10.588, 77.193], ["M6", 10.588, 79.893], ["M6", 10.588, 82.593], ["M6", 10.588, 85.293],
-    ["M6", 10.588, 87.993], ["M6", 10.588, 90.693], ["M6", 10.588, 93.393], ["M6", 10.588, 96.093],
-    ["M6", 10.588, 98.793], ["M6", 10.588, 101.493], ["M6", 10.588, 104.193], ["M6", 24.888, 1.593],
-    ["M6", 24.888, 4.293], ["M6", 24.888, 6.993], ["M6", 24.888, 9.693], ["M6", 24.888, 12.393],
-    ["M6", 24.888, 15.093], ["M6", 24.888, 17.793], ["M6", 24.888, 20.493], ["M6", 24.888, 23.193],
-    ["M6", 24.888, 25.893], ["M6", 24.888, 28.593], ["M6", 24.888, 31.293], ["M6", 24.888, 33.993],
-    ["M6", 24.888, 36.693], ["M6", 24.888, 39.393], ["M6", 24.888, 42.093], ["M6", 24.888, 44.793],
-    ["M6", 24.888, 47.493], ["M6", 24.888, 50.193], ["M6", 24.888, 52.893], ["M6", 24.888, 55.593],
-    ["M6", 24.888, 58.293], ["M6", 24.888, 60.993], ["M6", 24.888, 63.693], ["M6", 24.888, 66.393],
-    ["M6", 24.888, 69.093], ["M6", 24.888, 71.793], ["M6", 24.888, 74.493], ["M6", 24.888, 77.193],
-    ["M6", 24.888, 79.893], ["M6", 24.888, 82.593], ["M6", 24.888, 85.293], ["M6", 24.888, 87.993],
-    ["M6", 24.888, 90.693], ["M6", 24.888, 93.393], ["M6", 24.888, 96.093], ["M6", 24.888, 98.793],
-    ["M6", 24.888, 101.493], ["M6", 24.888, 104.193], ["M6", 38.963, 1.593], ["M6", 38.963, 4.293],
-    ["M6", 38.963, 6.993], ["M6", 38.963, 9.693], ["M6", 38.963, 12.393], ["M6", 38.963, 15.093],
-    ["M6", 38.963, 17.793], ["M6", 38.963, 20.493], ["M6", 38.963, 23.193], ["M6", 38.963, 25.893],
-    ["M6", 38.963, 28.593], ["M6", 38.963, 31.293], ["M6", 38.963, 33.993], ["M6", 38.963, 36.693],
-    ["M6", 38.963, 39.393], ["M6", 38.963, 42.093], ["M6", 38.963, 44.793], ["M6", 38.963, 47.493],
-    ["M6", 38.963, 50.193], ["M6", 38.963, 52.893], ["M6", 38.963, 55.593], ["M6", 38.963, 58.293],
-    ["M6", 38.963, 60.993], ["M6", 38.963, 63.693], ["M6", 38.963, 66.393], ["M6", 38.963, 69.093],
-    ["M6", 38.963, 71.793], ["M6", 38.963, 74.493], ["M6", 38.963, 77.193], ["M6", 38.963, 79.893],
-    ["M6", 38.963, 82.593], ["M6", 38.963, 85.293], ["M6", 38.963, 87.993], ["M6", 38.963, 90.693],
-    ["M6", 38.963, 93.393], ["M6", 38.963, 96.093], ["M6", 38.963, 98.793], ["M6", 38.963, 101.493],
-    ["M6", 38.963, 104.193], ["M6", 53.038, 1.593], ["M6", 53.038, 4.293], ["M6", 53.038, 6.993],
-    ["M6", 53.038, 9.693], ["M6", 53.038, 12.393], ["M6", 53.038, 15.093], ["M6", 53.038, 17.793],
-    ["M6", 53.038, 20.493], ["M6", 53.038, 23.193], ["M6", 53.038, 25.893], ["M6", 53.038, 28.593],
-    ["M6", 53.038, 31.293], ["M6", 53.038, 33.993], ["M6", 53.038, 36.693], ["M6", 53.038, 39.393],
-    ["M6", 53.038, 42.093], ["M6", 53.038, 44.793], ["M6", 53.038, 47.493], ["M6", 53.038, 50.193],
-    ["M6", 53.038, 52.893], ["M6", 53.038, 55.593], ["M6", 53.038, 58.293], ["M6", 53.038, 60.993],
-    ["M6", 53.038, 63.693], ["M6", 53.038, 66.393], ["M6", 53.038, 69.093], ["M6", 53.038, 71.793],
-    ["M6", 53.038, 74.493], ["M6", 53.038, 77.193], ["M6", 53.038, 79.893], ["M6", 53.038, 82.593],
-    ["M6", 53.038, 85.293], ["M6", 53.038, 87.993], ["M6", 53.038, 90.693], ["M6", 53.038, 93.393],
-    ["M6", 53.038, 96.093], ["M6", 53.038, 98.793], ["M6", 53.038, 101.493], ["M6", 53.038, 104.193],
-    ["M6", 67.113, 1.593], ["M6", 67.113, 4.293], ["M6", 67.113, 6.993], ["M6", 67.113, 9.693],
-    ["M6", 67.113, 12.393], ["M6", 67.113, 15.093], ["M6", 67.113, 17.793], ["M6", 67.113, 20.493],
-    ["M6", 67.113, 23.193], ["M6", 67.113, 25.893], ["M6", 67.113, 28.593], ["M6", 67.113, 31.293],
-    ["M6", 67.113, 33.993], ["M6", 67.113, 36.693], ["M6", 67.113, 39.393], ["M6", 67.113, 42.093],
-    ["M6", 67.113, 44.793], ["M6", 67.113, 47.493], ["M6", 67.113, 50.193], ["M6", 67.113, 52.893],
-    ["M6", 67.113, 55.593], ["M6", 67.113, 58.293], ["M6", 67.113, 60.993], ["M6", 67.113, 63.693],
-    ["M6", 67.113, 66.393], ["M6", 67.113, 69.093], ["M6", 67.113, 71.793], ["M6", 67.113, 74.493],
-    ["M6", 67.113, 77.193], ["M6", 67.113, 79.893], ["M6", 67.113, 82.593], ["M6", 67.113, 85.293],
-    ["M6", 67.113, 87.993], ["M6", 67.113, 90.693], ["M6", 67.113, 93.393], ["M6", 67.113, 96.093],
-    ["M6", 67.113, 98.793], ["M6", 67.113, 101.493], ["M6", 67.113, 104.193], ["M6", 81.188, 1.593],
-    ["M6", 81.188, 4.293], ["M6", 81.188, 6.993], ["M6", 81.188, 9.693], ["M6", 81.188, 12.393],
-    ["M6", 81.188, 15.093], ["M6", 81.188, 17.793], ["M6", 81.188, 20.493], ["M6", 81.188, 23.193],
-    ["M6", 81.188, 25.893], ["M6", 81.188, 28.593], ["M6", 81.188, 31.293], ["M6", 81.188, 33.993],
-    ["M6", 81.188, 36.693], ["M6", 81.188, 39.393], ["M6", 81.188, 42.093], ["M6", 81.188, 44.793],
-    ["M6", 81.188, 47.493], ["M6", 81.188, 50.193], ["M6", 81.188, 52.893], ["M6", 81.188, 55.593],
-    ["M6", 81.188, 58.293], ["M6", 81.188, 60.993], ["M6", 81.188, 63.693], ["M6", 81.188, 66.393],
-    ["M6", 81.188, 69.093], ["M6", 81.188, 71.793], ["M6", 81.188, 74.493], ["M6", 81.188, 77.193],
-    ["M6", 81.188, 79.893], ["M6", 81.188, 82.593], ["M6", 81.188, 85.293], ["M6", 81.188, 87.993],
-    ["M6", 81.188, 90.693], ["M6", 81.188, 93.393], ["M6", 81.188, 96.093], ["M6", 81.188, 98.793],
-    ["M6", 81.188, 101.493], ["M6", 81.188, 104.193], ["M6", 95.488, 1.593], ["M6", 95.488, 4.293],
-    ["M6", 95.488, 6.993], ["M6", 95.488, 9.693], ["M6", 95.488, 12.393], ["M6", 95.488, 15.093],
-    ["M6", 95.488, 17.793], ["M6", 95.488, 20.493], ["M6", 95.488, 23.193], ["M6", 95.488, 25.893],
-    ["M6", 95.488, 28.593], ["M6", 95.488, 31.293], ["M6", 95.488, 33.993], ["M6", 95.488, 36.693],
-    ["M6", 95.488, 39.393], ["M6", 95.488, 42.093], ["M6", 95.488, 44.793], ["M6", 95.488, 47.493],
-    ["M6", 95.488, 50.193], ["M6", 95.488, 52.893], ["M6", 95.488, 55.593], ["M6", 95.488, 58.293],
-    ["M6", 95.488, 60.993], ["M6", 95.488, 63.693], ["M6", 95.488, 66.393], ["M6", 95.488, 69.093],
-    ["M6", 95.488, 71.793], ["M6", 95.488, 74.493], ["M6", 95.488, 77.193], ["M6", 95.488, 79.893],
-    ["M6", 95.488, 82.593], ["M6", 95.488, 85.293], ["M6", 95.488, 87.993], ["M6", 95.488, 90.693],
-    ["M6", 95.488, 93.393], ["M6", 95.488, 96.093], ["M6", 95.488, 98.793], ["M6", 95.488, 101.493],
-    ["M6", 95.488, 104.193],
+    ["M6", 10.552, 1.593], ["M6", 10.552, 4.293], ["M6", 10.552, 6.993], ["M6", 10.552, 9.693],
+    ["M6", 10.552, 12.393], ["M6", 10.552, 15.093], ["M6", 10.552, 17.793], ["M6", 10.552, 20.493],
+    ["M6", 10.552, 23.193], ["M6", 10.552, 25.893], ["M6", 10.552, 28.593], ["M6", 10.552, 31.293],
+    ["M6", 10.552, 33.993], ["M6", 10.552, 36.693], ["M6", 10.552, 39.393], ["M6", 10.552, 42.093],
+    ["M6", 10.552, 44.793], ["M6", 10.552, 47.493], ["M6", 10.552, 50.193], ["M6", 10.552, 52.893],
+    ["M6", 10.552, 55.593], ["M6", 10.552, 58.293], ["M6", 10.552, 60.993], ["M6", 10.552, 63.693],
+    ["M6", 10.552, 66.393], ["M6", 10.552, 69.093], ["M6", 10.552, 71.793], ["M6", 10.552, 74.493],
+    ["M6", 10.552, 77.193], ["M6", 10.552, 79.893], ["M6", 10.552, 82.593], ["M6", 10.552, 85.293],
+    ["M6", 10.552, 87.993], ["M6", 10.552, 90.693], ["M6", 10.552, 93.393], ["M6", 10.552, 96.093],
+    ["M6", 10.552, 98.793], ["M6", 10.552, 101.493], ["M6", 24.852, 1.593], ["M6", 24.852, 4.293],
+    ["M6", 24.852, 6.993], ["M6", 24.852, 9.693], ["M6", 24.852, 12.393], ["M6", 24.852, 15.093],
+    ["M6", 24.852, 17.793], ["M6", 24.852, 20.493], ["M6", 24.852, 23.193], ["M6", 24.852, 25.893],
+    ["M6", 24.852, 28.593], ["M6", 24.852, 31.293], ["M6", 24.852, 33.993], ["M6", 24.852, 36.693],
+    ["M6", 24.852, 39.393], ["M6", 24.852, 42.093], ["M6", 24.852, 44.793], ["M6", 24.852, 47.493],
+    ["M6", 24.852, 50.193], ["M6", 24.852, 52.893], ["M6", 24.852, 55.593], ["M6", 24.852, 58.293],
+    ["M6", 24.852, 60.993], ["M6", 24.852, 63.693], ["M6", 24.852, 66.393], ["M6", 24.852, 69.093],
+    ["M6", 24.852, 71.793], ["M6", 24.852, 74.493], ["M6", 24.852, 77.193], ["M6", 24.852, 79.893],
+    ["M6", 24.852, 82.593], ["M6", 24.852, 85.293], ["M6", 24.852, 87.993], ["M6", 24.852, 90.693],
+    ["M6", 24.852, 93.393], ["M6", 24.852, 96.093], ["M6", 24.852, 98.793], ["M6", 24.852, 101.493],
+    ["M6", 38.792, 1.593], ["M6", 38.792, 4.293], ["M6", 38.792, 6.993], ["M6", 38.792, 9.693],
+    ["M6", 38.792, 12.393], ["M6", 38.792, 15.093], ["M6", 38.792, 17.793], ["M6", 38.792, 20.493],
+    ["M6", 38.792, 23.193], ["M6", 38.792, 25.893], ["M6", 38.792, 28.593], ["M6", 38.792, 31.293],
+    ["M6", 38.792, 33.993], ["M6", 38.792, 36.693], ["M6", 38.792, 39.393], ["M6", 38.792, 42.093],
+    ["M6", 38.792, 44.793], ["M6", 38.792, 47.493], ["M6", 38.792, 50.193], ["M6", 38.792, 52.893],
+    ["M6", 38.792, 55.593], ["M6", 38.792, 58.293], ["M6", 38.792, 60.993], ["M6", 38.792, 63.693],
+    ["M6", 38.792, 66.393], ["M6", 38.792, 69.093], ["M6", 38.792, 71.793], ["M6", 38.792, 74.493],
+    ["M6", 38.792, 77.193], ["M6", 38.792, 79.893], ["M6", 38.792, 82.593], ["M6", 38.792, 85.293],
+    ["M6", 38.792, 87.993], ["M6", 38.792, 90.693], ["M6", 38.792, 93.393], ["M6", 38.792, 96.093],
+    ["M6", 38.792, 98.793], ["M6", 38.792, 101.493], ["M6", 52.732, 1.593], ["M6", 52.732, 4.293],
+    ["M6", 52.732, 6.993], ["M6", 52.732, 9.693], ["M6", 52.732, 12.393], ["M6", 52.732, 15.093],
+    ["M6", 52.732, 17.793], ["M6", 52.732, 20.493], ["M6", 52.732, 23.193], ["M6", 52.732, 25.893],
+    ["M6", 52.732, 28.593], ["M6", 52.732, 31.293], ["M6", 52.732, 33.993], ["M6", 52.732, 36.693],
+    ["M6", 52.732, 39.393], ["M6", 52.732, 42.093], ["M6", 52.732, 44.793], ["M6", 52.732, 47.493],
+    ["M6", 52.732, 50.193], ["M6", 52.732, 52.893], ["M6", 52.732, 55.593], ["M6", 52.732, 58.293],
+    ["M6", 52.732, 60.993], ["M6", 52.732, 63.693], ["M6", 52.732, 66.393], ["M6", 52.732, 69.093],
+    ["M6", 52.732, 71.793], ["M6", 52.732, 74.493], ["M6", 52.732, 77.193], ["M6", 52.732, 79.893],
+    ["M6", 52.732, 82.593], ["M6", 52.732, 85.293], ["M6", 52.732, 87.993], ["M6", 52.732, 90.693],
+    ["M6", 52.732, 93.393], ["M6", 52.732, 96.093], ["M6", 52.732, 98.793], ["M6", 52.732, 101.493],
+    ["M6", 66.672, 1.593], ["M6", 66.672, 4.293], ["M6", 66.672, 6.993], ["M6", 66.672, 9.693],
+    ["M6", 66.672, 12.393], ["M6", 66.672, 15.093], ["M6", 66.672, 17.793], ["M6", 66.672, 20.493],
+    ["M6", 66.672, 23.193], ["M6", 66.672, 25.893], ["M6", 66.672, 28.593], ["M6", 66.672, 31.293],
+    ["M6", 66.672, 33.993], ["M6", 66.672, 36.693], ["M6", 66.672, 39.393], ["M6", 66.672, 42.093],
+    ["M6", 66.672, 44.793], ["M6", 66.672, 47.493], ["M6", 66.672, 50.193], ["M6", 66.672, 52.893],
+    ["M6", 66.672, 55.593], ["M6", 66.672, 58.293], ["M6", 66.672, 60.993], ["M6", 66.672, 63.693],
+    ["M6", 66.672, 66.393], ["M6", 66.672, 69.093], ["M6", 66.672, 71.793], ["M6", 66.672, 74.493],
+    ["M6", 66.672, 77.193], ["M6", 66.672, 79.893], ["M6", 66.672, 82.593], ["M6", 66.672, 85.293],
+    ["M6", 66.672, 87.993], ["M6", 66.672, 90.693], ["M6", 66.672, 93.393], ["M6", 66.672, 96.093],
+    ["M6", 66.672, 98.793], ["M6", 66.672, 101.493], ["M6", 80.612, 1.593], ["M6", 80.612, 4.293],
+    ["M6", 80.612, 6.993], ["M6", 80.612, 9.693], ["M6", 80.612, 12.393], ["M6", 80.612, 15.093],
+    ["M6", 80.612, 17.793], ["M6", 80.612, 20.493], ["M6", 80.612, 23.193], ["M6", 80.612, 25.893],
+    ["M6", 80.612, 28.593], ["M6", 80.612, 31.293], ["M6", 80.612, 33.993], ["M6", 80.612, 36.693],
+    ["M6", 80.612, 39.393], ["M6", 80.612, 42.093], ["M6", 80.612, 44.793], ["M6", 80.612, 47.493],
+    ["M6", 80.612, 50.193], ["M6", 80.612, 52.893], ["M6", 80.612, 55.593], ["M6", 80.612, 58.293],
+    ["M6", 80.612, 60.993], ["M6", 80.612, 63.693], ["M6", 80.612, 66.393], ["M6", 80.612, 69.093],
+    ["M6", 80.612, 71.793], ["M6", 80.612, 74.493], ["M6", 80.612, 77.193], ["M6", 80.612, 79.893],
+    ["M6", 80.612, 82.593], ["M6", 80.612, 85.293], ["M6", 80.612, 87.993], ["M6", 80.612, 90.693],
+    ["M6", 80.612, 93.393], ["M6", 80.612, 96.093], ["M6", 80.612, 98.793], ["M6", 80.612, 101.493],
+    ["M6", 94.912, 1.593], ["M6", 94.912, 4.293], ["M6", 94.912, 6.993], ["M6", 94.912, 9.693],
+    ["M6", 94.912, 12.393], ["M6", 94.912, 15.093], ["M6", 94.912, 17.793], ["M6", 94.912, 20.493],
+    ["M6", 94.912, 23.193], ["M6", 94.912, 25.893], ["M6", 94.912, 28.593], ["M6", 94.912, 31.293],
+    ["M6", 94.912, 33.993], ["M6", 94.912, 36.693], ["M6", 94.912, 39.393], ["M6", 94.912, 42.093],
+    ["M6", 94.912, 44.793], ["M6", 94.912, 47.493], ["M6", 94.912, 50.193], ["M6", 94.912, 52.893],
+    ["M6", 94.912, 55.593], ["M6", 94.912, 58.293], ["M6", 94.912, 60.993], ["M6", 94.912, 63.693],
+    ["M6", 94.912, 66.393], ["M6", 94.912, 69.093], ["M6", 94.912, 71.793], ["M6", 94.912, 74.493],
+    ["M6", 94.912, 77.193], ["M6", 94.912, 79.893], ["M6", 94.912, 82.593], ["M6", 94.912, 85.293],
+    ["M6", 94.912, 87.993], ["M6", 94.912, 90.693], ["M6", 94.912, 93.393], ["M6", 94.912, 96.093],
+    ["M6", 94.912, 98.793], ["M6", 94.912, 101.493],
 ]

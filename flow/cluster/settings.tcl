@@ -24,7 +24,7 @@ set synth_resets       {rst_n m_axi_aresetn ring_rst_n}
 # stops if the tile's abstract differs from it.
 
 set tile_master   murre_tile
-set tile_size     {105.300 105.300}
+set tile_size     {104.760 104.760}
 set tile_pattern  u_tile_%d
 set tile_count    8
 set spine_width   27.000
@@ -137,12 +137,17 @@ set keep_enable_trees   {scan_en}
 # register into the foot band at the height below, the last stage to the
 # rows' mid-height and the two between evenly. Their registers are the flattened bits of the
 # four stages, a field's width apart.
-set global_place_scripts {flow/cluster/upbus.tcl}
+set global_place_scripts {flow/cluster/upbus.tcl flow/cluster/downbus.tcl}
 set upbus_stage_pattern  {^u_spine\.u_sample_in\.stage_(data|dest|valid)_q\[([0-9]+)\]}
 set upbus_stage_widths   {data 64 dest 3 valid 1}
 set upbus_stage_count    4
 set upbus_foot_y         20.0
 set upbus_margin         2.0
+
+# The down-bus registers of an odd row also end the paths from the tiles of
+# the row above, and stand at the top of their stage.
+set downbus_pattern {^u_spine\.g_row\[([0-9]+)\]\.u_row\.g_down_reg\.}
+set downbus_margin  2.0
 
 # ============================================================================
 # Clock tree
@@ -197,12 +202,14 @@ set balance_step      25.0
 set balance_tile_offset 26.0
 
 # Repair behind the tree, setup at SS and hold at both corners with scan
-# free, as in the tile. Sign-off's extraction put the rows' taps up to 21 ps
-# later at FF than the flow's own, and 73 hold ends between the foot and
-# the rows missed by up to 20.7 ps. It also read the long up-bus paths to
-# the top row up to 47 ps slower. Both checks keep 30 ps in hand.
+# free, as in the tile. Sign-off's extraction keeps each long wire as one
+# resistor and read the up-bus paths to the top row up to 47 ps slower than
+# the estimates, so setup keeps 30 ps in hand. Hold keeps 3 ps, and the ECO
+# stage mends on sign-off's extraction the ends that still miss. A hold
+# margin of 30 ps, which covered the estimates' error on every end, put
+# 11,600 hold buffers into the spine.
 set repair_post_setup 30.0
-set repair_post_hold  30.0
+set repair_post_hold  3.0
 
 # ============================================================================
 # Routing
@@ -213,7 +220,7 @@ set repair_post_hold  30.0
 set route_adjustments  {M2-M7 0.15}
 set global_route_scripts {flow/cluster/rebalance.tcl}
 set repair_route_setup 30.0
-set repair_route_hold  30.0
+set repair_route_hold  3.0
 set route_iterations   64
 set route_time_limit   1800
 set fill_cells         {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
@@ -221,13 +228,14 @@ set fill_cells         {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
 # ============================================================================
 # ECO
 # ============================================================================
-# One round mends the few hold misses that routing leaves. In the first
-# routed cluster, with setup missed, each round routed some 3,000 nets
-# again and lost setup (-38 to -42 ps at SS in one round, -184 ps in two).
+# A round mends the hold misses that routing leaves, on sign-off's
+# extraction, and a second runs only if an end still misses. Each round
+# routes about 1,100 nets again and costs setup (123 to 34 ps at SS in the
+# first round of release 1.1).
 
 set eco_setup_margin 0.0
-set eco_hold_margin  10.0
-set eco_rounds       1
+set eco_hold_margin  3.0
+set eco_rounds       2
 
 # ============================================================================
 # Timing report

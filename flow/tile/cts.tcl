@@ -38,7 +38,9 @@ puts "cts: [llength $macro_sinks] SRAM clock pins taken off"
 # Tree
 # ============================================================================
 
-set_wire_rc -clock -layer $cts_wire_layer
+if {$cts_wire_layer ne ""} {
+    set_wire_rc -clock -layer $cts_wire_layer
+}
 estimate_parasitics -placement
 
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew

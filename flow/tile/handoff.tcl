@@ -4,22 +4,13 @@
 # ============================================================================
 # One corner a session, or the view takes the slow clock-to-output. The
 # ports' driving cells are left out, which would otherwise count the clock
-# port's driver into every arc, and the flow's own hold margin at the IRF
-# write port is taken off again.
+# port's driver into every arc.
 
 set ::clock_tree_built 1
 set ::env(SDC_NO_DRIVERS) 1
 source flow/load.tcl
 
 set_propagated_clock [all_clocks]
-set write_sinks {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ne $early_clock_master} continue
-    foreach pin $irf_write_pins {
-        lappend write_sinks [sta::find_pin [[$inst findITerm $pin] getName]]
-    }
-}
-unset_clock_uncertainty -hold $write_sinks
 
 read_spef [file rootname $flow_in].spef
 

@@ -6,6 +6,12 @@
 set design_top murre_tile
 set design_sdc constraints/tile.sdc
 
+# Estimates at placement and global route are forecast from the kit's
+# extraction rules. On the routed tile of release 1.0 they put the clock at
+# every flop within 2.5 ps of sign-off's extraction, where the platform's
+# figures per length read it 7 to 25 ps late.
+set estimate_from_rules 1
+
 # ============================================================================
 # Synthesis
 # ============================================================================
@@ -24,24 +30,18 @@ set early_clock_master  fakeregfile_64x64
 set early_clock_pins    {rclk}
 set early_clock_advance 150.0
 
-# Hold into the IRF write port was estimated short by about 30 ps at FF
-# with the starting budgets, so behind the tree its clock pins carry 38 ps
-# of hold uncertainty in place of the clock's 8.
-set irf_write_pins        {wclk}
-set irf_hold_uncertainty  38.0
-
 # ============================================================================
 # Floorplan
 # ============================================================================
-# Outline. The routed tile holds 1,873 um2 of macros and 3,600 to 3,710 um2
-# of cells and taps, depending mainly on the number of hold buffers on the
-# scan paths (1,600 to 2,200). At 52 % that asks for a core of 10,525 to
-# 10,735 um2. The die is 105.30 um square, so that its core of 103.14 um
-# holds 382 rows and 1,910 sites and takes either tile within a point of
-# 52 %.
+# Outline. The routed tile holds 1,873 um2 of macros and about 3,550 um2 of
+# cells and taps once hold is repaired with the kit's delay cells (872 hold
+# buffers), which at 52 % asks for a core of 10,430 um2. The locked outline
+# goals allow a die of 10,950 um2 at least, so the die is the smallest
+# square within them on the row pitch, 104.76 um, whose core of 102.60 um
+# holds 380 rows and 1,900 sites, about 51.5 % full.
 
-set die_width     105.300
-set die_height    105.300
+set die_width     104.760
+set die_height    104.760
 set core_margin   1.080
 
 set signal_layers {M2 M6}
@@ -142,14 +142,13 @@ set case_held_ports    {scan_en test_mode}
 # ahead of the registers. A driver fed from the port's own net arrives about
 # that much ahead, which is the most that the tree gives without slowing
 # every register, so 100 ps is aimed for rather than the 150 ps that the
-# placement modelled. Clock wires are estimated as M5, whose resistance is
-# well below the platform's value. The skew bound is the tile's share of the
-# cluster's budget.
+# placement modelled. Clock wires are estimated from the extraction rules
+# like the rest. The skew bound is the tile's share of the cluster's budget.
 
 set cts_buffers              {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_root_buffer          BUFx12f_ASAP7_75t_L
 set cts_max_skew             40.0
-set cts_wire_layer           M5
+set cts_wire_layer           {}
 set cts_macro_pins           {fakeram7_256x32 clk fakeregfile_64x64 wclk fakeregfile_64x64 rclk}
 set early_clock_aim          100.0
 set macro_clock_driver       BUFx16f_ASAP7_75t_L
@@ -158,11 +157,13 @@ set macro_clock_ps_per_um    1.0
 set macro_clock_buffer       BUFx2_ASAP7_75t_L
 
 # Repair behind the tree: setup at SS, hold at both corners with scan free.
-# The margin covers flat timing at the cluster, where hold inside the tile
-# reads a few ps worse.
+# The estimates put the clock within 2.5 ps of sign-off's extraction at
+# every flop, and hold inside the copies reads the same in flat timing as in
+# the tile alone, so hold keeps 3 ps in hand. The ECO stage mends what
+# still misses on sign-off's extraction.
 set repair_corners      {ss ff}
 set repair_post_setup   10.0
-set repair_post_hold    10.0
+set repair_post_hold    3.0
 
 # ============================================================================
 # Routing
@@ -179,7 +180,7 @@ set repair_post_hold    10.0
 set route_adjustments  {M2-M6 0.15}
 set global_route_scripts {}
 set repair_route_setup 10.0
-set repair_route_hold  10.0
+set repair_route_hold  3.0
 set route_iterations   64
 set route_time_limit   1800
 set fill_cells         {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
@@ -190,7 +191,7 @@ set fill_cells         {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
 # Rounds on the extracted layout run only while an end misses these.
 
 set eco_setup_margin 0.0
-set eco_hold_margin  10.0
+set eco_hold_margin  3.0
 set eco_rounds       2
 
 # ============================================================================

@@ -18,18 +18,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 if {![llength $early_clock_sinks]} {
     error "timing: no $early_clock_master clock pin found for the clock plan"
 }
-# Behind the tree the advance is built, and the IRF write port keeps its
-# extra hold margin as pin uncertainty, for the flow's repairs alone.
+# Behind the tree the advance is built.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-    set write_sinks {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] ne $early_clock_master} continue
-        foreach pin $irf_write_pins {
-            lappend write_sinks [sta::find_pin [[$inst findITerm $pin] getName]]
-        }
-    }
     unset_clock_latency $early_clock_sinks
-    set_clock_uncertainty -hold $irf_hold_uncertainty $write_sinks
 } else {
     set_clock_latency [expr {-$early_clock_advance}] $early_clock_sinks
 }
