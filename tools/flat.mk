@@ -65,7 +65,10 @@ FLAT_CLUSTER_SPEF_ff ?= $(FLAT_CLUSTER_SPEF)
 # The tile's views that the cluster reads behind its tree
 FLAT_BLOCK_LIBS ?= $(BUILD)/tile/handoff/murre_tile_ss.lib
 
-FLAT_SCRIPTS := scripts/flat_timing.tcl flow/platform.tcl flow/cluster/settings.tcl constraints/cluster.sdc
+# The tile's own constraints, whose port budgets the check holds each copy to
+FLAT_TILE_SDC ?= constraints/tile.sdc
+
+FLAT_SCRIPTS := scripts/flat_timing.tcl flow/platform.tcl flow/cluster/settings.tcl constraints/cluster.sdc $(FLAT_TILE_SDC)
 FLAT_INPUTS  := $(sort $(FLAT_TILE_NETLIST) $(FLAT_TILE_SPEF_ss) $(FLAT_TILE_SPEF_ff) \
                 $(FLAT_CLUSTER_NETLIST) $(FLAT_CLUSTER_SPEF_ss) $(FLAT_CLUSTER_SPEF_ff))
 
@@ -115,7 +118,7 @@ $(FLAT)/inputs.sum: $(FLAT_STAGE_FILES) FORCE
 
 # $(1) corner, $(2) mode, $(3) session file, $(4) tile SPEF, $(5) log
 define flat_run
-	FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_OUT=$(3) \
+	FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_OUT=$(3) FLAT_TILE_SDC=$(FLAT_TILE_SDC) \
 	    FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_SPEF=$(4) \
 	    FLAT_CLUSTER_NETLIST=$(FLAT_CLUSTER_NETLIST) FLAT_CLUSTER_SPEF=$(FLAT_CLUSTER_SPEF_$(1)) \
 	    FLAT_CLUSTER_SOURCE="$(FLAT_CLUSTER_SOURCE)" $(RUN_FLAT) scripts/flat_timing.tcl > $(5) 2>&1
@@ -155,15 +158,17 @@ flat-check: $(FLAT_SESSIONS)
 # Each case edits a copy of one session file, and the check must fail on it
 # with the message named here. The limits stay as they are.
 
-FLAT_CASES := flat_negative_slack flat_late_flop flat_bad_line
+FLAT_CASES := flat_negative_slack flat_late_flop flat_bad_line flat_budget_excess
 
 FLAT_CASE_flat_negative_slack := tests/cases/flat_negative_slack.sed ss_shift
 FLAT_CASE_flat_late_flop      := tests/cases/flat_late_flop.awk ff_func
 FLAT_CASE_flat_bad_line       := tests/cases/flat_bad_line.sed ss_func
+FLAT_CASE_flat_budget_excess  := tests/cases/flat_budget_excess.sed ss_func
 
 FLAT_MESSAGE_flat_negative_slack := flat-check: slack: u_tile_3 shift ss hold -1.25 ps
 FLAT_MESSAGE_flat_late_flop      := flat-check: spread: clk func ff .* latest u_tile_5/[^ ]* at 900\.0\)
 FLAT_MESSAGE_flat_bad_line       := flat: .*ss_func/flat\.txt:[0-9]+: '[^']* ps' is not a number
+FLAT_MESSAGE_flat_budget_excess  := flat-check: budget: u_tile_1 north_in_data input 612\.34 ps, over its budget of 590\.00 ps \(north_in_data\[5\]\)
 
 define flat_case
 .PHONY: flat-check-fails-$(1)
