@@ -19,6 +19,9 @@ parasitics. The Murre-KPC Plan, section 7.3, derives the revised budgets.
 1. Slack by placement
 =====================
 
+1.1 Before and after the revision
+---------------------------------
+
 The worst slack of each placement is listed below in ps. A path counts for
 every tile copy that it starts in, ends in or passes through, and the
 spine's row holds the paths that touch no copy.
@@ -43,6 +46,36 @@ Every placement is clean after the revision. In ``shift`` hold equals the
 Before the revision the top rows missed setup on the paths from the
 cluster's scan inputs to their first scan flops, which the cluster now gates
 with ``scan_en``.
+
+1.2 Paths across the copy's pins
+--------------------------------
+
+The worst slack of the paths that cross each copy's pins (into the copy,
+out of it or through it, the clock pin aside) is listed below in ps beside
+the worst slack of all the placement's paths, in ``func``. The figures come
+from a later flat run on the same netlists and parasitics as flat_3, which
+gave the all-path figures of the table above unchanged.
+
+========= =========== ============ ================= =========== ================ =========== ================
+Placement Orientation SS setup all SS setup crossing SS hold all SS hold crossing FF hold all FF hold crossing
+========= =========== ============ ================= =========== ================ =========== ================
+u_tile_0  MY          44.0         388.6             40.7        107.4            12.3        44.2
+u_tile_1  R0          44.1         390.2             40.7        109.4            12.3        37.8
+u_tile_2  MY          44.0         377.6             40.7        120.7            12.3        40.8
+u_tile_3  R0          44.0         377.5             40.7        123.8            12.3        42.9
+u_tile_4  MY          44.0         207.5             40.7        110.3            12.3        44.2
+u_tile_5  R0          44.1         222.2             40.7        108.4            12.3        41.7
+u_tile_6  MY          44.0         388.1             40.7        90.6             12.3        37.5
+u_tile_7  R0          44.1         388.4             40.7        93.7             12.3        36.2
+========= =========== ============ ================= =========== ================ =========== ================
+
+The worst path of every copy lies inside it, so the all-path columns are
+alike. Across the pins the row-2 copies (``u_tile_4``, ``u_tile_5``) are
+the tightest in setup, on ``code_req_addr`` to the spine's row-1 stage,
+and the row-3 copies the tightest in hold at SS, on ``samp_out_data`` to
+their row stage. ``make flat-timing`` writes this table in this layout
+with the other flat tables, and ``scripts/flat_tables.py placements``
+prints it alone from the four session files and the cluster's DEF.
 
 2. Clock spread
 ===============

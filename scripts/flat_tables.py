@@ -44,10 +44,12 @@ class Session:
         self.tiles = []
         self.annotation = {}
         self.slack = {}
+        self.crossing = {}
         self.arrivals = {}
         self.unclocked = None
         self.tile_clock = {}
         self.boundary = {}
+        self.budgets = {}
         self.ended = False
 
 
@@ -72,7 +74,8 @@ def count(text, file, line_number):
 # ============================================================================
 
 FIELDS = {"session": 3, "input": 3, "source": 3, "tile": 2, "annotation": 6,
-          "slack": (4, 7), "arrival": 6, "unclocked": 2, "tile_clock": 3, "boundary": 5, "end": 1}
+          "slack": (4, 7), "crossing": (4, 7), "arrival": 6, "unclocked": 2, "tile_clock": 3, "boundary": 5,
+          "budget": 4, "end": 1}
 
 
 def read_session(file):
@@ -101,17 +104,18 @@ def read_session(file):
             session.tiles.append(fields[1])
         elif keyword == "annotation":
             session.annotation[fields[1]] = tuple(count(text, file, line_number) for text in fields[2:])
-        elif keyword == "slack":
+        elif keyword in ("slack", "crossing"):
             part, check = fields[1:3]
             if check not in ("setup", "hold"):
                 raise FlatError(f"{file}:{line_number}: unknown check {check!r}")
+            table = session.slack if keyword == "slack" else session.crossing
             if len(fields) == 4:
                 if fields[3] != "none":
                     raise FlatError(f"{file}:{line_number}: cannot read this line: {line!r}")
-                session.slack[(part, check)] = None
+                table[(part, check)] = None
             else:
                 slack = number(fields[3], file, line_number)
-                session.slack[(part, check)] = TimingPath(slack, *fields[4:])
+                table[(part, check)] = TimingPath(slack, *fields[4:])
         elif keyword == "arrival":
             clock, part, pin = fields[1:4]
             early = number(fields[4], file, line_number)
@@ -126,6 +130,13 @@ def read_session(file):
             if direction not in ("input", "output"):
                 raise FlatError(f"{file}:{line_number}: unknown direction {direction!r}")
             session.boundary[(tile, port)] = (direction, None if figure == "untimed" else number(figure, file, line_number))
+        elif keyword == "budget":
+            port, direction, figure = fields[1:]
+            if direction not in ("input", "output"):
+                raise FlatError(f"{file}:{line_number}: unknown direction {direction!r}")
+            if port in session.budgets:
+                raise FlatError(f"{file}:{line_number}: a second budget of {port}")
+            session.budgets[port] = (direction, number(figure, file, line_number))
         elif keyword == "end":
             session.ended = True
 
@@ -137,6 +148,14 @@ def read_session(file):
         for tile in session.tiles:
             if tile not in session.tile_clock or not any(key[0] == tile for key in session.boundary):
                 raise FlatError(f"{file}: no boundary figures of {tile}")
+        if not session.budgets or "tile_sdc" not in session.inputs:
+            raise FlatError(f"{file}: no budget lines from the tile's constraints")
+        for port, (direction, budget) in session.budgets.items():
+            for tile in session.tiles:
+                if (tile, port) not in session.boundary:
+                    raise FlatError(f"{file}: {port} has a budget but no boundary figure in {tile}")
+                if session.boundary[(tile, port)][0] != direction:
+                    raise FlatError(f"{file}: {port} is an {direction} in the tile's constraints but not in {tile}")
     parts = session.tiles + ["cluster"]
     for part in parts:
         if part not in session.annotation:
@@ -144,6 +163,8 @@ def read_session(file):
         for check in CHECKS[session.corner]:
             if (part, check) not in session.slack:
                 raise FlatError(f"{file}: no {check} slack for {part}")
+            if part != "cluster" and (part, check) not in session.crossing:
+                raise FlatError(f"{file}: no {check} slack of the paths that cross {part}")
     return session
 
 
@@ -282,6 +303,30 @@ def slack_table(sessions, orientations):
     return text + rst_table(header, rows) + "\n"
 
 
+# Columns of the per-placement slack table, func
+PLACEMENT_COLUMNS = [("ss", "setup"), ("ss", "hold"), ("ff", "hold")]
+
+
+def placement_rows(sessions, orientations):
+    header = ["Placement", "Orientation"]
+    for corner, check in PLACEMENT_COLUMNS:
+        header += [f"{corner.upper()} {check} all", f"{corner.upper()} {check} crossing"]
+    rows = []
+    for tile in parts_of(sessions)[:-1]:
+        row = [tile, orientations.get(tile, "-")]
+        for corner, check in PLACEMENT_COLUMNS:
+            session = sessions[(corner, "func")]
+            row += [slack_text(session.slack[(tile, check)]), slack_text(session.crossing[(tile, check)])]
+        rows.append(row)
+    return rst_table(header, rows)
+
+
+def crossing_table(sessions, orientations):
+    text = ("The worst slack of the paths that cross each copy's pins, into the copy, out of it or through it, is "
+            "listed below in ps beside the worst slack of all the placement's paths, in func.\n\n")
+    return text + placement_rows(sessions, orientations) + "\n"
+
+
 def clock_groups(session):
     """For each clock, the arrivals midway of each part and of all flops, by pin."""
     groups = {}
@@ -357,6 +402,11 @@ def port_group(port):
     return re.sub(r"\[\d+\]$", "", port)
 
 
+def budget_text(values):
+    low, high = min(values), max(values)
+    return f"{low:.1f}" if high - low < 0.05 else f"{low:.1f} to {high:.1f}"
+
+
 def boundary_table(sessions):
     """Worst time used outside the copies, by port group, from the SS func session."""
     session = sessions[("ss", "func")]
@@ -372,12 +422,15 @@ def boundary_table(sessions):
     for name in sorted(groups, key=lambda group: (groups[group]["direction"], group)):
         entry = groups[name]
         worst = "untimed" if entry["worst"] is None else f"{entry['worst']:.1f}"
-        rows.append([name, entry["direction"], len(entry["bits"]), worst, entry["copy"]])
+        budgets = [session.budgets[port][1] for port in entry["bits"] if port in session.budgets]
+        rows.append([name, entry["direction"], len(entry["bits"]), worst, entry["copy"],
+                     budget_text(budgets) if budgets else "none"])
     text = ("The time that the cluster uses outside the tile copies is listed below by port group, in ps from "
-            "the copy's mean clock arrival at its flops, for the func mode at SS. An input's figure is its latest "
+            "the copy's mean clock arrival at its flops, for the func mode at SS, with the budget that the tile's "
+            f"constraints ({session.inputs['tile_sdc']}) give the group. An input's figure is its latest "
             "arrival at the copy's first cells, and an output's the time from the copy's driver to the capturing "
             "register with setup uncertainty. Untimed ports carry no arrival in func.\n\n")
-    return text + rst_table(["Port group", "Direction", "Bits", "Worst outside", "Copy"], rows) + "\n"
+    return text + rst_table(["Port group", "Direction", "Bits", "Worst outside", "Copy", "Budget"], rows) + "\n"
 
 
 def write_arrivals(sessions, file):
@@ -399,12 +452,15 @@ def write_paths(sessions, file):
             session = sessions[(corner, mode)]
             for check in CHECKS[corner]:
                 for part in parts_of(sessions):
-                    path = session.slack[(part, check)]
-                    if path is None:
-                        lines.append(f"{mode} {corner} {check} {part_label(part)}: no constrained path")
-                    else:
-                        lines.append(f"{mode} {corner} {check} {part_label(part)}: {path.slack:.2f} ps on {path.clock}, "
-                                     f"{path.start} to {path.end}")
+                    paths = [("", session.slack[(part, check)])]
+                    if part != "cluster":
+                        paths.append((" crossing", session.crossing[(part, check)]))
+                    for label, path in paths:
+                        if path is None:
+                            lines.append(f"{mode} {corner} {check} {part_label(part)}{label}: no constrained path")
+                        else:
+                            lines.append(f"{mode} {corner} {check} {part_label(part)}{label}: {path.slack:.2f} ps on "
+                                         f"{path.clock}, {path.start} to {path.end}")
     Path(file).write_text("\n".join(lines) + "\n")
 
 
@@ -412,16 +468,62 @@ def make_tables(arguments):
     sessions = read_sessions(arguments.sessions)
     orientations = read_orientations(arguments.def_file, parts_of(sessions)[:-1])
     text = "\n".join([inputs_table(sessions), annotation_table(sessions),
-                      slack_table(sessions, orientations), clock_table(sessions), boundary_table(sessions)])
+                      slack_table(sessions, orientations), crossing_table(sessions, orientations),
+                      clock_table(sessions), boundary_table(sessions)])
     Path(arguments.tables).write_text(text)
     write_paths(sessions, arguments.paths)
     write_arrivals(sessions, arguments.arrivals)
     print(text)
 
 
+def print_placements(arguments):
+    sessions = read_sessions(arguments.sessions)
+    print(placement_rows(sessions, read_orientations(arguments.def_file, parts_of(sessions)[:-1])))
+
+
 # ============================================================================
 # Check
 # ============================================================================
+
+def budget_check(session):
+    # Time outside a copy is the boundary figure, in func at SS from the copy's mean clock arrival at its flops:
+    # an input's latest arrival at the copy's first cells, and an output's period less setup uncertainty less
+    # the required time at the copy's driver. The worst bit of each group is held to its own budget.
+    groups = {}
+    for port, (direction, budget) in session.budgets.items():
+        groups.setdefault((port_group(port), direction), []).append(port)
+    failures = []
+    notes = []
+    no_path = {}
+    for (group, direction), ports in sorted(groups.items(), key=lambda item: (item[0][1], item[0][0])):
+        for tile in session.tiles:
+            worst = None
+            untimed = 0
+            for port in ports:
+                figure = session.boundary[(tile, port)][1]
+                budget = session.budgets[port][1]
+                if figure is None:
+                    untimed += 1
+                elif worst is None or figure - budget > worst[0] - worst[1]:
+                    worst = (figure, budget, port)
+            if worst is None:
+                no_path.setdefault((group, direction), []).append(tile)
+                continue
+            if untimed:
+                notes.append(f"budget: {tile} {group} {direction}: {untimed} of {len(ports)} bits have no path")
+            figure, budget, port = worst
+            if figure > budget:
+                failures.append(f"budget: {tile} {group} {direction} {figure:.2f} ps, over its budget of "
+                                f"{budget:.2f} ps ({port})")
+    for (group, direction), tiles in no_path.items():
+        budgets = [session.budgets[port][1] for port in groups[(group, direction)]]
+        notes.append(f"budget: {group} {direction} has no path in {', '.join(tiles)} (budget {budget_text(budgets)} "
+                     f"ps, not compared)")
+    compared = len(groups) * len(session.tiles) - sum(len(tiles) for tiles in no_path.values())
+    notes.insert(0, f"budget: {len(groups)} port groups with a budget in {session.inputs['tile_sdc']}, "
+                    f"{compared} of {len(groups) * len(session.tiles)} group placements compared")
+    return failures, notes
+
 
 def check(arguments):
     sessions = read_sessions(arguments.sessions)
@@ -448,16 +550,20 @@ def check(arguments):
                     failures.append(f"spread: {clock} {mode} {corner} {spread:.1f} ps, over the limit of "
                                     f"{SPREAD_LIMIT_PS:.0f} ps (earliest {earliest} at {times[earliest]:.1f}, "
                                     f"latest {latest} at {times[latest]:.1f})")
+    budget_failures, notes = budget_check(sessions[("ss", "func")])
+    failures += budget_failures
     source = sessions[("ss", "func")].sources.get("cluster_spef")
     if source:
         print(f"flat-check: the cluster's parasitics are {source}")
+    for note in notes:
+        print(f"flat-check: {note}")
     for failure in failures:
         print(f"flat-check: {failure}")
     if failures:
         print(f"flat-check: FAIL, {len(failures)} findings")
         return 1
-    print("flat-check: PASS, no negative slack and every spread within "
-          f"{SPREAD_LIMIT_PS:.0f} ps in {len(sessions)} sessions")
+    print("flat-check: PASS, no negative slack, every spread within "
+          f"{SPREAD_LIMIT_PS:.0f} ps and every compared port group within its budget in {len(sessions)} sessions")
     return 0
 
 
@@ -472,10 +578,16 @@ def main():
     tables.add_argument("sessions", nargs="+")
     checking = commands.add_parser("check")
     checking.add_argument("sessions", nargs="+")
+    placements = commands.add_parser("placements", help="print the per-placement slack table, all and crossing paths")
+    placements.add_argument("--def", dest="def_file", required=True)
+    placements.add_argument("sessions", nargs="+")
     arguments = parser.parse_args()
     try:
         if arguments.command == "tables":
             make_tables(arguments)
+            return 0
+        if arguments.command == "placements":
+            print_placements(arguments)
             return 0
         return check(arguments)
     except FlatError as error:

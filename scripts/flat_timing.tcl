@@ -57,6 +57,102 @@ foreach lib [concat [cell_libs $corner] $macro_libs] {
 }
 read_verilog $tile_netlist
 read_verilog $cluster_netlist
+
+# ============================================================================
+# Tile port budgets
+# ============================================================================
+# In func at SS the tile's own constraints are read on the tile alone, and
+# each port's -max input or output delay, as the tool holds it, is its
+# budget. The smallest counts where a port has several. Linking the cluster
+# deletes these constraints, and the globals and procs that the file leaves
+# are removed, so that the cluster's constraints read as before.
+
+proc budget_entry {direction args} {
+    global budget_values
+    set words {}
+    set clock ""
+    set max 1
+    for {set index 0} {$index < [llength $args]} {incr index} {
+        set word [lindex $args $index]
+        if {$word in {-clock -reference_pin}} {
+            incr index
+            if {$word eq "-clock"} { set clock [lindex $args $index] }
+        } elseif {$word eq "-min"} {
+            set max 0
+        } elseif {[string match -* $word] && ![string is double -strict $word]} {
+            continue
+        } else {
+            lappend words $word
+        }
+    }
+    if {[llength $words] != 2 || ![string is double -strict [lindex $words 0]]} {
+        error "flat: cannot read the tile's budgets from set_${direction}_delay $args"
+    }
+    if {!$max || $clock eq ""} return
+    foreach port [lindex $words 1] {
+        set value [lindex $words 0]
+        if {[dict exists $budget_values $port]} {
+            lassign [dict get $budget_values $port] held_direction held
+            if {$held_direction ne $direction} {
+                error "flat: the tile's constraints give $port both an input and an output delay"
+            }
+            set value [expr {min($held, $value)}]
+        }
+        dict set budget_values $port [list $direction $value]
+    }
+}
+
+if {$corner eq "ss" && $mode eq "func"} {
+    if {![info exists ::env(FLAT_TILE_SDC)]} {
+        error "flat: FLAT_TILE_SDC names no file of the tile's constraints"
+    }
+    set tile_sdc $::env(FLAT_TILE_SDC)
+    if {![file isfile $tile_sdc] || [file size $tile_sdc] == 0} {
+        error "flat: tile_sdc $tile_sdc is missing or empty"
+    }
+    record input tile_sdc $tile_sdc
+    link_design $tile_master
+    set ::SIGNOFF_MODE      func
+    set ::env(SIGNOFF_MODE) func
+    set budget_file [file dirname $out]/tile_budgets.sdc
+    set tile_sdc_messages {}
+    set own_globals [info globals]
+    set own_procs   [info procs ::*]
+    with_output_to_variable tile_sdc_messages [list read_sdc $tile_sdc]
+    write_sdc $budget_file
+    foreach name [info globals] {
+        if {$name ni $own_globals && $name ni {own_globals own_procs}} { unset ::$name }
+    }
+    foreach name [info procs ::*] {
+        if {$name ni $own_procs} { rename $name {} }
+    }
+    unset own_globals own_procs
+    puts -nonewline $tile_sdc_messages
+    if {[regexp -line {^\[WARNING STA-[0-9]+\].*(not found|does nothing|matches nothing).*$} $tile_sdc_messages line]} {
+        error "flat: tile constraints: $line"
+    }
+    set budget_values {}
+    set reader [interp create -safe]
+    interp eval $reader {
+        proc unknown {args} {}
+        proc get_ports {args} { lindex $args end }
+        proc get_clocks {args} { lindex $args end }
+    }
+    interp alias $reader set_input_delay  {} budget_entry input
+    interp alias $reader set_output_delay {} budget_entry output
+    set handle [open $budget_file]
+    interp eval $reader [read $handle]
+    close $handle
+    interp delete $reader
+    if {![dict size $budget_values]} {
+        error "flat: $tile_sdc gives no port of $tile_master a budget"
+    }
+    foreach port [lsort -dictionary [dict keys $budget_values]] {
+        lassign [dict get $budget_values $port] direction value
+        record budget $port $direction [format %.4f $value]
+    }
+}
+
 link_design $design_top
 
 set tiles {}
@@ -248,13 +344,13 @@ proc touches_tile {path} {
     return 0
 }
 
-proc record_path {part check path} {
+proc record_path {part check path {keyword slack}} {
     if {$path eq ""} {
-        record slack $part $check none
+        record $keyword $part $check none
         return
     }
     set clock [get_property $path endpoint_clock]
-    record slack $part $check [format %.2f [get_property $path slack]] \
+    record $keyword $part $check [format %.2f [get_property $path slack]] \
         [expr {$clock eq "" ? "-" : [get_full_name $clock]}] \
         [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]
 }
@@ -270,6 +366,18 @@ foreach {check delay} $checks {
             set worst $outward
         }
         record_path $tile $check $worst
+    }
+}
+
+# Paths through the copy's pins, clock aside
+
+foreach {check delay} $checks {
+    foreach tile $tiles {
+        set crossed [lmap pin [get_pins $tile/*] {
+            if {[get_full_name $pin] eq "$tile/$clock_port"} continue
+            set pin
+        }]
+        record_path $tile $check [worst_path $delay -through $crossed] crossing
     }
 }
 
