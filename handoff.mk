@@ -19,7 +19,7 @@ CLUSTER_HANDOFF_VIEWS := $(addprefix $(CLUSTER)/handoff/murre_cluster,.gds .lef 
                          $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
                          $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
 
-.PHONY: handoff handoff-netlist-check handoff-netlist-fails handoff-compare
+.PHONY: handoff handoff-netlist-check handoff-netlist-fails handoff-compare handoff-compare-fails
 
 handoff: tile-handoff $(TILE_HANDOFF_VIEWS) $(CLUSTER_HANDOFF_VIEWS) handoff-netlist-check
 
@@ -109,9 +109,12 @@ handoff-netlist-fails: $(CLUSTER)/handoff/murre_cluster.v $(CLUSTER)/12_final.v 
 # Each view is read once against its own layout: the abstract against the
 # final DEF and the GDS, each timing view against a timing session of the
 # final netlists and parasitics at its corner, and each mode's constraints
-# with the hand-off netlist and parasitics against the final report.
+# with the hand-off netlist and parasitics against the final report. The
+# comparison fails when an arc of a view is earlier than the layout's, a
+# check smaller or an early arc later, by more than the tolerance in ps.
 
-COMPARE := $(BUILD)/handoff-compare
+COMPARE           := $(BUILD)/handoff-compare
+COMPARE_TOLERANCE := 0.1
 
 COMPARE_BLOCK_LEFS_tile    :=
 COMPARE_BLOCK_LEFS_cluster := $(TILE)/handoff/murre_tile.lef
@@ -165,4 +168,30 @@ COMPARE_RECORDS := $(foreach level,tile cluster,$(COMPARE)/$(level)_layout.txt) 
                    $(foreach level,tile cluster,$(foreach mode,$(HANDOFF_MODES),$(COMPARE)/$(level)_sdc_$(mode).txt))
 
 handoff-compare: $(COMPARE_RECORDS)
-	@COMPARE_PART=table COMPARE_RECORDS="$^" $(TCLSH) scripts/view_compare.tcl | tee $(COMPARE)/handoff_compare.txt
+	@COMPARE_PART=table COMPARE_TOLERANCE=$(COMPARE_TOLERANCE) COMPARE_RECORDS="$^" $(TCLSH) scripts/view_compare.tcl \
+	    | tee $(COMPARE)/handoff_compare.txt
+
+# The comparison must fail on a copy of the tile's SS view whose late rising
+# arc to code_req_addr[0] starts 1 ps earlier, and on nothing else.
+
+COMPARE_CASE         := $(BUILD)/flowtest/cases/handoff_early_arc
+COMPARE_CASE_MESSAGE := handoff-compare: tile ss code_req_addr\[0\] late rise: view [0-9.]+ ps, layout [0-9.]+ ps, [0-9.]+ ps early
+
+handoff-compare-fails: $(COMPARE_RECORDS)
+	@rm -rf $(COMPARE_CASE) && mkdir -p $(COMPARE_CASE)
+	awk -f tests/cases/handoff_early_arc.awk $(TILE)/handoff/murre_tile_ss.lib > $(COMPARE_CASE)/murre_tile_ss.lib
+	@if cmp -s $(TILE)/handoff/murre_tile_ss.lib $(COMPARE_CASE)/murre_tile_ss.lib; then \
+	    echo "handoff_early_arc: the edit changed nothing"; exit 1; fi
+	$(call compare_run,$(COMPARE_CASE)/tile_ss.log,COMPARE_PART=timing COMPARE_LEVEL=tile COMPARE_CORNER=ss \
+	    COMPARE_LIB=$(COMPARE_CASE)/murre_tile_ss.lib COMPARE_NETLISTS="$(COMPARE_NETLISTS_tile)" \
+	    COMPARE_SPEF=$(TILE)/12_final.spef COMPARE_TILE_SPEF=$(TILE)/12_final.spef COMPARE_OUT=$(COMPARE_CASE)/tile_ss.txt \
+	    $(RUN_LAYOUT) scripts/view_compare.tcl)
+	@if COMPARE_PART=table COMPARE_TOLERANCE=$(COMPARE_TOLERANCE) \
+	    COMPARE_RECORDS="$(filter-out $(COMPARE)/tile_ss.txt,$^) $(COMPARE_CASE)/tile_ss.txt" \
+	    $(TCLSH) scripts/view_compare.tcl > $(COMPARE_CASE)/compare.log 2>&1; then \
+	    echo "handoff_early_arc: the comparison passed, but must fail"; exit 1; fi
+	@if ! grep -Eq '$(COMPARE_CASE_MESSAGE)' $(COMPARE_CASE)/compare.log; then \
+	    tail -5 $(COMPARE_CASE)/compare.log; echo "handoff_early_arc: failed without the expected message"; exit 1; fi
+	@if [ $$(grep -c '^handoff-compare: ' $(COMPARE_CASE)/compare.log) -ne 1 ]; then \
+	    grep '^handoff-compare: ' $(COMPARE_CASE)/compare.log | head -5; echo "handoff_early_arc: failed on more than the edit"; exit 1; fi
+	@echo "handoff_early_arc: failed as expected ($$(grep -E '$(COMPARE_CASE_MESSAGE)' $(COMPARE_CASE)/compare.log | head -1 | cut -c1-150))"

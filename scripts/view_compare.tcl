@@ -258,6 +258,12 @@ if {$part eq "layout"} {
 # ideal edges meet the tables' first entries. A view's checks carry the
 # derates, but its arcs to the outputs do not, since the next level's
 # derate applies to them, so those arcs are timed with the derates at 1.
+#
+# An output's tables are indexed by the whole load on its driver, and the
+# port's own net inside the level stands in the view as the pin's
+# capacitance, which the next level adds to its load. The session already
+# holds that net in its parasitics, so each output is loaded with the
+# table's first capacitance less the pin's.
 
 # One timing group's first entries: {rise fall}
 proc first_entries {group names} {
@@ -272,7 +278,8 @@ proc first_entries {group names} {
     return $values
 }
 
-# {kind clock} -> {rise fall} of the view's pin, and the table's first load
+# {kind clock} -> {rise fall} of the view's pin, the table's first load
+# and the pin's capacitance
 proc view_arcs {text port} {
     set start [string first "pin(\"$port\") \{" $text]
     if {$start < 0} {
@@ -288,6 +295,8 @@ proc view_arcs {text port} {
 
     set arcs {}
     set load {}
+    set capacitance 0.0
+    regexp -line {^\s*capacitance : ([-0-9.e+]+);} $body -> capacitance
     foreach group [lrange [split [string map [list "timing() \{" \x01] $body] \x01] 1 end] {
         regexp {related_pin : "([^"]+)"} $group -> clock
         regexp {timing_type : (\w+)} $group -> type
@@ -302,7 +311,7 @@ proc view_arcs {text port} {
             }
         }
     }
-    list $arcs $load
+    list $arcs $load $capacitance
 }
 
 # The first capacitance of a table template
@@ -383,7 +392,8 @@ if {$part eq "timing"} {
     close $handle
 
     open_records
-    set outputs {}
+    set interface_of {}
+    set interface_arcs {}
     foreach {interface input output} $interfaces($level) {
         lassign [view_arcs $text $input] arcs
         foreach {kind delay} {setup max hold min} {
@@ -407,30 +417,59 @@ if {$part eq "timing"} {
             record arc $level $corner $interface $input $kind $clock {*}[expr {[llength $view] ? $view : {none none}}] \
                 {*}[lmap value $measured { format %.2f $value }]
         }
-        lappend outputs $interface $output
+        dict set interface_of $output $interface
     }
 
+    # Every output, the interface ports among them. An output that neither
+    # the view nor the session times is held constant or gated in func.
     set_timing_derate -early 1.0
     set_timing_derate -late  1.0
     set_timing_derate -early 1.0 -cell_delay $sram_cells
     set_timing_derate -late  1.0 -cell_delay $sram_cells
-    foreach {interface output} $outputs {
-        lassign [view_arcs $text $output] arcs load
-        set_load $load [get_ports $output]
+    set ports [lsort [lmap port [all_outputs] { get_full_name $port }]]
+    foreach name [dict keys $interface_of] {
+        if {$name ni $ports} {
+            error "compare: $level has no output $name"
+        }
+    }
+    foreach output $ports {
+        lassign [view_arcs $text $output] arcs load capacitance
+        set external 0.0
+        if {$load ne ""} {
+            set external [expr {$load - $capacitance}]
+            if {$external < -0.001} {
+                error "compare: the first load of $output, $load fF, lies below its pin capacitance of $capacitance fF"
+            }
+        }
+        set_load [expr {max($external, 0.0)}] [get_ports $output]
         foreach {kind delay} {late max early min} {
             set measured {}
             set clock ""
             foreach edge {rise fall} {
                 set path [output_path $output $edge $delay]
                 if {$path eq ""} {
-                    error "compare: no register reaches $output"
+                    lappend measured none
+                    continue
                 }
                 set clock [get_full_name [get_property $path startpoint_clock]]
-                lappend measured [get_property $path arrival]
+                lappend measured [format %.2f [get_property $path arrival]]
             }
-            set view [expr {[dict exists $arcs [list $kind $clock]] ? [dict get $arcs [list $kind $clock]] : {}}]
-            record arc $level $corner $interface $output $kind $clock {*}[expr {[llength $view] ? $view : {none none}}] \
-                {*}[lmap value $measured { format %.2f $value }]
+            if {$clock eq ""} {
+                set clock [lindex [lsearch -inline -index 0 [dict keys $arcs] $kind] 1]
+            }
+            set view [expr {[dict exists $arcs [list $kind $clock]] ? [dict get $arcs [list $kind $clock]] : {none none}}]
+            if {[dict exists $interface_of $output]} {
+                if {"none" in $measured} {
+                    error "compare: no register reaches $output"
+                }
+                dict lappend interface_arcs $output [list $kind $clock {*}$view {*}$measured]
+            }
+            record output $level $corner $output $kind [expr {$clock eq "" ? "-" : $clock}] {*}$view {*}$measured
+        }
+    }
+    foreach {interface input output} $interfaces($level) {
+        foreach arc [dict get $interface_arcs $output] {
+            record arc $level $corner $interface $output {*}$arc
         }
     }
     close_records
@@ -534,8 +573,49 @@ proc column_widths {rows} {
     return $widths
 }
 
+# "least to most" of a list of differences, after an optional name
+proc range_text {name diffs} {
+    if {![llength $diffs]} {
+        return [string trim "$name -"]
+    }
+    set text "[format %+.2f [tcl::mathfunc::min {*}$diffs]] to [format %+.2f [tcl::mathfunc::max {*}$diffs]] ps"
+    string trim "$name $text"
+}
+
+# A view's figure against the layout's on one edge: what is wrong, or ""
+proc judge {kind view layout tolerance} {
+    foreach value [list $view $layout] {
+        if {$value ne "none" && ![string is double -strict $value]} {
+            error "compare: '$value' is not a figure"
+        }
+    }
+    if {$view eq "none" && $layout eq "none"} {
+        return [expr {$kind in {setup hold} ? "no check in the view or the layout" : ""}]
+    }
+    if {$view eq "none"} {
+        return "the layout times it at $layout ps, but the view has no [expr {$kind in {setup hold} ? "check" : "arc"}]"
+    }
+    if {$layout eq "none"} {
+        return "the view gives $view ps, but no register reaches it in the layout"
+    }
+    set diff [expr {$view - $layout}]
+    if {$diff < -$tolerance} {
+        set side [expr {$kind in {setup hold} ? "smaller" : "early"}]
+        return [format "view %.2f ps, layout %.2f ps, %.2f ps %s" $view $layout [expr {-$diff}] $side]
+    }
+    if {$kind eq "early" && $diff > $tolerance} {
+        return [format "view %.2f ps, layout %.2f ps, %.2f ps late, optimistic for hold" $view $layout $diff]
+    }
+    return ""
+}
+
 if {$part eq "table"} {
     set records [read_records $::env(COMPARE_RECORDS)]
+    set tolerance $::env(COMPARE_TOLERANCE)
+    if {![string is double -strict $tolerance] || $tolerance < 0} {
+        error "compare: the tolerance '$tolerance' is no figure in ps"
+    }
+    set problems {}
 
     puts "1. Abstracts against the final DEF and the GDS"
     puts ""
@@ -557,8 +637,10 @@ if {$part eq "table"} {
 
     puts "2. Timing views against a timing session of the layout, ps"
     puts ""
-    puts "Each figure is the worse of the rising and falling edge, at the tables'"
-    puts "first entries, and the difference is the larger of the two edges'."
+    puts "Each figure is the worse of the rising and falling edge at the tables'"
+    puts "first entries. The difference is the view's figure less the layout's,"
+    puts "on the edge where it is least, so a negative one is an arc that the view"
+    puts "gives early or a check that it gives too small."
     puts ""
     set arcs {}
     set order {}
@@ -574,7 +656,7 @@ if {$part eq "table"} {
         lappend header "[string toupper $corner] view" "[string toupper $corner] layout" "Diff"
     }
     set rows [list $header]
-    set worst {}
+    set spread {}
     foreach key $order {
         set row $key
         foreach corner {ss tt ff} {
@@ -583,22 +665,95 @@ if {$part eq "table"} {
                 continue
             }
             lassign [dict get $arcs $key $corner] view_rise view_fall layout_rise layout_fall
-            if {$view_rise eq "none"} {
+            if {"none" in [list $view_rise $view_fall]} {
                 lappend row none [format %.2f [expr {max($layout_rise, $layout_fall)}]] -
                 continue
             }
-            set diff [expr {max(abs($view_rise - $layout_rise), abs($view_fall - $layout_fall))}]
+            set diffs [list [expr {$view_rise - $layout_rise}] [expr {$view_fall - $layout_fall}]]
             lappend row [format %.2f [expr {max($view_rise, $view_fall)}]] \
-                [format %.2f [expr {max($layout_rise, $layout_fall)}]] [format %.2f $diff]
+                [format %.2f [expr {max($layout_rise, $layout_fall)}]] [format %+.2f [tcl::mathfunc::min {*}$diffs]]
             set name [lindex $key 0]/[lindex $key 3]
-            if {![dict exists $worst $name] || $diff > [dict get $worst $name]} {
-                dict set worst $name $diff
+            foreach diff $diffs {
+                dict lappend spread $name $diff
             }
         }
         lappend rows $row
     }
     print_table [column_widths $rows] $rows
-    puts "Largest difference by level and arc: [join [lmap {name diff} $worst { format "%s %.2f ps" $name $diff }] {, }]."
+    puts "Least and most difference by level and arc: [join [lmap {name diffs} $spread { range_text $name $diffs }] {, }]."
+    puts ""
+
+    # Every output of each level and corner
+    puts "Every output of each view was read in the same way at its tables' first"
+    puts "entries. Untimed outputs are held constant or gated in func, in the view"
+    puts "and in the layout alike."
+    puts ""
+    set outputs {}
+    foreach record $records {
+        if {[lindex $record 0] ne "output"} continue
+        lassign $record - level corner port kind clock view_rise view_fall layout_rise layout_fall
+        dict lappend outputs [list $level $corner] [list $port $kind $view_rise $view_fall $layout_rise $layout_fall]
+    }
+    set rows {{Level Corner Outputs Untimed {Late arcs} {Early arcs} {Earliest edge}}}
+    foreach level {tile cluster} {
+        foreach corner {ss tt ff} {
+            if {![dict exists $outputs [list $level $corner]]} {
+                lappend problems "$level $corner: no records of its outputs"
+                continue
+            }
+            set timed {}
+            set all {}
+            set diffs {late {} early {}}
+            set earliest {}
+            foreach entry [dict get $outputs [list $level $corner]] {
+                lassign $entry port kind view_rise view_fall layout_rise layout_fall
+                dict set all $port 1
+                foreach edge {rise fall} view [list $view_rise $view_fall] layout [list $layout_rise $layout_fall] {
+                    if {$view ne "none" || $layout ne "none"} {
+                        dict set timed $port 1
+                    }
+                    if {"none" in [list $view $layout]} continue
+                    set diff [expr {$view - $layout}]
+                    dict lappend diffs $kind $diff
+                    if {$earliest eq "" || $diff < [lindex $earliest 0]} {
+                        set earliest [list $diff "$port $kind $edge"]
+                    }
+                }
+            }
+            lappend rows [list $level [string toupper $corner] [dict size $timed] [expr {[dict size $all] - [dict size $timed]}] \
+                [range_text "" [dict get $diffs late]] [range_text "" [dict get $diffs early]] \
+                [expr {$earliest eq "" ? "-" : "[lindex $earliest 1] [format %+.2f [lindex $earliest 0]]"}]]
+        }
+    }
+    print_table [column_widths $rows] $rows
+
+    # Judged on every edge of every record
+    foreach record $records {
+        switch [lindex $record 0] {
+            arc {
+                lassign $record - level corner - port kind clock view_rise view_fall layout_rise layout_fall
+            }
+            output {
+                lassign $record - level corner port kind clock view_rise view_fall layout_rise layout_fall
+            }
+            default continue
+        }
+        foreach edge {rise fall} view [list $view_rise $view_fall] layout [list $layout_rise $layout_fall] {
+            set problem [judge $kind $view $layout $tolerance]
+            if {$problem ne ""} {
+                lappend problems "$level $corner $port $kind $edge: $problem"
+            }
+        }
+    }
+    set problems [lsort -unique $problems]
+    if {[llength $problems]} {
+        puts "Result: FAIL, [llength $problems] figures of the views lie on the optimistic side of the layout"
+        puts "by more than $tolerance ps, or have no counterpart."
+    } else {
+        puts "Result: PASS. No arc of a view is earlier than the layout by more than"
+        puts "$tolerance ps at any corner, no check is smaller, no early arc is later, and"
+        puts "every output that the layout times has its arcs."
+    }
     puts ""
 
     puts "3. Constraints read with the hand-off netlist and parasitics at SS, ps"
@@ -625,13 +780,22 @@ if {$part eq "table"} {
     puts "its obstructions against each metal's extent in the GDS and the DEF's"
     puts "blockages, and the GDS top cell's box against the die. For each timing"
     puts "view, the setup and hold checks of the inputs above and the early and"
-    puts "late clock-to-output arcs of the outputs above, at the tables' first"
-    puts "entries. Each mode's constraints by the worst slacks of a session with"
-    puts "the hand-off netlist and parasitics, and in func against the final report."
+    puts "late clock-to-output arcs of every output, at the tables' first entries,"
+    puts "each output loaded with the first capacitance less the pin's own. Each"
+    puts "mode's constraints by the worst slacks of a session with the hand-off"
+    puts "netlist and parasitics, and in func against the final report."
     puts ""
-    puts "Not compared: the other ports and table entries, pin capacitances,"
+    puts "Not compared: the other inputs and table entries, pin capacitances,"
     puts "limits, the minimum period and clock tree arcs of the timing views, the"
     puts "shift constraints against any reference (the flow times func alone), the"
     puts "parasitics apart from their use in these sessions, and the GDS beyond its"
     puts "boxes. The netlist is compared by make handoff-netlist-check."
+
+    if {[llength $problems]} {
+        puts ""
+        foreach problem $problems {
+            puts "handoff-compare: $problem"
+        }
+        exit 1
+    }
 }
