@@ -36,7 +36,8 @@ help:
 	@echo "tile-cts tile-groute tile-route tile-eco tile-final tile-gds tile-handoff"
 	@echo "cluster-synth cluster-floorplan cluster-pdn cluster-scan cluster-gplace cluster-stitch cluster-place"
 	@echo "cluster-cts cluster-groute cluster-route cluster-eco cluster-final cluster-gds"
-	@echo "handoff handoff-netlist-check handoff-netlist-fails handoff-compare"
+	@echo "handoff handoff-netlist-check handoff-netlist-fails handoff-compare handoff-compare-fails"
+	@echo "hold-count correlation flat-timing flat-check"
 	@echo "eq check-floorplan flow-fails check-floorplan-fails clean-tile clean-cluster"
 
 # ============================================================================
@@ -496,8 +497,9 @@ signoff-early: tile-place tile-views tile-abstract cluster-place
 	    --out $(SIGNOFF_OUT)/cluster-early
 
 # Every level to GDS, then the whole sign-off of each level, tile first,
-# the project's own checks, flat timing on the sign-off runs' parasitics
-# and the hand-off views. Runs outside CI; each miss is listed in
+# the project's own checks, flat timing on the sign-off runs' parasitics,
+# the hand-off views, the hold buffer count and the correlation of the
+# flow's extraction with sign-off's. Runs outside CI; each miss is listed in
 # signoff/pending. SIGNOFF_FLAGS=--release applies the release bars to both
 # whole runs.
 .PHONY: signoff
@@ -508,8 +510,9 @@ signoff: tile-handoff cluster-gds feed-points-current
 	$(SIGNOFF) run signoff/cluster.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cluster-full
 	$(MAKE) check-floorplan check-floorplan-final check-floorplan-final-fails check-scan-shift check-fourstate \
 	    check-scan-shift-cluster check-scan-shift-cluster-fails
-	$(MAKE) flat-timing flat-check
-	$(MAKE) handoff handoff-compare
+	$(MAKE) flat-timing flat-check flat-check-fails flat-timing-fails
+	$(MAKE) handoff handoff-compare handoff-compare-fails
+	$(MAKE) hold-count correlation
 
 # Each layout stage writes its DEF beside its database
 $(TILE)/%.def: $(TILE)/%.odb ;
@@ -518,6 +521,55 @@ $(CLUSTER)/%.def: $(CLUSTER)/%.odb ;
 # The checks of every landing
 ci: tools-present sram-models signoff-function tile-place eq eq-fails flow-fails check-floorplan check-floorplan-fails \
     check-scan-shift check-scan-shift-fails check-fourstate check-fourstate-fails signoff-early
+
+# ============================================================================
+# Hold buffers and extraction correlation
+# ============================================================================
+# hold-count sorts the hold buffers of both routed levels by the class of
+# the path that they delay. correlation times each routed level at SS and FF
+# on the flow's final extraction and on the global route's estimate, and
+# compares the clock at every flop with sign-off's extraction and the worst
+# slacks with sign-off's own, from the whole runs.
+
+.PHONY: hold-count correlation
+CORRELATION       := $(BUILD)/correlation
+CORRELATION_LIMIT := 5.0
+
+hold-count: $(TILE)/12_final.odb $(CLUSTER)/12_final.odb $(TILE)/handoff/murre_tile_ff.lib
+	@mkdir -p $(CORRELATION)
+	HOLD_SPEF=$(TILE)/12_final.spef HOLD_OUT=$(TILE)/reports/hold_buffers.txt FLOW_LEVEL=tile FLOW_CORNER=ff \
+	    FLOW_IN=$(TILE)/12_final.odb FLOW_OUT=$(CORRELATION)/tile/hold $(RUN_LAYOUT) scripts/hold_buffers.tcl \
+	    > $(CORRELATION)/hold_tile.log 2>&1
+	HOLD_SPEF=$(CLUSTER)/12_final.spef HOLD_OUT=$(CLUSTER)/reports/hold_buffers.txt FLOW_LEVEL=cluster FLOW_CORNER=ff \
+	    FLOW_BLOCK_LIBS=$(TILE)/handoff/murre_tile_ff.lib FLOW_IN=$(CLUSTER)/12_final.odb FLOW_OUT=$(CORRELATION)/cluster/hold \
+	    $(RUN_LAYOUT) scripts/hold_buffers.tcl > $(CORRELATION)/hold_cluster.log 2>&1
+	@for level in tile cluster; do echo "$$level"; cat $(BUILD)/$$level/reports/hold_buffers.txt; done
+
+# $(1) level, $(2) corner, $(3) source name, $(4) database, $(5) parasitics
+define correlation_table
+$(CORRELATION)/$(1)_$(2)_$(3).tsv: $(4) $(if $(filter estimate,$(5)),,$(5)) scripts/clock_correlation.tcl
+	@mkdir -p $$(@D)
+	CORR_PARASITICS=$(5) CORR_OUT=$$@ FLOW_LEVEL=$(1) FLOW_CORNER=$(2) FLOW_IN=$(4) FLOW_OUT=$(CORRELATION)/$(1)/x \
+	    FLOW_BLOCK_LIBS="$(if $(filter cluster,$(1)),$(TILE)/handoff/murre_tile_$(2).lib)" \
+	    $(RUN_LAYOUT) scripts/clock_correlation.tcl > $$(@:.tsv=.log) 2>&1
+endef
+
+CORRELATION_PAIRS :=
+$(foreach level,tile cluster,$(foreach corner,ss ff,\
+    $(eval $(call correlation_table,$(level),$(corner),signoff,$(BUILD)/$(level)/12_final.odb,$(SIGNOFF_OUT)/$(level)-full/parasitics/$(shell echo $(corner) | tr a-z A-Z).spef)) \
+    $(eval $(call correlation_table,$(level),$(corner),final,$(BUILD)/$(level)/12_final.odb,$(BUILD)/$(level)/12_final.spef)) \
+    $(eval $(call correlation_table,$(level),$(corner),estimate,$(BUILD)/$(level)/9_groute.odb,estimate)) \
+    $(eval CORRELATION_PAIRS += $(level)_$(corner))))
+
+correlation: $(foreach pair,$(CORRELATION_PAIRS),$(foreach source,signoff final estimate,$(CORRELATION)/$(pair)_$(source).tsv))
+	@status=0; for pair in $(CORRELATION_PAIRS); do \
+	    level=$${pair%_*}; corner=$$(echo $${pair#*_} | tr a-z A-Z); \
+	    python3 scripts/clock_correlation.py --label "$$pair final" --limit $(CORRELATION_LIMIT) \
+	        --report $(SIGNOFF_OUT)/$$level-full/report.json --corner $$corner \
+	        $(CORRELATION)/$${pair}_signoff.tsv $(CORRELATION)/$${pair}_final.tsv || status=1; \
+	    python3 scripts/clock_correlation.py --label "$$pair estimate" --limit $(CORRELATION_LIMIT) \
+	        $(CORRELATION)/$${pair}_signoff.tsv $(CORRELATION)/$${pair}_estimate.tsv || true; \
+	done; exit $$status
 
 # ============================================================================
 # Housekeeping
