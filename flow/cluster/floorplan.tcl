@@ -108,6 +108,14 @@ foreach name $keepout_layers {
     odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer $name] $kx0 $ky0 $kx1 $ky1
 }
 
+# The straps stop short of the pin band, so the rails up to its top edge are
+# fed along their length alone. Cells on them read 13.9 mV of VSS drop at
+# sign-off, 1.98 % against the cluster's 2.0 %, where the rows above read
+# 1.7 mV. The rows that touch those rails are cut over the band.
+set band_centre [expr {$tile_width + $spine_width / 2.0}]
+cut_rows_under [list [expr {$band_centre - $port_span / 2.0 - $pin_band_margin}] 0.0 \
+    [expr {$band_centre + $port_span / 2.0 + $pin_band_margin}] [expr {$pin_band_height + $row_height}]]
+
 for {set row 0} {$row < $rows - 1} {incr row} {
     set y0 [expr {$foot_height + ($row + 1) * $tile_height + $row * $row_gap}]
     set y1 [expr {$y0 + $row_gap}]

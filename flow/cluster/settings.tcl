@@ -49,6 +49,13 @@ set port_layers {M5 M7}
 set clock_port  clk
 set clock_layer M7
 
+# Straps keep out of a band along the south edge over the ports, so that
+# no strap or via stack stands beside a pin. The rails of the rows under
+# that band reach no strap, so those rows are cut away.
+set pin_band_layers {M5 M6 M7}
+set pin_band_height 1.080
+set pin_band_margin 2.000
+
 set tap_distance 25
 set macro_halo   {1.00 1.00}
 
@@ -79,12 +86,6 @@ set pdn_m7_edge_offsets  {10.2 24.5}
 set pdn_m7_spine_offsets {6.75 20.25}
 set pdn_pin_layer        M7
 set pdn_connects         {{M1 M2} {M2 M5} {M5 M6} {M6 M7}}
-
-# Straps keep out of a band along the south edge over the ports, so that
-# no strap or via stack stands beside a pin.
-set pin_band_layers      {M5 M6 M7}
-set pin_band_height      1.080
-set pin_band_margin      2.000
 
 # Vias between M6 and M7 stand apart by this pitch, as the deck's V6
 # spacing asks.
@@ -198,7 +199,9 @@ set balance_step      25.0
 # before the spine's mean there and 39 ps before it in sign-off's
 # extraction, since the routed trunk to the tiles' short taps gained more
 # than the spine's trees did. The tiles' heads therefore aim 26 ps after
-# the latest head.
+# the latest head. At the outline of release 1.1 the copies' flops then
+# came 0.8 ps after the spine's mean in sign-off's extraction (499.6
+# against 498.8 ps at SS).
 set balance_tile_offset 26.0
 
 # Repair behind the tree, setup at SS and hold at both corners with scan
