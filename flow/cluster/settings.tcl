@@ -199,9 +199,9 @@ set balance_step      25.0
 # before the spine's mean there and 39 ps before it in sign-off's
 # extraction, since the routed trunk to the tiles' short taps gained more
 # than the spine's trees did. The tiles' heads therefore aim 26 ps after
-# the latest head. At the outline of release 1.1 the copies' flops then
-# came 0.8 ps after the spine's mean in sign-off's extraction (499.6
-# against 498.8 ps at SS).
+# the latest head. At the outline of release 1.1, with the foot's rows cut
+# under the pin band, the copies' flops then came 8 ps before the spine's
+# mean in sign-off's extraction (480.3 against 488.3 ps at SS).
 set balance_tile_offset 26.0
 
 # Repair behind the tree, setup at SS and hold at both corners with scan
