@@ -41,6 +41,17 @@ signoff_3   05dc742  tile    sign-off     +43.1   0       +12.3    0        0   
 signoff_3   05dc742  cluster sign-off     +88.1   0       +7.0     0        0      114,383 (core)
 handoff_1   05dc742  both    views        n/a     n/a     n/a      n/a      n/a    n/a
 release_1   42bcdd8  both    release      +88.1   0       +7.0     0        0      114,383 (core)
+hold_1      614111a  both    hold count   n/a     n/a     n/a      n/a      n/a    n/a
+correlation 614111a  both    extraction   n/a     n/a     n/a      n/a      n/a    n/a
+route_4 a   -        tile    final        +18.3   0       +9.3     0        0      10,638 (core)
+route_4 b   -        cluster final        -404.9  -10,294 +3.7     0        0      114,383 (core)
+route_4 c   -        tile    final        +27.8   0       +8.1     0        0      10,527 (core)
+route_4 d   12b96e5  cluster sign-off     +35.0   0       +4.1     0        0      113,352 (core)
+route_4 e   ffa8c03  cluster final        +23.3   0       +6.7     0        0      113,352 (core)
+signoff_4   614111a  tile    sign-off     +29.5   0       +8.1     0        0      10,527 (core)
+signoff_4   614111a  cluster sign-off     +25.8   0       +6.7     0        0      113,352 (core)
+flat_4      614111a  flat    flat timing  +29.4   n/a     +6.7     n/a      n/a    n/a
+handoff_2   614111a  both    views        n/a     n/a     n/a      n/a      n/a    n/a
 =========== ======== ======= ============ ======= ======= ======== ======== ====== ===============
 
 The RTL is frozen at commit fd42a01, the RTL of route_2, flat_2 and
