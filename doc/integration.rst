@@ -15,9 +15,9 @@ the hardened tile ``murre_tile``, four mirrored pairs that face the spine.
 Every signal pin lies on the south edge at the spine's foot. The ports,
 registers and their behaviour are given in the Murre-KPC Interface, and the
 floorplan, clocking and budgets in the Murre-KPC Plan. This note lists what
-the chip must provide and respect. The figures come from the sign-off runs
-of record signoff_3 and the flat run of record flat_3, on the layouts of
-commit 05dc742.
+the chip must provide and respect. The figures come from the routed layouts
+of run route_4, their sign-off runs of record signoff_4 and the flat run of
+record flat_4, on the layouts of the release 1.1 commit.
 
 1. Outline and pins
 ===================
@@ -28,27 +28,28 @@ the cluster's south-west corner, in its own orientation (R0).
 =================== ===================================================================
 Item                Value
 =================== ===================================================================
-Outline             237.60 x 481.41 um (114,383 um2), one block on M1 to M7
-Signal pins         537, all on the south edge, on M5 and M7, from x = 43.8 to 193.8 um
-``clk`` pin         x = 118.8 um on M7, the centre of the spine's foot
-Keep-out            x 207.6 to 237.6 um, y 0 to 30 um, no cell and no shape on M1 to M7
+Outline             236.52 x 479.25 um (113,352 um2), one block on M1 to M7
+Signal pins         537, all on the south edge, on M5 and M7, from x = 43.3 to 193.2 um
+``clk`` pin         x = 118.3 um on M7, the centre of the spine's foot
+Keep-out            x 206.52 to 236.52 um, y 0 to 30 um, no cell or shape on M1 to M7
 Supply pins         VDD and VSS on M7, straps running north to south
 Routing above       M8 and up are free for the chip, apart from the feed vias below
 =================== ===================================================================
 
 The keep-out holds the chip's process and thermal monitor. The cluster's LEF
 carries it as an obstruction on M1 to M7 besides the obstruction of the whole
-outline.
+outline. Along the pins (x 41.3 to 195.3 um) the cluster's straps stop 1.08
+um short of the south edge, and no cell stands below y = 1.35 um there.
 
 2. Power
 ========
 
 The cluster is fed where the chip's M8 straps cross its M7 straps. The chip's
 M8 straps must run east to west, each net's straps 20 um apart, VDD at y = 10
-+ 20k um and VSS 10 um above each VDD strap, which gives 380 VDD and 382 VSS
++ 20k um and VSS 10 um above each VDD strap, which gives 380 VDD and 366 VSS
 feed points. The M7 straps over the east column stop above the keep-out and
 have no feed there. With these feeds the static drop inside the cluster is
-1.06% on VDD and 1.05% on VSS, within the cluster's share of 2.0% of the 3%
+1.06% on both VDD and VSS, within the cluster's share of 2.0% of the 3%
 allowed for each rail, and each tile's own drop (at most 0.64%) comes on
 top.
 
@@ -59,8 +60,8 @@ macro), so it is an estimate.
 ============================= ========
 Part                          Power mW
 ============================= ========
-One tile, macros included     41.7
-Cluster, eight tiles included 339.0
+One tile, macros included     41.9
+Cluster, eight tiles included 340.2
 ============================= ========
 
 3. Clocks
@@ -85,14 +86,14 @@ of the tile copies' registers.
 ============ ============== ============= =============== ===============
 Corner       Spine mean, ps Tile, ps      Spread at flops Port registers
 ============ ============== ============= =============== ===============
-SS           508.6          492 to 524    64.5 ps         38.0 ps
-FF           334.5          327 to 347    62.8 ps         44.6 ps
+SS           488.3          466 to 520    79.0 ps         45.0 ps
+FF           319.0          307 to 338    67.3 ps         44.9 ps
 ============ ============== ============= =============== ===============
 
 The spread is that of every flop of the cluster, tiles included, and the
 port registers' column gives their largest distance from the mean, which
 the port budgets count from (section 5). ``ring_clk`` drives only the ring
-node and its side of the crossing, through a tree of about 63 ps at SS. The
+node and its side of the crossing, through a tree of about 64 ps at SS. The
 chip balances its own trees against these delays, which the cluster's
 timing views give. Every crossing between the two clocks lies inside the
 spine and passes a two-stage synchronizer.

@@ -661,6 +661,12 @@ repair buffers could stand only there, which cost a link about 205 ps. The
 cluster now keeps the nets between two tiles as drawn, so the link budgets
 hold that time as margin.
 
+In flat_3 ``code_req_addr`` of the row-2 tiles took 559.8 ps outside the
+copies against its budget of 520 ps. Row 2's stage passes those requests on
+by wire to row 1's down-bus registers, which the placer had put 130 um below
+the tiles' code port. These registers are now moved to the top of their
+fence (section 9.2), and in flat_4 the group takes 516.5 ps.
+
 8. Sizes and margins
 ====================
 
@@ -693,31 +699,45 @@ fillers counted as free space, and the core lies 1.08 um inside the die on
 every side, which keeps whole rows (0.27 um) and sites (0.054 um) along both
 axes.
 
-The routed tile was measured at three outlines in run route_3.
+The routed tile was measured at three outlines in run route_3, with hold
+repaired by BUFx2 and BUFx4, and at the present outline in run route_4, with
+the kit's delay cells.
 
-=================== ====================== =========== ===========
-Die (um)            Core                   Cells, taps Utilization
-=================== ====================== =========== ===========
-105.84 x 105.84     103.68 um, 10,750 um2  3,600 um2   50.9%
-104.76 x 104.76     102.60 um, 10,527 um2  3,712 um2   53.1%
-105.30 x 105.30     103.14 um, 10,638 um2  3,694 um2   52.3%
-=================== ====================== =========== ===========
+=================== ======= ====================== =========== ===========
+Die (um)            Run     Core                   Cells, taps Utilization
+=================== ======= ====================== =========== ===========
+105.84 x 105.84     route_3 103.68 um, 10,750 um2  3,600 um2   50.9%
+104.76 x 104.76     route_3 102.60 um, 10,527 um2  3,712 um2   53.1%
+105.30 x 105.30     route_3 103.14 um, 10,638 um2  3,694 um2   52.3%
+104.76 x 104.76     route_4 102.60 um, 10,527 um2  3,517 um2   51.2%
+=================== ======= ====================== =========== ===========
 
-The cells and taps vary by about 110 um2 between layouts, mostly with the
-number of hold buffers on the scan paths (1,600 to 2,400 BUFx2 and BUFx4),
-which is 1% of the core. The tile is therefore 105.30 x 105.30 um, an area
-of 11,088 um2, whose core of 103.14 um holds 382 rows of 1,910 sites. A tile
-from 3,600 to 3,710 um2 of cells and taps then lies between 51.4% and 52.5%,
-within the point that the check allows on either side of the
-specification's 52%.
+In route_3 the cells and taps varied by about 110 um2 between layouts,
+mostly with the number of hold buffers on the scan paths (1,600 to 2,400
+BUFx2 and BUFx4), which is 1% of the core. Release 1.0 was therefore built
+at 105.30 x 105.30 um, whose core of 103.14 um holds 382 rows of 1,910
+sites.
+
+Hold is now repaired with the kit's delay cells (HB1xp67 to HB4xp67). Both
+levels keep 3 ps of hold margin behind the tree and at global route, where
+the tile kept 10 ps and the cluster 30 ps, and the ECO stage repairs the
+last misses on sign-off's extraction. The cluster's setup margin stays at
+30 ps, because its long up-bus wires read slower at sign-off than in the
+estimates. The tile's hold buffers fell from 2,337 to 819 (run hold_1), and
+at 105.30 um the routed tile then held only 50.98% of its core, outside the
+point that the check allows below the specification's 52%. The locked
+outline goals ask for a die of at least 10,950 um2, and the smallest square
+on the row pitch within them is 104.76 um. The tile is therefore 104.76 x
+104.76 um, an area of 10,975 um2, whose core of 102.60 um holds 380 rows of
+1,900 sites, and the routed tile holds 51.2% of its core there.
 
 8.2 Cluster outline
 -------------------
 
-The cluster is two tiles and the spine wide, 2 x 105.30 + 27 = 237.60 um. It
-is 36 + 4 x 105.30 + 3 x 6 + 6 = 481.20 um tall, from the foot band, four
+The cluster is two tiles and the spine wide, 2 x 104.76 + 27 = 236.52 um. It
+is 36 + 4 x 104.76 + 3 x 6 + 6 = 479.04 um tall, from the foot band, four
 rows of tiles, three gaps between rows and the north band, rounded up to
-whole rows at 481.41 um, so the north band is 6.21 um. The die is 114,383
+whole rows at 479.25 um, so the north band is 6.21 um. The die is 113,352
 um2, about twice as tall as wide. The foot band is 36 um tall so that it
 holds the 30 um keep-out with room above it for the port logic. The spine's
 width puts each row stage, at the spine's centre, 13.5 um from both tiles'
@@ -731,9 +751,9 @@ the spine.
 The specification's estimate of about 206,000 cells as placed rests on
 tiles of about 24,000 cells. The tile synthesizes to about 18,100 cells at
 ``XRF_DEPTH`` = 32, the largest depth allowed (run xrf_depth), so the planned
-size is 8 x 18,100 + 14,000 = 159,000 cells at synthesis. The cells placed
-in the routed cluster are counted in run route_3. No logic is added to
-reach the estimate.
+size is 8 x 18,100 + 14,000 = 159,000 cells at synthesis. The routed
+cluster of run route_4 places 8 x 20,700 + 30,347 = 195,947 cells, the tile
+copies included. No logic is added to reach the estimate.
 
 8.3 Sample buffer depths
 ------------------------
@@ -802,9 +822,9 @@ Test                         ``scan_en``, ``test_mode``, ``scan_in``, 74
 Total                                                                 537
 ============================ ======================================== ====
 
-The pins are centred on the spine at x = 118.8 um, with ``clk`` in the
-middle. The keep-out begins at x = 207.6 um, so a centred row can span at
-most 2 x (207.6 - 118.8) = 177.6 um. A span of 150 um gives a pitch of 150 / 537 =
+The pins are centred on the spine at x = 118.26 um, with ``clk`` in the
+middle. The keep-out begins at x = 206.52 um, so a centred row can span at
+most 2 x (206.52 - 118.26) = 176.52 um. A span of 150 um gives a pitch of 150 / 537 =
 0.28 um. With the pins alternating between M5 and M7, each layer carries a
 pin every 0.56 um, which is 11 M5 tracks of 48 nm or 8 M7 tracks of 64 nm.
 
@@ -820,7 +840,7 @@ South            south link                                         68
 East             none                                               0
 ================ ================================================== ====
 
-On the 105.3 um spine edge, 386 pins take 0.27 um each, or 0.55 um on each of M4
+On the 104.76 um spine edge, 386 pins take 0.27 um each, or 0.54 um on each of M4
 and M6, which is 11 M4 tracks of 48 nm or 8 M6 tracks of 64 nm. The code fill
 pins stand at the IRF's height. On the north and south edges the output pins
 of one link stand at the same x as the input pins of the other, so the links
@@ -829,7 +849,7 @@ of tiles ``k`` and ``k+2`` meet straight across the gap between rows.
 8.5 Channels
 ------------
 
-Rows of tiles stand 6 um apart as planned and 5.868 to 6.06 um as placed
+Rows of tiles stand 6 um apart as planned and 5.832 to 6.024 um as placed
 on the routing grid (section 9.2), about half the limit of 12 um for plain
 channels.
 The gaps hold no cells, only the link wires between the rows and the
@@ -902,13 +922,13 @@ Branch         IRF, branch decision, next PC, IRF read  1      500 ps           
                address
 Multiply       16 x 16 product in two stages            2      650 ps a stage       290 ps a stage
 Sample up-bus  port register at y = 20 um to the next   3      about 165 ps a stage about 770 ps a
-               two stages and the last, 78.5 um apart                               stage
-Sample up-bus  last stage at y = 255.6 um to every row  1      about 350 ps         about 590 ps
-               buffer, one net of 334 um with four
+               two stages and the last, 78.2 um apart                               stage
+Sample up-bus  last stage at y = 254.5 um to every row  1      about 350 ps         about 590 ps
+               buffer, one net of 332 um with four
                loads
 Core reset     ``rst_n`` fan-out register in the foot   1      about 800 ps         about 135 ps
                band to the rows' reset registers, up
-               to 387 um
+               to 385 um
 ============== ======================================== ====== ==================== ================
 
 The SRAM macros are characterized at a typical corner only, with 218 ps from
@@ -921,9 +941,9 @@ fan-out of about 66 ps, one mux level for the ORF read and forwarding, a
 it, and setup, with the two slots side by side so that the forwarding wires
 stay short. It uses SLVT cells on the loop only. The up-bus stages and the
 reset's fan-out are estimated at the rate of about 2.1 ps an um of buffered
-wire. The far row stage stands at y = 422.6 um, so the last up-bus stage,
-at the rows' mid-height, reaches 167 um up and down, and the reset's
-fan-out register in the foot band about 387 um up. Both are single-cycle
+wire. The far row stage stands at y = 420.7 um, so the last up-bus stage,
+at the rows' mid-height, reaches 166 um up and down, and the reset's
+fan-out register in the foot band about 385 um up. Both are single-cycle
 paths timed at sign-off.
 
 9. Floorplan
@@ -935,19 +955,20 @@ paths timed at sign-off.
 The tile is described in R0, with the spine at its west edge. Coordinates are
 in um from the tile's south-west corner. The floorplan script derives every
 macro's place from the die, the macros' sizes and the gaps below, so the
-figures of the table follow from the 105.30 um outline.
+figures of the table follow from the 104.76 um outline. As placed on the
+routing grid, the macros stand up to 0.044 um north of these figures.
 
 ============================== ==================== =============================================
 Object                         Orientation          Placement (um, R0)
 ============================== ==================== =============================================
 IRF macros (2)                 MY, pins to the east 6.0 from the west edge, stacked 2.0 apart and
-                                                    centred on the mid-height: x 6.0 to 14.4,
-                                                    y 23.65 to 51.65 and 53.65 to 81.65
+                                                    centred on the mid-height: x 6.0 to 14.36,
+                                                    y 23.38 to 51.38 and 53.38 to 81.38
 Inner bank stack (banks 0, 1)  R0, pins to the west 6.04 from the east edge less a bank and the
-                                                    5.94 channel: x 76.6 to 85.0, y 9.65 to
-                                                    51.65 and 53.65 to 95.65
-Outer bank stack (banks 2, 3)  R0, pins to the west 6.04 from the east edge: x 90.9 to 99.3, same
-                                                    rows as the inner stack
+                                                    5.94 channel: x 76.06 to 84.42, y 9.38 to
+                                                    51.38 and 53.38 to 95.38
+Outer bank stack (banks 2, 3)  R0, pins to the west 6.04 from the east edge: x 90.36 to 98.72,
+                                                    same rows as the inner stack
 ALU slots and ORFs             group                east of the IRF at mid-height, slot 0 south
                                                     and slot 1 north of the middle
 XRFs and multipliers           group                beside their slots, slot 0's to the south and
@@ -962,7 +983,7 @@ Link ports                     group                at the centres of the north 
 
 The IRF stands 6 um in from the west edge, so that pins at its height reach
 their logic along that channel on M2 to M4 or over the macro on M6. The code
-fill pins stand on the west edge along the IRF's span (y 23.65 to 81.65) and
+fill pins stand on the west edge along the IRF's span (y 23.38 to 81.38) and
 the clock pin at mid-height. Because the IRF and the outer stack stand at
 almost the same distance from their edges, the IRF's centre line (10.2 um
 from the west edge) is the mirror image of the outer stack's (10.2 um from
@@ -974,23 +995,23 @@ are reached from the tile's M5 straps. Tiles route on M1 to M6.
 -----------
 
 The tiles are placed as listed below, with tile ``k`` in row ``k / 2`` and
-column ``k % 2``, at a planned row pitch of 105.30 + 6 = 111.30 um. Each
+column ``k % 2``, at a planned row pitch of 104.76 + 6 = 110.76 um. Each
 placed outline is that of section 8.1. The floorplan then puts each tile on
 the cluster's routing grid, so that its pins meet the cluster's tracks. The
-corners below are the placed ones, which leave row pitches of 111.168 and
-111.36 um and gaps of 5.868 to 6.06 um between rows.
+corners below are the placed ones, which leave row pitches of 110.592 and
+110.784 um and gaps of 5.832 to 6.024 um between rows.
 
 ==== === ====== =========== ======================
 Tile Row Column Orientation Lower-left corner (um)
 ==== === ====== =========== ======================
-0    0   0      MY          (0.036, 36.096)
-1    0   1      R0          (132.288, 36.096)
-2    1   0      MY          (0.036, 147.264)
-3    1   1      R0          (132.288, 147.264)
-4    2   0      MY          (0.036, 258.624)
-5    2   1      R0          (132.288, 258.624)
-6    3   0      MY          (0.036, 369.984)
-7    3   1      R0          (132.288, 369.984)
+0    0   0      MY          (0.000, 36.096)
+1    0   1      R0          (131.760, 36.096)
+2    1   0      MY          (0.000, 146.880)
+3    1   1      R0          (131.760, 146.880)
+4    2   0      MY          (0.000, 257.472)
+5    2   1      R0          (131.760, 257.472)
+6    3   0      MY          (0.000, 368.256)
+7    3   1      R0          (131.760, 368.256)
 ==== === ====== =========== ======================
 
 The other regions of the cluster are listed below.
@@ -1002,27 +1023,32 @@ Foot band   y 0 to 36, full width      ``code_fetch``, the foot of ``sample_in``
                                        ``sample_out``, ``reg_master``, ``ring_node``,
                                        ``sync_handshake``, ``reset_sync``, the south column-end
                                        ties
-Keep-out    x 207.6 to 237.6, y 0 to   no cells and no M1 to M7
+Pin band    x 41.26 to 195.26, y 0 to  the ports, with no M5 to M7 straps and no cell rows
+            1.08, rows cut to y 1.35
+Keep-out    x 206.52 to 236.52, y 0 to no cells and no M1 to M7
             30
-Spine       x 105.3 to 132.3, y 36 to  the four row stages and the buses between them
-            475.2
-Row stage r centred at x 118.8, y      the row's sample buffers in both directions, bus
-            88.65 + 111.3 r            registers, the ``rst_n`` register for the row
-Up-bus      y 20, 98.5, 177.1 and      the four stages of the up-bus, the last of which writes
-stages      255.6, in the spine        every row's buffers
-Row gaps    5.868 to 6.06 um           link wires and straps only
-North band  y 475.2 to 481.41          north column-end ties of tiles 6 and 7
+Spine       x 104.76 to 131.76, y 36   the four row stages and the buses between them
+            to 473.04
+Row stage r centred at x 118.26, y     the row's sample buffers in both directions, bus
+            88.38 + 110.76 r           registers, the ``rst_n`` register for the row
+Up-bus      y 20, 98.2, 176.3 and      the four stages of the up-bus, the last of which writes
+stages      254.5, in the spine        every row's buffers
+Row gaps    5.832 to 6.024 um          link wires and straps only
+North band  y 473.04 to 479.25         north column-end ties of tiles 6 and 7
 =========== ========================== ========================================================
 
 Both tiles of a row face the spine, the west tile placed MY and the east tile
 R0. The up-bus's port register stands in the foot band at y = 20 um and its
-last stage at the rows' mid-height (y = 255.6 um), with the two stages
+last stage at the rows' mid-height (y = 254.52 um), with the two stages
 between them evenly spaced, so no row's buffers are more than two rows from
-the last stage. The nets between two tiles' link pins are kept as drawn, so
-no repair buffer takes them into the spine and back. The cluster's ports
-stand on the south edge at the spine's foot, as section 8.4 derives. The
-cluster routes on M1 to M7, and the keep-out carries placement and routing
-blockages on M1 to M7.
+the last stage. Row 1's down-bus registers (``g_down_reg``) also end the
+code requests, register responses and sample words that row 2's stage
+passes on by wire, so they are moved to the top of their fence after global
+placement (section 7.3). The nets between two tiles' link pins are kept as
+drawn, so no repair buffer takes them into the spine and back. The
+cluster's ports stand on the south edge at the spine's foot, as section 8.4
+derives. The cluster routes on M1 to M7, and the keep-out carries placement
+and routing blockages on M1 to M7.
 
 9.3 Power grid
 --------------
@@ -1033,7 +1059,7 @@ to south in VDD and VSS pairs. Over each tile a pair stands over the IRF and
 over each bank stack, 10.2 and 24.5 um from the tile's edges, and at the
 mirror images of these places. One more pair stands at the tile's centre and
 one midway between the centre and each inner pair. Over an R0 tile that is
-10.2, 24.5, 38.6, 52.65, 66.7, 80.8 and 95.1 um from its spine edge. The set
+10.2, 24.5, 38.44, 52.38, 66.32, 80.26 and 94.56 um from its spine edge. The set
 is symmetric about the tile's vertical centre, so in the R0 and the MY tiles
 the pairs stand at the same places, within 0.03 um. Within a pair the nets
 change sides, because the cluster draws every pair in one order and the MY
@@ -1041,6 +1067,14 @@ tile is mirrored. Each orientation therefore has its own feed points, and
 the tile's IR drop is analysed at both sets. Over the
 spine and the foot band the straps follow a regular pitch, and they stop
 short of the keep-out.
+
+Along the south edge the M5 to M7 straps also stop short of the pin band,
+1.08 um tall over the port span and 2 um beyond it on each side, so that no
+strap or via stack stands beside a pin. The rails up to the band's top are
+then fed along their length alone, and the first whole sign-off at the
+present outline read 1.98% of VSS drop there (13.9 mV), against the
+cluster's 2.0% (run route_4). The five rows that touch those rails (y 0 to
+1.35 um) are therefore cut over the band.
 
 The tile's IR analysis is fed only at the M6 points under those M7 straps. The
 chip's M8 straps run east to west across the cluster, each net's 20 um apart,
@@ -1053,10 +1087,10 @@ every tile copy of one orientation is fed at the same points.
 ==============
 
 ``clk`` enters at the centre of the south edge and runs up the spine to the
-rows' mid-height at y = 255.6 um. There it splits into two equal, equally
-buffered branches of 111.3 um to the middle of the lower pair of rows (y =
-144.3 um) and of the upper pair (y = 366.9 um). Each of these splits again
-into two branches of 55.65 um to the rows' mid-height. There each branch
+rows' mid-height at y = 254.52 um. There it splits into two equal, equally
+buffered branches of 110.76 um to the middle of the lower pair of rows (y =
+143.76 um) and of the upper pair (y = 365.28 um). Each of these splits again
+into two branches of 55.38 um to the rows' mid-height. There each branch
 feeds two taps side by side. One drives the clock pins of both tiles, on
 their spine edges at mid-height, 13.5 um to either side, and nothing else.
 The other drives the row stage's trees. Trunk, branches and the row stages'
@@ -1064,8 +1098,8 @@ taps are routed with a non-default rule of double width and double spacing.
 The tiles' taps keep the default rule, because their pins lie on M6, where
 a spine strap can run within half a micron of the pin's height. The foot
 band's tap is fed back down from the split at mid-height through a buffer
-of its own, so its clock passes through wire as the rows' clocks do, 238 um
-of it against the rows' 167 um, and its flops are balanced against the taps
+of its own, so its clock passes through wire as the rows' clocks do, 237 um
+of it against the rows' 166 um, and its flops are balanced against the taps
 at SS. In the first routed cluster the foot's tap hung
 on the trunk's foot and was delayed by buffers alone, and at FF its flops
 were clocked 69 ps before the first row's, which broke hold between them.
@@ -1081,15 +1115,25 @@ tiles' flops. Each tap's free flops, its gated flops and the tiles' pins of
 a row form a head, which delay buffers beside the tap or its one load bring
 into line. The heads are balanced once behind the tree, on the placement's
 estimate, and again on the global route's parasitics, where every head is
-brought to the latest and the tiles' heads to 26 ps after it, because
-sign-off's extraction reads the tiles' short taps 26 ps faster against the
-spine's trees than the global route does (run route_3).
+brought to the latest and the tiles' heads to 26 ps after it. In run route_3
+the tiles' heads came 13 ps before the spine's mean on the global route and
+39 ps before it in sign-off's extraction, because the routed trunk to the
+tiles' short taps gained more than the spine's trees did, and the offset is
+the difference. The flow's ECO and final stages now extract the routed
+layout with OpenROAD's extraction and the platform's via resistances, as
+sign-off does. The router's own extraction, used before, split long wires
+into 50-ohm pieces and read the cluster's clock up to 57 ps early (run
+flat_3). With the offset kept at 26 ps, the copies' flops lie from 465.6 to
+519.6 ps at SS in flat_4, about the spine's mean of 488.3 ps.
 
 Inside the tile the IRF macros' read clock is taken early by up to 150 ps, as
 deliberate useful skew for the operand loop, which starts at the IRF's
 output. Hold on the paths out of the IRF is checked at FF. Hold into the IRF's
-write pins was estimated as short by about 30 ps at FF with the starting
-budgets, so the tile keeps extra hold margin there for flat timing.
+write pins was estimated before any layout as short by about 30 ps at FF
+with the starting budgets, so up to release 1.0 the tile kept 38 ps of hold
+uncertainty at the IRF's write clock in place of 8 ps. That extra
+uncertainty is gone, and flat timing (run flat_4) meets hold at those pins
+in every copy.
 
 ``ring_clk`` drives only ``ring_node`` and its side of the crossing in the
 foot band, through a tree of its own.
