@@ -37,7 +37,7 @@ help:
 	@echo "cluster-synth cluster-floorplan cluster-pdn cluster-scan cluster-gplace cluster-stitch cluster-place"
 	@echo "cluster-cts cluster-groute cluster-route cluster-eco cluster-final cluster-gds"
 	@echo "handoff handoff-netlist-check handoff-netlist-fails handoff-compare handoff-compare-fails"
-	@echo "hold-count correlation flat-timing flat-check"
+	@echo "hold-count correlation correlation-fails flat-timing flat-check"
 	@echo "eq check-floorplan flow-fails check-floorplan-fails clean-tile clean-cluster"
 
 # ============================================================================
@@ -512,7 +512,7 @@ signoff: tile-handoff cluster-gds feed-points-current
 	    check-scan-shift-cluster check-scan-shift-cluster-fails
 	$(MAKE) flat-timing flat-check flat-check-fails flat-timing-fails
 	$(MAKE) handoff handoff-compare handoff-compare-fails
-	$(MAKE) hold-count correlation
+	$(MAKE) hold-count correlation-fails correlation
 
 # Each layout stage writes its DEF beside its database
 $(TILE)/%.def: $(TILE)/%.odb ;
@@ -560,6 +560,28 @@ $(foreach level,tile cluster,$(foreach corner,ss ff,\
     $(eval $(call correlation_table,$(level),$(corner),final,$(BUILD)/$(level)/12_final.odb,$(BUILD)/$(level)/12_final.spef)) \
     $(eval $(call correlation_table,$(level),$(corner),estimate,$(BUILD)/$(level)/9_groute.odb,estimate)) \
     $(eval CORRELATION_PAIRS += $(level)_$(corner))))
+
+# The comparison must fail on a flow table with one flop 6 ps late, and on
+# one that lacks a flop, each against the tile's SS table from sign-off.
+CORRELATION_CASES := corr_late_flop corr_drop_flop
+MESSAGE_corr_late_flop := FAIL, 6.0 ps apart, over 5.0 ps
+MESSAGE_corr_drop_flop := FAIL, 1 clock pins in one table only
+
+define correlation_case
+.PHONY: correlation-fails-$(1)
+correlation-fails-$(1): $(CORRELATION)/tile_ss_signoff.tsv
+	@rm -rf $(CASES)/$(1) && mkdir -p $(CASES)/$(1)
+	@awk -f tests/cases/$(1).awk $$< > $(CASES)/$(1)/flow.tsv || { echo "$(1): the edit found nothing to change"; exit 1; }
+	@if python3 scripts/clock_correlation.py --label $(1) --limit $(CORRELATION_LIMIT) $$< $(CASES)/$(1)/flow.tsv \
+	    > $(CASES)/$(1)/run.log 2>&1; then cat $(CASES)/$(1)/run.log; echo "$(1): the comparison passed, but must fail"; exit 1; fi
+	@grep -qF '$(MESSAGE_$(1))' $(CASES)/$(1)/run.log || \
+	    { cat $(CASES)/$(1)/run.log; echo "$(1): failed without '$(MESSAGE_$(1))'"; exit 1; }
+	@echo "$(1): failed as expected ($$$$(grep FAIL $(CASES)/$(1)/run.log))"
+endef
+$(foreach case,$(CORRELATION_CASES),$(eval $(call correlation_case,$(case))))
+
+.PHONY: correlation-fails
+correlation-fails: $(addprefix correlation-fails-,$(CORRELATION_CASES))
 
 correlation: $(foreach pair,$(CORRELATION_PAIRS),$(foreach source,signoff final estimate,$(CORRELATION)/$(pair)_$(source).tsv))
 	@status=0; for pair in $(CORRELATION_PAIRS); do \
