@@ -125,8 +125,11 @@ cluster SS     -37.4 to +4.0 (per length)  -56.0 to +4.9 (per length)
 cluster FF     not compared                -58.1 to +3.0 (per length)
 ======= ====== =========================== ===========================
 
-The tile's estimate now meets the target at every flop. The cluster's does
-not, and the early end is the foot band's flops behind the two longest
+The tile's estimate now lies within 5.21 ps of sign-off's at every flop,
+0.21 ps over the target at two ORF registers of ALU 0 at SS. The
+estimate's worst slacks are printed beside them, but they are read on the
+global route's database, before the ECO stage, so they differ from
+sign-off's by the ECO's repairs as well as by the parasitics. The cluster's estimate is far off, and the early end is the foot band's flops behind the two longest
 clock wires. The worst flop at SS, ``u_spine.u_sample_out.g_entry[2].
 word_q[20]``, takes the clock 52.5 ps later on sign-off's parasitics than
 on the estimate on its setup path, and 30.0 ps and 37.8 ps lie in two
@@ -167,6 +170,10 @@ ps. The gap is therefore not in the parasitics but in the reference
 register that each session takes at FF. Setup closes at SS, where the gap
 is 1.71 ps. ``make correlation`` fails on this line, and
 ``signoff/pending`` lists it.
+
+Tile, estimates: 5.21 ps early at two ORF registers of ALU 0 at SS, 0.21
+ps over the target; every other flop lies within 5 ps. The cause of these
+two was not traced. ``signoff/pending`` lists it.
 
 Cluster, estimates: up to 56.0 ps at SS and 58.1 ps at FF, from the lumped
 coupling of the long trunk wires (section 4). What the estimates steer
