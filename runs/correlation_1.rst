@@ -167,7 +167,12 @@ flow's own session on sign-off's parasitics, the path gives 167.92 ps, the
 same as on the flow's extraction, with the budget measured from
 ``u_link_south.u_in_queue.entry0_q[23]``; sign-off's session gives 173.18
 ps. The gap is therefore not in the parasitics but in the reference
-register that each session takes at FF. Setup closes at SS, where the gap
+register that each session takes at FF: on the same parasitics the flow's
+session takes ``u_link_south.u_in_queue.entry0_q[23]`` (clock at 86.7 ps
+on the capture side) and sign-off's ``u_xrf_0.g_row[22].row_q[15]`` (105.0
+ps). The two sessions' mean arrivals differ by 0.04 ps (95.70 against
+95.74 ps), and the register nearest the mean is a close choice among many;
+why the two sessions rank them apart was not found. Setup closes at SS, where the gap
 is 1.71 ps. ``make correlation`` fails on this line, and
 ``signoff/pending`` lists it.
 
