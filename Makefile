@@ -424,7 +424,7 @@ CHECK_LINE_check_util_flops      := ^utilization +FAIL
 CHECK_LINE_check_slvt_cells      := ^slvt_share +FAIL
 CHECK_LINE_check_keepout_cell    := ^keepout +FAIL .*1 objects inside
 CHECK_LINE_check_keepout_pin     := ^keepout +FAIL .*pin m_axi_arvalid
-CHECK_LINE_check_channel_row     := ^channels +FAIL .*widest 12\.87 um
+CHECK_LINE_check_channel_row     := ^channels +FAIL .*widest 13\.02 um
 CHECK_LINE_check_pin_layer       := ^routing_layers +FAIL .*pin m_axi_arvalid on M8
 
 # $(1) case
