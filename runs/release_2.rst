@@ -8,8 +8,9 @@
 Run record: release 1.1
 ========================
 
-Release 1.1 of Murre-KPC is commit 5ab07cf. In a fresh clone of that
-commit, with an empty home folder and no environment but the path, ``make
+Release 1.1 of Murre-KPC is commit 9921e4f. Two release runs were made. The
+first, of commit 5ab07cf, is recorded here in full. In a fresh clone of
+that commit, with an empty home folder and no environment but the path, ``make
 signoff SIGNOFF_FLAGS=--release`` rebuilt both levels from the RTL to GDS
 (15.6 minutes of layout stages), ran the whole sign-off of each with the
 release bars, in which nothing may be open, and the project's own checks,
@@ -88,10 +89,66 @@ The hold count gave 819 hold buffers in the tile and 4,666 in the spine,
 estimate lines of the correlation are printed and not held
 (``runs/correlation_1.rst``, section 4).
 
-3. Not run here
+3. The release moved to commit 9921e4f
+======================================
+
+``.ci/run``, on a fresh clone of a later commit with the same Makefile
+and layouts, with an empty home folder, failed after 842 s::
+
+    check_floorplan: 3 of 13 checks failed
+    check_channel_row: failed without the expected line
+
+The failure case moves the lowest row of tiles 7 um down and expected the
+channel check's line at the 1.0 outline (``widest 12.87 um``); at the 1.1
+outline the same edit gives ``widest 13.02 um``. The check failed as it
+must, on the wrong figure, and ``make signoff`` does not run this case, so
+the release run above did not see it. Commit 9921e4f expects the 1.1
+figure, and the release was made again from it (section 4).
+
+4. The release run of commit 9921e4f
+====================================
+
+In a fresh clone of commit 9921e4f, with an empty home folder and no
+environment but the path, ``make signoff SIGNOFF_FLAGS=--release`` ran as
+in section 1 and took 119 minutes (11.9 minutes of layout stages), with
+``.ci/run`` on a fresh clone of the same commit beside it for its first 20
+minutes. ``.ci/run`` passed there in 1,218 s. The DEF of each level and
+both GDS files are byte-identical to those of the first run's layouts and
+of route_4, and the parasitics differ only in their date line. The
+verdicts and the project's checks read as in sections 1 and 2, with the
+same figures::
+
+    signoff run signoff/tile.toml --release --out build/signoff-runs/tile-full
+    PASS  slack        36 of 36 items passed, 212 s
+    PASS  clocks       10 of 10 items passed, 598 s
+    PASS  drc          3 of 3 items passed, 901 s
+    PASS  ir           2 of 2 items passed, 1362 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    signoff run signoff/tile.toml -D placement=my --only ir --out build/signoff-runs/tile-ir-my
+    PASS  ir           2 of 2 items passed, 1035 s
+    signoff run signoff/cluster.toml --release --out build/signoff-runs/cluster-full
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  slack        36 of 36 items passed, 255 s
+    PASS  clocks       16 of 16 items passed, 619 s
+    PASS  ir           2 of 2 items passed, 1386 s
+    PASS  drc          3 of 3 items passed, 2363 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    flat-check: PASS, no negative slack, every spread within 100 ps and every compared port group
+        within its budget in 4 sessions
+    tile_ff final: FAIL, 5.3 ps apart, over 5.0 ps
+
+``make signoff`` again ended with exit status 2 on that one listed line of
+the correlation, and every other step passed.
+
+5. Not run here
 ===============
 
 The layouts' pictures and the run records were not made again. The clone
-stood beside the locked limits, so the lock check compared them. The
-commits after the release change run records, documents and the wording
-of ``signoff/pending`` only.
+stood beside the locked limits, so the lock check compared them. Commit
+9921e4f differs from 5ab07cf in run records, documents, the wording of
+``signoff/pending`` and the channel case's expected figure, and the
+commits after it in run records and documents only.

@@ -53,10 +53,11 @@ signoff_4   614111a  cluster sign-off     +25.8   0       +6.7     0        0   
 flat_4      614111a  flat    flat timing  +29.4   n/a     +6.7     n/a      n/a    n/a
 handoff_2   614111a  both    views        n/a     n/a     n/a      n/a      n/a    n/a
 release_2   5ab07cf  both    release      +25.8   0       +6.7     0        0      113,352 (core)
+release_2   9921e4f  both    release      +25.8   0       +6.7     0        0      113,352 (core)
 =========== ======== ======= ============ ======= ======= ======== ======== ====== ===============
 
 The RTL is frozen at commit fd42a01, the RTL of route_2, flat_2 and
 signoff_2 and of every later run. Release 1.0 is commit 42bcdd8
-(``runs/release_1.rst``), and release 1.1 is commit 5ab07cf
+(``runs/release_1.rst``), and release 1.1 is commit 9921e4f
 (``runs/release_2.rst``). A later RTL change needs a reason from a report,
 a review or a failing test, and its run record names it.
