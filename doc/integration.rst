@@ -17,7 +17,7 @@ registers and their behaviour are given in the Murre-KPC Interface, and the
 floorplan, clocking and budgets in the Murre-KPC Plan. This note lists what
 the chip must provide and respect. The figures come from the routed layouts
 of run route_4, their sign-off runs of record signoff_4 and the flat run of
-record flat_4, on the layouts of release 1.1 (commit 5ab07cf).
+record flat_4, on the layouts of release 1.1 (commit 9921e4f).
 
 1. Outline and pins
 ===================
