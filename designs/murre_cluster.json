@@ -2,6 +2,7 @@
   "top": "murre_cluster",
   "files": [
     "rtl/common/clock_gate.sv",
+    "rtl/common/metal_rev_bit.sv",
     "rtl/common/reset_sync.sv",
     "rtl/common/sync_cell.sv",
     "rtl/tile/murre_tile_pkg.sv",

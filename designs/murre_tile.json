@@ -2,6 +2,7 @@
   "top": "murre_tile",
   "files": [
     "rtl/common/clock_gate.sv",
+    "rtl/common/metal_rev_bit.sv",
     "rtl/tile/murre_tile_pkg.sv",
     "rtl/tile/queue2.sv",
     "rtl/tile/irf_ram.sv",

@@ -320,9 +320,9 @@ gets exactly one response.
 ==================
 
 The spine's registers are reached with target 8. Every register is 32 bits.
-Unmapped addresses (0x06 to 0xFF), for a read or a write, and writes to
-read-only registers give an error response and have no effect. No read has a
-side effect. The Reset column gives the value and the reset that sets it.
+Unmapped addresses (0x06 to 0x13 and 0x15 to 0xFF), for a read or a
+write, and writes to read-only registers give an error response and have no
+effect. No read has a side effect. The Reset column gives the value and the reset that sets it.
 
 ======= =========== ==== ===================== ===================================================
 Address Name        Type Reset                 Description
@@ -345,7 +345,21 @@ Address Name        Type Reset                 Description
 0x05    OUT_WORDS   RO   0, ``rst_n``          Words sent at ``m_axis`` since ``rst_n``,
                                                wrapping; a word counts from the second cycle
                                                after it was sent
+0x14    REVISION    RO   0 (metal)             Bits 3:0: the spine's metal revision, 0 at
+                                               release 1.2. Bits 31:4 read 0. Each bit is
+                                               set in metal alone (section 4.1).
 ======= =========== ==== ===================== ===================================================
+
+4.1 Metal revision
+------------------
+
+REVISION reads the metal revision of its level, the spine's at target 8 and
+the tile's at each tile target. Each bit comes from a pair of tie cells, one
+high and one low, placed side by side, and the bit's net is wired to one of
+them. A new revision changes only those wires, so the base layers of both
+levels stay as released. Release 1.2 reads 0 at both levels. A revision is
+counted in each level on its own, and the register is the only place where
+the value is seen.
 
 5. Tile ports
 =============
@@ -878,7 +892,7 @@ Plan, section 4.6, has an example.
 
 Every register is 32 bits. Registers marked H can be accessed only while the
 tile is halted (STATUS.running = 0; a tile that drains is still running). An
-access to them while it runs, an access to an unmapped address (0x07, 0x13 to
+access to them while it runs, an access to an unmapped address (0x07, 0x13, 0x15 to
 0x17, 0x1C to 0x1F, 0x94 to 0x9F, 0xA2 to 0xFF) and a write to a read-only
 register give an error response and have no effect. A read of the
 write-only PF_GO is no error. The Reset column gives the value after
@@ -908,6 +922,9 @@ Address Name           Type Reset      Description
                                        which a PREFETCH starts one. A read returns 0.
 0x11    VALID0         RO   0          Valid bits of half 0, word i in bit i
 0x12    VALID1         RO   0          Valid bits of half 1, word 32 + i in bit i
+0x14    REVISION       RO   0 (metal)  Bits 3:0: the tile's metal revision, 0 at release
+                                       1.2. Bits 31:4 read 0. Each bit is set in metal
+                                       alone (section 4.1).
 0x18+s  FWD s          RO   0          FWD of slot s
 0x1A+s  XR s           RO   none       XR of slot s
 0x20+   AR             RW H 0          Slot s, register a, field f at 0x20 + 16s + 4a + f;
@@ -949,8 +966,8 @@ Bit   Name                  Set                                          Cleared
 A tile takes a register access at any time (section 5.4). While it runs, the
 kernel and the access meet as below. A read returns the value that the
 register holds in the access cycle, and a write takes effect at the edge that
-ends it. The RO registers are TILE_ID, STATUS, PC, VALID0, VALID1, FWD and
-XR, and the H registers are LC0, LC1, AR, XRF, ORF, XI and DMEM_DATA.
+ends it. The RO registers are TILE_ID, STATUS, PC, VALID0, VALID1, REVISION,
+FWD and XR, and the H registers are LC0, LC1, AR, XRF, ORF, XI and DMEM_DATA.
 
 =============== ================================= =============================================
 Register        Read while running                Write while running

@@ -6,6 +6,7 @@
 rtl/common/sync_cell.sv
 rtl/common/reset_sync.sv
 rtl/common/clock_gate.sv
+rtl/common/metal_rev_bit.sv
 rtl/models/fakeram7_256x32.sv
 rtl/models/fakeregfile_64x64.sv
 rtl/tile/murre_tile_pkg.sv
@@ -35,6 +36,7 @@ rtl/spine/spine_row.sv
 rtl/spine/murre_spine.sv
 rtl/cluster/murre_cluster.sv
 tb/cells/icg_model.sv
+tb/cells/tie_models.sv
 tb/kpc_asm_pkg.sv
 tb/kpc_model_pkg.sv
 tb/kpc_kernels_pkg.sv

@@ -45,8 +45,13 @@ module reg_master (
   localparam logic [7:0]  ADDR_FETCH_STAT = 8'h03;
   localparam logic [7:0]  ADDR_IN_WORDS   = 8'h04;
   localparam logic [7:0]  ADDR_OUT_WORDS  = 8'h05;
+  localparam logic [7:0]  ADDR_REVISION   = 8'h14;
 
   localparam logic [31:0] CLUSTER_ID = 32'h4D4B5043;
+
+  // Metal revision of the spine, read in REVISION bits 3:0. A revision is
+  // made in metal alone: each bit's wrapper holds both tie cells.
+  localparam logic [3:0]  METAL_REVISION = 4'd0;
 
   // ==========================================================================
   // Decode
@@ -60,6 +65,15 @@ module reg_master (
   logic        spine_err;
   logic [31:0] spine_rdata;
   logic [31:0] scratch_q;
+  logic [3:0]  metal_revision;
+
+  for (genvar i = 0; i < 4; i++) begin : g_revision
+    metal_rev_bit #(
+      .VALUE (METAL_REVISION[i])
+    ) u_bit (
+      .bit_o (metal_revision[i])
+    );
+  end
 
   assign to_tile    = req & (req_target < TARGET_SPINE);
   assign to_spine   = req & (req_target == TARGET_SPINE);
@@ -75,6 +89,7 @@ module reg_master (
       ADDR_FETCH_STAT : spine_rdata = {15'h0, fetch_stat};
       ADDR_IN_WORDS   : spine_rdata = in_words;
       ADDR_OUT_WORDS  : spine_rdata = out_words;
+      ADDR_REVISION   : spine_rdata = {28'h0, metal_revision};
       default         : mapped      = 1'b0;
     endcase
   end

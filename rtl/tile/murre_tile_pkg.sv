@@ -104,11 +104,16 @@ package murre_tile_pkg;
 
   localparam logic [31:0] TILE_ID_VALUE = 32'h4D54_0001;
 
+  // Metal revision of the tile, read in REVISION bits 3:0. A revision is
+  // made in metal alone: each bit's wrapper holds both tie cells.
+  localparam logic [3:0]  METAL_REVISION = 4'd0;
+
   localparam logic [7:0] REG_CTRL      = 8'h01;
   localparam logic [7:0] REG_START_PC  = 8'h03;
   localparam logic [7:0] REG_LC0       = 8'h05;
   localparam logic [7:0] REG_LC1       = 8'h06;
   localparam logic [7:0] REG_PF_GO     = 8'h10;
+  localparam logic [7:0] REG_REVISION  = 8'h14;
   localparam logic [7:0] REG_ORF_BASE  = 8'h80;
   localparam logic [7:0] REG_XI_BASE   = 8'h90;
   localparam logic [7:0] REG_DMEM_ADDR = 8'hA0;

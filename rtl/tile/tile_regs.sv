@@ -105,6 +105,7 @@ module tile_regs
       8'b0001_0000: kind = KIND_READ_WRITE;
       8'b0001_0001: kind = KIND_READ_ONLY;
       8'b0001_0010: kind = KIND_READ_ONLY;
+      8'b0001_0100: kind = KIND_READ_ONLY;
       8'b0001_10??: kind = KIND_READ_ONLY;
       8'b001?_????: kind = KIND_HALTED;
       8'b01??_????: kind = KIND_HALTED;
@@ -234,6 +235,17 @@ module tile_regs
 
   logic [31:0] read_data;
 
+  // Metal revision, one wrapper of two tie cells a bit
+  logic [3:0] metal_revision;
+
+  for (genvar i = 0; i < 4; i++) begin : g_revision
+    metal_rev_bit #(
+      .VALUE (METAL_REVISION[i])
+    ) u_bit (
+      .bit_o (metal_revision[i])
+    );
+  end
+
   always_comb begin
     casez (access_addr_q)
       8'b0000_0000: read_data = TILE_ID_VALUE;
@@ -244,6 +256,7 @@ module tile_regs
       8'b0000_1???: read_data = prefetch_rdata;
       8'b0001_0001: read_data = prefetch_rdata;
       8'b0001_0010: read_data = prefetch_rdata;
+      8'b0001_0100: read_data = {28'd0, metal_revision};
       8'b0001_10??: read_data = alu_rdata[access_addr_q[0]];
       8'b001?_????: read_data = lsu_rdata[access_addr_q[4]];
       8'b01??_????: read_data = xrf_rdata[access_addr_q[5]];
