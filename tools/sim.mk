@@ -177,7 +177,7 @@ RESET_PASS = ^fourstate (cluster|tile): [0-9]+ passed, 0 failed$$
 define rtl_bench_list
 	@mkdir -p $(dir $(4))
 	@{ echo $(CHECK_LIB)/reset_results_pkg.sv && $(call rtl_list,$(1),$(2)) && \
-	   printf '%s\n' $(RTL_MODELS) tb/cells/icg_model.sv $(CHECK_LIB)/reset_watch.sv $(3); } > $(4)
+	   printf '%s\n' $(RTL_MODELS) tb/cells/icg_model.sv tb/cells/tie_models.sv $(CHECK_LIB)/reset_watch.sv $(3); } > $(4)
 endef
 
 CLUSTER_BENCH := $(CHECK_LIB)/reset_cluster_tb.sv
