@@ -83,7 +83,7 @@ define timed
 	    >> $(firstword $(subst /logs/, ,$(1)))/reports/runtimes.txt
 endef
 
-FLOW_COMMON := flow/platform.tcl flow/load.tcl flow/checks.tcl flow/repair.tcl flow/extract.tcl $(LAYOUT_HOOKS)
+FLOW_COMMON := flow/platform.tcl flow/load.tcl flow/checks.tcl flow/spares.tcl flow/repair.tcl flow/extract.tcl $(LAYOUT_HOOKS)
 
 # Settings sections that each stage reads. Clock_plan feeds every stage's
 # timing through flow/LEVEL/timing.tcl.

@@ -13,6 +13,10 @@ set driven [expr {$place_timing_driven ? {-timing_driven} : {}}]
 global_placement {*}$driven -density $place_density -random_seed $place_seed
 
 # Moves of the level's own, ahead of chain stitching and legalization
+# The revision bits' tie cells stand beside their loads (flow/spares.tcl)
+source flow/spares.tcl
+place_revision_cells $report_dir/revision_cells.rpt
+
 foreach script $global_place_scripts {
     source $script
 }

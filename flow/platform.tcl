@@ -72,6 +72,21 @@ set tie_high      [list TIEHIx1_ASAP7_75t_[lindex $vt_flavours 0] H]
 set tie_low       [list TIELOx1_ASAP7_75t_[lindex $vt_flavours 0] L]
 
 # ============================================================================
+# Spare cells
+# ============================================================================
+# Spare groups (flow/spares.tcl) take the first flavour, as the flops do. A
+# group's inputs hang on its own tie-low cell. The sampled reach is held 1 um
+# under the 20 um goal from every flip-flop to its nearest group, since the
+# samples stand up to 1.08 um apart.
+
+set spare_prefix      spare_
+set spare_vt          [lindex $vt_flavours 0]
+set spare_tie         [list TIELOx1_ASAP7_75t_[lindex $vt_flavours 0] L]
+set spare_reach       19.0
+set spare_reach_goal  20.0
+set spare_sample_rows 4
+
+# ============================================================================
 # Cells kept out of synthesis and repair
 # ============================================================================
 # DFFHQx4 has no scan twin, so flops map to DFFHQN and are swapped for SDFH

@@ -22,6 +22,8 @@ set kept    {}
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
     if {![regexp {^(DFFHQNx[0-9]+)_ASAP7_75t_([A-Z]+)$} $master_name -> base vt]} continue
+    # Spare flops stay plain and off the chains
+    if {[string match ${spare_prefix}* [$inst getName]]} continue
     if {![dict exists $scan_flop_map $base]} {
         lappend kept $master_name
         continue
@@ -71,7 +73,7 @@ puts "scan_swap: $swapped flops swapped"
 # Flops that remain plain would be missed by the chains.
 set plain 0
 foreach inst [$block getInsts] {
-    if {[string match DFF* [[$inst getMaster] getName]]} { incr plain }
+    if {[string match DFF* [[$inst getMaster] getName]] && ![string match ${spare_prefix}* [$inst getName]]} { incr plain }
 }
 if {$plain} {
     error "scan_swap: $plain flops have no scan twin"

@@ -381,7 +381,7 @@ foreach inst [$block getInsts] {
 }
 set plain 0
 foreach inst [$block getInsts] {
-    if {[string match DFF* [[$inst getMaster] getName]]} { incr plain }
+    if {[string match DFF* [[$inst getMaster] getName]] && ![string match ${spare_prefix}* [$inst getName]]} { incr plain }
 }
 
 set chain_bad {}

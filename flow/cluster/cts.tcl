@@ -274,6 +274,10 @@ set_max_transition -clock_path $cts_max_slew [all_clocks]
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $cts_buffers -root_buf $cts_root_buffer \
     -max_skew $cts_max_skew
 
+# The spare flops are sinks of the tree; from here on they keep their size.
+source flow/spares.tcl
+puts "cts: [hold_spare_flops] spare flops held"
+
 foreach {iterm net} $held_drivers {
     $iterm connect $net
 }

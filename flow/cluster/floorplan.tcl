@@ -158,6 +158,15 @@ for {set row 0} {$row < $row_stage_count} {incr row} {
 }
 
 # ============================================================================
+# Spare groups
+# ============================================================================
+# In each row stage's fence and in the foot band, outside the keep-out, the
+# tiles' halos and the rows cut under the pin band (flow/spares.tcl)
+
+source flow/spares.tcl
+place_spare_groups $report_dir/spares.rpt
+
+# ============================================================================
 # Links between tiles
 # ============================================================================
 # A net from one tile's pin to the next tile's pin crosses the row gap

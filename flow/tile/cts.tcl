@@ -45,6 +45,10 @@ estimate_parasitics -placement
 
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew
 
+# The spare flops are sinks of the tree; from here on they keep their size.
+source flow/spares.tcl
+puts "cts: [hold_spare_flops] spare flops held"
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -103,6 +103,14 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
     -halo_width_x [lindex $macro_halo 0] -halo_width_y [lindex $macro_halo 1]
 
 # ============================================================================
+# Spare groups
+# ============================================================================
+# Across the core, outside the macros' halos (flow/spares.tcl)
+
+source flow/spares.tcl
+place_spare_groups $report_dir/spares.rpt
+
+# ============================================================================
 # Pins
 # ============================================================================
 # Link pins are placed one by one, each north pin straight above its partner

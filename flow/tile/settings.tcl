@@ -81,6 +81,16 @@ set south_order  {south_in_valid south_in_data south_in_ready south_out_valid so
 
 set tap_distance 25
 
+# Spare groups (flow/spares.tcl), each within 19 um of every placeable point.
+# Seeds stand on a 26 um grid, more are added where a point is out of reach,
+# and every seed that the others can stand in for is then dropped. A group
+# holds the gate kinds that the decode and control logic uses most (AND, OR,
+# NAND, NOR, and-or, or-and, XOR), inverters, a BUFx4f for a long wire, two
+# flops for a missed state and the tie-low cell for its inputs.
+set spare_regions {core}
+set spare_pitch   26.0
+set spare_kinds   {INVx1 3 BUFx4f 1 NAND2x1 2 NOR2x1 2 AND2x2 2 OR2x2 2 AO21x1 1 OA21x2 1 AO22x1 1 XOR2x2 1 DFFHQNx1 2}
+
 # ============================================================================
 # Power grid
 # ============================================================================
