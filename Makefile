@@ -520,7 +520,8 @@ $(CLUSTER)/%.def: $(CLUSTER)/%.odb ;
 
 # The checks of every landing
 ci: tools-present sram-models signoff-function tile-place eq eq-fails flow-fails check-floorplan check-floorplan-fails \
-    check-scan-shift check-scan-shift-fails check-fourstate check-fourstate-fails signoff-early
+    check-scan-shift check-scan-shift-fails check-fourstate check-fourstate-fails check-revision check-revision-fails \
+    signoff-early
 
 # ============================================================================
 # Hold buffers and extraction correlation

@@ -89,7 +89,8 @@
       "+test=errors",
       "+test=links",
       "+test=tile_sweep",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=revision"
     ],
     "timescale": "1ns/1ps"
   },

@@ -23,6 +23,17 @@ package kpc_model_pkg;
   localparam logic [31:0] CLUSTER_ID_VALUE = 32'h4D4B_5043;
 
   // ==========================================================================
+  // Metal revision
+  // ==========================================================================
+
+  // REVISION of the tiles and the spine, from +revision=N (0 when absent)
+  function automatic int revision_plusarg();
+    int value = 0;
+    void'($value$plusargs("revision=%d", value));
+    return value;
+  endfunction
+
+  // ==========================================================================
   // Code memory seen by the AXI slave and by the model
   // ==========================================================================
 
@@ -91,6 +102,7 @@ package kpc_model_pkg;
   class tile_model;
 
     int          index;
+    bit [3:0]    revision;
 
     bit [31:0]   orf      [2][8];
     bit [31:0]   fwd      [2];
@@ -148,8 +160,9 @@ package kpc_model_pkg;
     int          in_needed;       // input words the kernel reads, popped or not
     string       notes      [$];
 
-    function new(int index);
-      this.index = index;
+    function new(int index, bit [3:0] revision);
+      this.index    = index;
+      this.revision = revision;
       reset();
     endfunction
 
@@ -342,6 +355,9 @@ package kpc_model_pkg;
         if (write) r.error = 1;
         for (int i = 0; i < 32; i++)
           r.data[i] = valid[32 * half + i];
+      end else if (address == 8'h14) begin
+        if (write) r.error = 1;
+        else       r.data  = {28'd0, revision};
       end else if (address == 8'h18 || address == 8'h19) begin
         int s = address - 8'h18;
         if (write) r.error = 1;
@@ -439,6 +455,7 @@ package kpc_model_pkg;
   class cluster_model;
 
     tile_model   tile [TILES];
+    bit [3:0]    revision;
 
     // up[k]: tile k north output to tile k+2 south input
     // down[k]: tile k+2 south output to tile k north input
@@ -448,8 +465,14 @@ package kpc_model_pkg;
     string       notes [$];
 
     function new();
+      int value = revision_plusarg();
+      // A revision wider than bits 3:0 would be compared truncated, so the
+      // note fails the run instead
+      if (value < 0 || value > 15)
+        notes.push_back($sformatf("+revision=%0d does not fit REVISION bits 3:0", value));
+      revision = 4'(value);
       for (int k = 0; k < TILES; k++)
-        tile[k] = new(k);
+        tile[k] = new(k, revision);
       for (int k = 0; k < TILES - 2; k++) begin
         up[k]   = new();
         down[k] = new();

@@ -337,6 +337,10 @@ module murre_cluster_tb;
         r.error = write;
         r.data  = out_words;
       end
+      8'h14: begin
+        r.error = write;
+        r.data  = {28'd0, model.revision};
+      end
       default: r.error = 1;
     endcase
     if (r.error)
@@ -2267,6 +2271,116 @@ module murre_cluster_tb;
   endtask
 
   // ==========================================================================
+  // revision: REVISION of every tile and of the spine
+  // ==========================================================================
+
+  localparam bit [7:0] ADDR_REVISION    = 8'h14;
+  localparam int       REVISION_RUNNING = 5;   // tile read while it runs
+  localparam int       REVISION_LOOP    = 2047;
+
+  function automatic string level_name(int target);
+    return (target == TARGET_SPINE) ? "spine" : $sformatf("tile %0d", target);
+  endfunction
+
+  // Bits 3:0 and 31:4 are compared apart, so that a message names the field
+  task automatic revision_expect(int target, int revision, string when = "");
+    string     what = {level_name(target), " REVISION"};
+    bit [31:0] data;
+    ring_call(CALL_READ, 0, target, ADDR_REVISION, 0, {what, when}, 0, 0);
+    data = call_data;
+    if (call_got && !call_error) begin
+      expect_equal({what, " bits 3:0", when}, data[3:0], revision);
+      expect_equal({what, " bits 31:4", when}, data[31:4], 0);
+    end
+  endtask
+
+  task automatic revision_write(int target, bit [31:0] data, string when = "");
+    bit        got;
+    bit        error;
+    bit [31:0] seen;
+    reg_raw(1, target, ADDR_REVISION, data, got, error, seen);
+    checks++;
+    if (!got || !error)
+      fail($sformatf("%s REVISION write of %08h%s: response %0b error %0b, expected an error",
+                     level_name(target), data, when, got, error));
+  endtask
+
+  task automatic identifiers_expect(string when);
+    reg_read_expect(TARGET_SPINE, 8'h00, CLUSTER_ID_VALUE, 32'hFFFF_FFFF, {"CLUSTER_ID ", when});
+    for (int k = 0; k < TILES; k++)
+      reg_read_expect(k, 8'h00, TILE_ID_VALUE, 32'hFFFF_FFFF, $sformatf("tile %0d TILE_ID %s", k, when));
+  endtask
+
+  task automatic test_revision();
+    int        revision = revision_plusarg();
+    int        targets [$];
+    word_t     words   [$];
+    bit [63:0] data;
+    int        k = REVISION_RUNNING;
+
+    $display("NOTE revision %0d expected in every tile and in the spine", revision);
+    for (int t = 0; t < TILES; t++)
+      targets.push_back(t);
+    targets.push_back(TARGET_SPINE);
+
+    identifiers_expect("before REVISION");
+    reg_write(TARGET_SPINE, 8'h01, 32'h5A5A_C3C3);
+
+    foreach (targets[i])
+      revision_expect(targets[i], revision);
+
+    // Every bit written opposite to the revision
+    foreach (targets[i])
+      revision_write(targets[i], ~32'(revision));
+    foreach (targets[i])
+      revision_expect(targets[i], revision, " after a write");
+
+    // The model's view, the unmapped words beside REVISION, and registers
+    // that a write decoded at the wrong address would change
+    foreach (targets[i]) begin
+      reg_check(targets[i], ADDR_REVISION, "REVISION");
+      reg_expect(0, targets[i], 8'h13, 32'd0, "unmapped below REVISION");
+      reg_expect(0, targets[i], 8'h15, 32'd0, "unmapped above REVISION");
+      reg_expect(1, targets[i], 8'h15, 32'hFFFF_FFFF, "unmapped above REVISION");
+    end
+    for (int t = 0; t < TILES; t++) begin
+      reg_check(t, 8'h02, "STATUS after REVISION writes");
+      reg_check(t, 8'h03, "START_PC after REVISION writes");
+    end
+    reg_check(TARGET_SPINE, 8'h01, "SCRATCH after REVISION writes");
+    identifiers_expect("after REVISION writes");
+
+    // A loop, then a wait for one input word, so that the tile runs
+    // through all the accesses below
+    words.push_back(iw(setlc(0, REVISION_LOOP), pass_imm(DST_NONE, 0)));
+    words.push_back(iw(seq(SQ_LOOP0, 1), alu(OP_ADD, SRC_FWD0, SRC_IMM, DST_NONE, 1)));
+    words.push_back(iw(SEQ_NEXT, ALU_NOP, ALU_NOP, lds(1, dst_a(0))));
+    words.push_back(iw(seq(SQ_HALT)));
+    load_half(k, 0, words);
+    start_tile(k, 0);
+    void'(model.run());
+    reg_read_expect(k, 8'h02, 32'd1, 32'd1, "STATUS.running before REVISION");
+    revision_expect(k, revision, " while running");
+    revision_write(k, ~32'(revision), " while running");
+    revision_expect(k, revision, " after a write while running");
+    reg_check(k, ADDR_REVISION, "REVISION while running");
+    reg_read_expect(k, 8'h00, TILE_ID_VALUE, 32'hFFFF_FFFF, "TILE_ID while running");
+    reg_read_expect(k, 8'h02, 32'd1, 32'd1, "STATUS.running after REVISION");
+
+    data = sample_word();
+    u_source.send(k, data);
+    model_input(k, data);
+    void'(model.run());
+    wait_halted(k);
+    check_outputs(k);
+    check_tile(k, CHECK_KERNEL);
+
+    foreach (targets[i])
+      revision_expect(targets[i], revision, " at the end");
+    identifiers_expect("at the end");
+  endtask
+
+  // ==========================================================================
   // Run control
   // ==========================================================================
 
@@ -2336,6 +2450,7 @@ module murre_cluster_tb;
       "links":               test_links();
       "tile_sweep":          test_tile_sweep();
       "random":              test_random();
+      "revision":            test_revision();
       default:               fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
