@@ -1,6 +1,6 @@
 # ============================================================================
 # sim.mk
-# Scan shift and four-state reset checks in Poppy
+# Scan shift, four-state reset and revision checks in Poppy
 # ============================================================================
 
 BUILD        ?= build
@@ -23,7 +23,8 @@ SIM_CLUSTER_RTL   := $(SIM_RTL)
 RTL_MODELS := rtl/models/fakeram7_256x32.sv rtl/models/fakeregfile_64x64.sv
 CHECK_LIB  := tests/checks
 
-.PHONY: check-scan-shift check-scan-shift-fails check-fourstate check-fourstate-fails
+.PHONY: check-scan-shift check-scan-shift-fails check-fourstate check-fourstate-fails \
+        check-revision check-revision-fails
 
 # ============================================================================
 # Common recipes
@@ -202,10 +203,11 @@ check-fourstate:
 # Each patch removes one control register's reset from a copy of the RTL
 RESET_CASES = $(CHECKS)/cases
 
+# $(1) patch, $(2) folder of the copies (the reset cases when not given)
 define patched_rtl
-	@rm -rf $(RESET_CASES)/$(1) && mkdir -p $(RESET_CASES)/$(1)
-	@cp -r rtl $(RESET_CASES)/$(1)/
-	@patch -s -p1 -d $(RESET_CASES)/$(1) < tests/cases/$(1).patch || \
+	@rm -rf $(or $(2),$(RESET_CASES))/$(1) && mkdir -p $(or $(2),$(RESET_CASES))/$(1)
+	@cp -r rtl $(or $(2),$(RESET_CASES))/$(1)/
+	@patch -s -p1 -d $(or $(2),$(RESET_CASES))/$(1) < tests/cases/$(1).patch || \
 	    { echo "$(1): the patch no longer applies"; exit 1; }
 endef
 
@@ -216,3 +218,45 @@ check-fourstate-fails:
 	$(call patched_rtl,fourstate_code_req_reset)
 	$(call rtl_bench_list,designs/murre_tile.json,$(RESET_CASES)/fourstate_code_req_reset/,$(TILE_BENCH),$(RESET_CASES)/fourstate_code_req_reset/run.f)
 	$(call sim_fail,$(RESET_CASES)/fourstate_code_req_reset/run.f,reset_tile_tb,$(RESET_CASES)/fourstate_code_req_reset/run.log,$(SIM_RTL),fourstate: code_req_valid is x after edge 2 )
+
+# ============================================================================
+# Metal revision
+# ============================================================================
+# The cluster bench's revision run, on the RTL as it stands (revision 0) and
+# on a copy patched to revision 1. The unpatched RTL must fail the run when
+# the bench expects revision 1.
+
+REVISION       = $(CHECKS)/revision
+REVISION_CASES = $(CHECKS)/revision-cases
+REVISION_PATCH = eco_revision_1
+REVISION_PASS  = ^BENCH PASS$$
+REVISION_FAIL  = ^ERROR: tile 0 REVISION bits 3:0: expected 1, seen 0 \(cycle
+REVISION_SPINE = ^ERROR: spine REVISION bits 3:0: expected 1, seen 0 \(cycle
+SIM_BENCH     := --timescale 1ns/1ps
+
+# $(1) folder in place of the repository, $(2) list
+define bench_list
+	@mkdir -p $(dir $(2))
+	@sed 's|^rtl/|$(1)rtl/|' tb/files.f > $(2)
+endef
+
+# $(1) log
+define revision_result
+	@grep -E '^NOTE (revision|run revision:)' $(1)
+endef
+
+check-revision:
+	$(call bench_list,,$(REVISION)/bench.f)
+	$(call sim_pass,$(REVISION)/bench.f,murre_cluster_tb,$(REVISION)/revision_0.log,$(SIM_BENCH) +test=revision,$(REVISION_PASS))
+	$(call revision_result,$(REVISION)/revision_0.log)
+	$(call patched_rtl,$(REVISION_PATCH),$(REVISION_CASES))
+	$(call bench_list,$(REVISION_CASES)/$(REVISION_PATCH)/,$(REVISION_CASES)/$(REVISION_PATCH)/bench.f)
+	$(call sim_pass,$(REVISION_CASES)/$(REVISION_PATCH)/bench.f,murre_cluster_tb,$(REVISION_CASES)/$(REVISION_PATCH)/revision_1.log,$(SIM_BENCH) +test=revision +revision=1,$(REVISION_PASS))
+	$(call revision_result,$(REVISION_CASES)/$(REVISION_PATCH)/revision_1.log)
+
+# The RTL as it stands against revision 1
+check-revision-fails:
+	$(call bench_list,,$(REVISION_CASES)/unpatched/bench.f)
+	$(call sim_fail,$(REVISION_CASES)/unpatched/bench.f,murre_cluster_tb,$(REVISION_CASES)/unpatched/revision_1.log,$(SIM_BENCH) +test=revision +revision=1,$(REVISION_FAIL))
+	@grep -Eq '$(REVISION_SPINE)' $(REVISION_CASES)/unpatched/revision_1.log || \
+	    { echo "murre_cluster_tb: no spine REVISION mismatch, see $(REVISION_CASES)/unpatched/revision_1.log"; exit 1; }
