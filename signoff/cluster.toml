@@ -87,6 +87,15 @@ from   = ["u_spine.u_handshake.req_data_q", "u_spine.u_handshake.rsp_data_q"]
 reason = "handshake data, held stable around the request and acknowledge that qualify them"
 
 # ============================================================================
+# Spare and revision cells
+# ============================================================================
+# The structure check reports constant outputs and unread inputs at the
+# ports, and finds none for the spare groups (inputs on their tie-low cell,
+# outputs open) or for the revision bits' idle tie cells. So there is no
+# [[allow]] entry for them: an entry for spare_* or *g_revision* matches no
+# finding, and the check fails on it.
+
+# ============================================================================
 # Code port
 # ============================================================================
 # The interface fixes these bits: every burst is INCR with 16-byte beats,

@@ -46,6 +46,15 @@ name  = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.sv"]
 
 # ============================================================================
+# Spare and revision cells
+# ============================================================================
+# The structure check reports constant outputs and unread inputs at the
+# ports, and finds none for the spare groups (inputs on their tie-low cell,
+# outputs open) or for the revision bits' idle tie cells. So there is no
+# [[allow]] entry for them: an entry for spare_* or *g_revision* matches no
+# finding, and the check fails on it.
+
+# ============================================================================
 # Scan
 # ============================================================================
 [[inserted]]
