@@ -4,33 +4,33 @@ cluster,bench_in_words_per_kcycle,1000
 cluster,bench_out_words_per_kcycle,1000
 cluster,bench_window_end_ns,7823.84
 cluster,bench_window_start_ns,7139.74
-cluster,cell_area_um2,4487.45
+cluster,cell_area_um2,4452.54
 cluster,core_area_um2,113352
 cluster,die_area_um2,113352
 cluster,excepted_endpoints,352
 cluster,exceptions,12
-cluster,hold_slack_ns,0.006656
+cluster,hold_slack_ns,0.005832
 cluster,max_delays_ns,33.0517
 cluster,period_ns,1.01725
-cluster,power_mw,340.221
-cluster,setup_slack_ns,0.025816
+cluster,power_mw,341.663
+cluster,setup_slack_ns,0.006554
 cluster,synth_cells,15639
 cluster,timed_endpoints,32230
-cluster,wire_length_um,378868
+cluster,wire_length_um,372405
 tile,bench_cycles,2803
 tile,bench_in_words_per_kcycle,1000
 tile,bench_out_words_per_kcycle,1000
 tile,bench_window_end_ns,7823.84
 tile,bench_window_start_ns,7139.74
-tile,cell_area_um2,3430.76
+tile,cell_area_um2,3471.5
 tile,core_area_um2,10526.8
 tile,die_area_um2,10974.7
 tile,excepted_endpoints,0
 tile,exceptions,4
-tile,hold_slack_ns,0.00811
+tile,hold_slack_ns,0.008254
 tile,period_ns,1.01725
-tile,power_mw,41.9086
-tile,setup_slack_ns,0.029538
-tile,synth_cells,18114
+tile,power_mw,42.0505
+tile,setup_slack_ns,0.026553
+tile,synth_cells,18014
 tile,timed_endpoints,19856
-tile,wire_length_um,170929
+tile,wire_length_um,168749
