@@ -605,3 +605,4 @@ clean-cluster:
 	rm -rf $(CLUSTER)
 
 include handoff.mk
+include eco.mk
