@@ -1083,6 +1083,66 @@ is fed where they cross its M7 straps. Both sets of feed points are written
 from the layouts by the project's feed-point script, which also checks that
 every tile copy of one orientation is fed at the same points.
 
+9.4 Spare and revision cells
+----------------------------
+
+Both levels carry spare cell groups, so that a logic fix after tape-out can
+be made in metal alone (the procedure is in the integration notes). A fix
+of the decode and control logic most often needs an extra term or a changed
+condition, and sometimes a missed state. Each group therefore holds the gate
+kinds that those parts of the netlist use most, an inverter, a buffer that
+can drive a long wire and two flip-flops, as the table below lists. Every
+input of a group is tied to the group's own tie-low cell, and every output
+is left open. A 16-bit or wider change, or a new counter, is beyond a group
+and would need several.
+
+================ ===== ========================== =======================
+Cell             Count Use                        Area each (um2)
+================ ===== ========================== =======================
+INVx1            3     inversion, polarity fix    0.0437
+NAND2x1, NOR2x1  2, 2  decode terms               0.0875
+AND2x2, OR2x2    2, 2  decode terms               0.0875
+AO21x1, OA21x2   1, 1  set and clear conditions   0.0875, 0.1021
+AO22x1           1     two-way select             0.1312
+XOR2x2           1     parity, compare            0.1604
+BUFx4f           1     a long wire                0.1166
+DFFHQNx1         2     a missed state             0.2916
+TIELOx1          1     ties the group's inputs    0.0437
+================ ===== ========================== =======================
+
+A group covers 2.06 um2 and is placed over four rows at one spot. The goal
+is that every flip-flop lies within 20 um of a group. The floorplan script
+samples every placeable point (the tile's core, and the spine's row-stage
+fences and the foot band in the cluster, outside the macros' halos and the
+keep-out), seeds a group on a 26 um grid, adds groups where a point is out
+of reach and drops every group that the others can stand in for. The
+sampled reach is held to 19 um, because the samples stand up to 1.08 um
+apart. The result, from the 1.2 floorplans, is given below against each
+level's standard-cell area after routing (taps in).
+
+======= ====== ===== ============= ============== ========= =================
+Level   Groups Cells Reach (um)    Spare area     Cell area Share
+======= ====== ===== ============= ============== ========= =================
+Tile    22     418   18.36         45.2 um2       3,558 um2 1.3%
+Cluster 35     665   18.36         72.0 um2       4,575 um2 1.6%
+======= ====== ===== ============= ============== ========= =================
+
+The spare flip-flops have their clocks on the tree (a leaf net of ``clk``),
+and their data inputs tied low. A flop used by a fix then needs no new clock
+wire and no change to the tree, whose sinks, skew and insertion stay as
+signed off. The cost is their clock pins' load, 44 flops in the tile and
+70 in the cluster, against about 4,650 and 6,750 flops of logic. The spine's ``ring_clk`` domain
+holds only the ring node and gets no spare flop, so a missed state there
+would be made from gates. Every spare is FIXED and marked do-not-touch
+(the flops only once the tree is built, since the tree builder refuses
+do-not-touch sinks), so timing and hold repair never use or move them, and
+the scan swap leaves them plain and off the chains.
+
+Each bit of REVISION (interface section 4.1) is a wrapper of a tie-high and
+a tie-low cell with the bit's net on the low one. After global placement,
+each pair is placed side by side and FIXED next to the spot where the placer
+put the cell that drives the bit, so a new revision moves one short wire.
+
 10. Clock tree
 ==============
 
