@@ -404,12 +404,13 @@ $(foreach case,$(FLOW_CASES),$(eval $(call flow_case,$(case))))
 # The floorplan check must fail on each placed level edited as below: a
 # tile with one IRF macro turned, its flops grown or its cells in SLVT, and
 # a cluster with a cell or a pin in the keep-out, its lowest row moved down
-# or a pin on M8. Each case names its level, its edit and the report line.
+# or a pin on M8, and a tile with its spare groups moved to one corner. Each
+# case names its level, its edit and the report line.
 
 CASES := $(BUILD)/flowtest/cases
 
 CHECK_CASES := check_irf_orientation check_util_flops check_slvt_cells \
-               check_keepout_cell check_keepout_pin check_channel_row check_pin_layer
+               check_keepout_cell check_keepout_pin check_channel_row check_pin_layer check_spare_reach
 
 CHECK_CASE_check_irf_orientation := tile    tests/cases/check_irf_orientation.sed
 CHECK_CASE_check_util_flops      := tile    tests/cases/check_util_flops.sed
@@ -418,6 +419,7 @@ CHECK_CASE_check_keepout_cell    := cluster tests/cases/check_keepout_cell.awk
 CHECK_CASE_check_keepout_pin     := cluster tests/cases/check_keepout_pin.awk
 CHECK_CASE_check_channel_row     := cluster tests/cases/check_channel_row.sed
 CHECK_CASE_check_pin_layer       := cluster tests/cases/check_pin_layer.awk
+CHECK_CASE_check_spare_reach     := tile    tests/cases/check_spare_reach.awk
 
 CHECK_LINE_check_irf_orientation := ^macros +FAIL .*u_irf.u_ram_lo is R0, planned MY
 CHECK_LINE_check_util_flops      := ^utilization +FAIL
@@ -426,6 +428,7 @@ CHECK_LINE_check_keepout_cell    := ^keepout +FAIL .*1 objects inside
 CHECK_LINE_check_keepout_pin     := ^keepout +FAIL .*pin m_axi_arvalid
 CHECK_LINE_check_channel_row     := ^channels +FAIL .*widest 13\.02 um
 CHECK_LINE_check_pin_layer       := ^routing_layers +FAIL .*pin m_axi_arvalid on M8
+CHECK_LINE_check_spare_reach     := ^spare_reach +FAIL .*farthest
 
 # $(1) case
 define check_case

@@ -579,6 +579,51 @@ set outside [lsort -unique $outside]
 result routing_layers [expr {![llength $outside]}] "allowed $low to $high; [llength $outside] outside[expr {[llength $outside] ? ": [lrange $outside 0 3]" : ""}]"
 
 # ============================================================================
+# Spare reach
+# ============================================================================
+# Every flip-flop of the level, spares aside, within spare_reach_goal of the
+# centre of a spare group.
+
+set group_sums {}
+foreach inst [$block getInsts] {
+    if {![regexp "^${spare_prefix}(g\[0-9\]+)_" [$inst getName] -> group]} continue
+    set box [$inst getBBox]
+    dict lappend group_sums $group [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+set centres {}
+dict for {group points} $group_sums {
+    set x 0.0
+    set y 0.0
+    foreach point $points {
+        set x [expr {$x + [lindex $point 0]}]
+        set y [expr {$y + [lindex $point 1]}]
+    }
+    lappend centres [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+set flops 0
+set farthest 0.0
+set farthest_name ""
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(DFF|SDF)} $master] || [string match ${spare_prefix}* [$inst getName]]} continue
+    incr flops
+    set box [$inst getBBox]
+    set fx [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set fy [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set near 1e9
+    foreach centre $centres {
+        set near [expr {min($near, hypot($fx - [lindex $centre 0], $fy - [lindex $centre 1]))}]
+    }
+    if {$near > $farthest} {
+        set farthest $near
+        set farthest_name [$inst getName]
+    }
+}
+result spare_reach [expr {[llength $centres] > 0 && $flops > 0 && $farthest <= $spare_reach_goal}] \
+    [format "%d groups, %d flops, farthest %.2f um from a group (%s), at most %.2f" \
+        [llength $centres] $flops $farthest $farthest_name $spare_reach_goal]
+
+# ============================================================================
 # Report
 # ============================================================================
 
