@@ -199,3 +199,17 @@ signoff-eco-revision: tile-eco-revision cluster-eco-revision $(ECO)/tile-revisio
 signoff-eco-spare: tile-eco-spare $(ECO)/tile-spare/murre_tile.json
 	$(SIGNOFF) run signoff/tile.eco.toml -D case=spare --only frozen,equiv,placement,routing,antenna,drc,lvs,slack \
 	    --out $(SIGNOFF_OUT)/tile-eco-spare
+
+# The revision case's cluster timed flat with its tile copies, from the two
+# sign-off runs' netlists and parasitics, in a flat folder of its own.
+.PHONY: flat-eco-revision
+flat-eco-revision:
+	$(MAKE) flat-timing flat-check FLAT=$(BUILD)/flat-eco-revision \
+	    FLAT_TILE_NETLIST=$(SIGNOFF_OUT)/tile-eco-revision/layout/final.v \
+	    FLAT_TILE_SPEF_ss=$(SIGNOFF_OUT)/tile-eco-revision/parasitics/SS.spef \
+	    FLAT_TILE_SPEF_ff=$(SIGNOFF_OUT)/tile-eco-revision/parasitics/FF.spef \
+	    FLAT_CLUSTER_NETLIST=$(SIGNOFF_OUT)/cluster-eco-revision/layout/final.v \
+	    FLAT_CLUSTER_SPEF_ss=$(SIGNOFF_OUT)/cluster-eco-revision/parasitics/SS.spef \
+	    FLAT_CLUSTER_SPEF_ff=$(SIGNOFF_OUT)/cluster-eco-revision/parasitics/FF.spef \
+	    FLAT_CLUSTER_DEF=$(SIGNOFF_OUT)/cluster-eco-revision/layout/final.def \
+	    FLAT_BLOCK_LIBS=$(ECO)/tile-revision/handoff/murre_tile_ss.lib

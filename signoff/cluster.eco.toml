@@ -5,7 +5,7 @@
 # The cluster's revision case of eco.mk, with the tile of the same case: its
 # views, its GDS and its own whole run.
 include = ["signoff/cluster.limits.toml", "signoff/cluster.power.toml", "signoff/cluster.common.toml"]
-name    = "cluster-eco-$case"
+name    = "cluster"
 design  = "build/eco/cluster-$case/murre_cluster.json"
 
 [vars]

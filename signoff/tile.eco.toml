@@ -4,9 +4,10 @@
 # ============================================================================
 # A case of eco.mk (-D case=revision or case=spare): the changed RTL's copy,
 # its synthesized netlist for equiv, and the layout that the metal stage
-# made from the released one.
+# made from the released one. It takes the level's name, so that the record
+# check holds its main figures within 2% of the release's.
 include = ["signoff/tile.limits.toml", "signoff/tile.$placement.toml", "signoff/tile.common.toml"]
-name    = "tile-eco-$case"
+name    = "tile"
 design  = "build/eco/tile-$case/murre_tile.json"
 
 [vars]
