@@ -16,8 +16,8 @@ Every signal pin lies on the south edge at the spine's foot. The ports,
 registers and their behaviour are given in the Murre-KPC Interface, and the
 floorplan, clocking and budgets in the Murre-KPC Plan. This note lists what
 the chip must provide and respect. The figures come from the routed layouts
-of run route_4, their sign-off runs of record signoff_4 and the flat run of
-record flat_4, on the layouts of release 1.1 (commit 9921e4f).
+of run route_5 and their sign-off runs and flat timing of record
+signoff_5, on the layouts of release 1.2 (commit 5d84e6c).
 
 1. Outline and pins
 ===================
@@ -60,8 +60,8 @@ macro), so it is an estimate.
 ============================= ========
 Part                          Power mW
 ============================= ========
-One tile, macros included     41.9
-Cluster, eight tiles included 340.2
+One tile, macros included     42.1
+Cluster, eight tiles included 341.7
 ============================= ========
 
 3. Clocks
@@ -86,14 +86,14 @@ of the tile copies' registers.
 ============ ============== ============= =============== ===============
 Corner       Spine mean, ps Tile, ps      Spread at flops Port registers
 ============ ============== ============= =============== ===============
-SS           488.3          466 to 520    79.0 ps         45.0 ps
-FF           319.0          307 to 338    67.3 ps         44.9 ps
+SS           485.6          477 to 501    82.5 ps         49.6 ps
+FF           318.4          315 to 333    72.0 ps         49.4 ps
 ============ ============== ============= =============== ===============
 
 The spread is that of every flop of the cluster, tiles included, and the
 port registers' column gives their largest distance from the mean, which
 the port budgets count from (section 5). ``ring_clk`` drives only the ring
-node and its side of the crossing, through a tree of about 64 ps at SS. The
+node and its side of the crossing, through a tree of about 67 ps at SS. The
 chip balances its own trees against these delays, which the cluster's
 timing views give. Every crossing between the two clocks lies inside the
 spine and passes a two-stage synchronizer.
@@ -186,3 +186,56 @@ SPEF            one file a corner (the kit's extraction rules hold one RC corner
                 the three carry the same values)
 SDC             one file each for ``func`` and ``shift``
 =============== ======================================================================
+
+9. Metal-only changes
+=====================
+
+Both levels carry spare cell groups and a metal revision field, so that a
+logic fix after tape-out can be made in metal alone (Murre-KPC Plan,
+section 9.4). The spare inventory of release 1.2 is given below by region.
+Each group holds 19 cells: three inverters, two each of NAND2, NOR2, AND2
+and OR2, one each of AO21, OA21, AO22, XOR2 and BUFx4f, two flip-flops
+clocked by ``clk`` and a tie-low cell.
+
+======== ===================================== ====== ===== =============
+Level    Region                                Groups Cells Flip-flops
+======== ===================================== ====== ===== =============
+Tile     core, outside the macros' halos       22     418   44
+Cluster  spine, row stages 0 to 3 (fences)     19     361   38
+Cluster  foot band, outside the keep-out       16     304   32
+======== ===================================== ====== ===== =============
+
+9.1 Procedure
+-------------
+
+A change is made from a patch of the RTL, kept in ``tests/cases/``, and the
+released layout of the level. The flow synthesizes a patched copy of the
+RTL, derives the change list from that netlist against the released
+layout's netlist, and the metal stage wires the list into the released
+database on the nearest fitting spares. Cells, their places, the clock tree,
+the pins and the outline are kept. Only the wires of the touched nets are
+routed again, and the stage stops with the gate's name if the list needs a
+cell that no spare offers. The stage then extracts and times the layout,
+and writes the database, the netlist, the parasitics, the GDS and, for the
+tile, the hand-off views, as for a release.
+
+================================ ============================================================
+Make target                      Result (under ``build/eco/``)
+================================ ============================================================
+``tile-eco-revision``            the tile at metal revision 1, with its views
+``cluster-eco-revision``         the cluster at metal revision 1, with the tile at revision 1
+``tile-eco-spare``               the tile with the patch ``eco_spare_logic.patch``
+``eco-fails``                    the stage stops on a change no spare can take, and on a
+                                 moved cell
+================================ ============================================================
+
+Each changed level is signed off whole with ``signoff/tile.eco.toml`` or
+``signoff/cluster.eco.toml`` (``-D case=revision``), whose ``frozen``
+check holds the base layers, placement, clock tree, pins and outline to the
+released layout and whose ``equiv`` check compares the layout with the
+changed RTL's netlist.
+
+A change of the tile changes every placement of it. The chip must then merge
+the tile's new GDS into all four clusters, take its new views for timing,
+and time the cluster flat again in all eight placements. A change of the
+spine alone leaves the tile's views and GDS as released.
