@@ -3,7 +3,8 @@
 # Picture of a DEF with chosen instances marked
 # ============================================================================
 # Draws the die, the macros in grey, every other cell in a light tone and
-# the instances that match each --mark pattern in its own colour. Optional
+# the instances that match each --mark pattern in its own colour, a later
+# mark taking an instance from an earlier one and drawn above it. Optional
 # --window x0,y0,x1,y1 (um) crops to a region, such as an ECO's changed area.
 # Run with the Python that carries the klayout module.
 
@@ -96,7 +97,7 @@ def main():
             width, height = height, width
         box = db.DBox(x, y, x + width, y + height)
         layer = layers["macro"] if width > 5 and height > 5 else layers["cell"]
-        for label, patterns in marks:
+        for label, patterns in reversed(marks):
             if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns):
                 layer = layers[label]
                 counts[label] += 1
