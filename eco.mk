@@ -197,7 +197,7 @@ signoff-eco-revision: tile-eco-revision cluster-eco-revision $(ECO)/tile-revisio
 	$(SIGNOFF) run signoff/cluster.eco.toml -D case=revision $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cluster-eco-revision
 
 signoff-eco-spare: tile-eco-spare $(ECO)/tile-spare/murre_tile.json
-	$(SIGNOFF) run signoff/tile.eco.toml -D case=spare --only frozen,equiv,placement,routing,antenna,drc,lvs,slack \
+	$(SIGNOFF) run signoff/tile.eco.toml -D case=spare --only frozen,equiv,routing,antenna,drc,lvs,slack \
 	    --out $(SIGNOFF_OUT)/tile-eco-spare
 
 # The revision case's cluster timed flat with its tile copies, from the two

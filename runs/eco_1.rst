@@ -1,0 +1,161 @@
+..
+   ============================================================================
+   eco_1.rst
+   Metal-only ECOs on the 1.2 layouts
+   ============================================================================
+
+========================================
+Run record: eco_1, metal-only ECOs
+========================================
+
+The metal-only ECO stage (``eco.mk``, ``scripts/eco_changes.py``,
+``flow/eco_metal.tcl``) was run on the released 1.2 databases (route_5,
+signoff_5) for three changes: metal revision 1 of the tile and of the
+spine (``tests/cases/eco_revision_1.patch``), and a sticky STATUS flag in
+the tile, which needs spare gates and a spare flip-flop
+(``tests/cases/eco_spare_logic.patch``). The released layouts stay at
+revision 0; each changed database is built under ``build/eco/`` by ``make
+tile-eco-revision cluster-eco-revision tile-eco-spare``. Every change list
+below was derived by the script from the patched RTL's netlist against the
+released layout's netlist.
+
+1. Change lists
+===============
+
+The revision cases move the bit's net from the low cell to the high cell of
+``g_revision[0]`` in each level. Bits 1 to 3 stay at 0.
+
+::
+
+    tile:    connect u_regs.g_revision[0].u_bit.u_high H  _18485_ -> _09756_
+             connect u_regs.g_revision[0].u_bit.u_low  L  _09756_ -> _18485_
+    cluster: connect u_spine.u_reg_master.g_revision[0].u_bit.u_high H  _07256_ -> _05090_
+             connect u_spine.u_reg_master.g_revision[0].u_bit.u_low  L  _05090_ -> _07256_
+
+The spare case adds ``go_refused_seen_q``, set by a refused PF_GO and
+cleared by a CTRL write, and reads it in STATUS bit 10. Random-simulation
+signatures found one changed point, the data input of
+``u_regs.reg_rsp_rdata[10]``, and one new register. The new register is
+rebuilt from the layout's own logic, so the list holds seven gates.
+
+========== ======== =================== ============= ===========
+Gate       Kind     Spare               Distance (um) Layout pins
+========== ======== =================== ============= ===========
+g1         dffhqn   spare_g01_dffhqn_0  1.30          2
+g2         ao21     spare_g01_ao21_0    8.31          3
+g3         nand2    spare_g01_nand2_0   0.32          1
+g4         and2     spare_g01_and2_0    11.47         2
+g5         and2     spare_g01_and2_1    0.59          2
+g6         inv      spare_g05_inv_0     10.58         2
+g7         ao21     spare_g05_ao21_0    10.01         3
+========== ======== =================== ============= ===========
+
+Distances run from the spare to the centre of the layout pins that it
+joins, whose number the last column gives. g4 and g5 split a three-input
+AND of the synthesized netlist, which no spare kind gives whole.
+
+2. Layout
+=========
+
+Nets are those whose pins changed, and whose wires were destroyed and
+routed again by the incremental router. The wires of one more net (two in
+the spare case) changed as the router made room. Layers are those whose
+wires differ from the release's DEF.
+
+============== =========== ============ ========== ================ =============
+Case           Nets routed Nets changed Layers     Routing faults   Metal stage
+============== =========== ============ ========== ================ =============
+tile revision  2           1            M1 to M3   0                25 s
+tile spare     16          18           M1 to M6   0                28 s
+spine revision 2           1            M1 to M3   0                45 s
+============== =========== ============ ========== ================ =============
+
+Each case's whole build (synthesis of the patch, change list, metal stage,
+final stage, GDS and the tile's views) took about 2.5 minutes for the tile
+and 4 for the cluster.
+
+.. image:: img/tile_eco_spare_1.png
+   :width: 360px
+
+The picture shows the spare case's changed region (x 8 to 44 um, y 30 to
+58 um), with the spare groups in red, the seven spares used in blue and
+``u_regs.reg_rsp_rdata[10]`` in green, drawn by ``scripts/mark_picture.py``.
+
+3. Timing
+=========
+
+The flow's own timing of each changed layout, before and after, in ps:
+
+============== ============== ============= ============== =============
+Case           SS setup       SS hold       FF setup       FF hold
+============== ============== ============= ============== =============
+tile revision  26.36, 26.36   28.67, 28.67  179.57, 179.57 8.66, 8.66
+tile spare     26.36, 24.58   28.67, 28.67  179.57, 179.57 8.66, 8.66
+spine revision 4.89, 4.89     20.12, 20.12  275.58, 275.58 4.76, 4.76
+============== ============== ============= ============== =============
+
+4. Sign-off
+===========
+
+Each changed level was signed off with ``signoff/tile.eco.toml`` or
+``signoff/cluster.eco.toml``, whose ``frozen`` check holds base layers,
+placement, clock tree, pins and outline to the released DEF and whose
+``equiv`` check compares the layout with the patched RTL's netlist. The
+frozen figures of all three cases are 0 cells added, removed, resized or
+moved, with 1 (tile revision), 18 (tile spare) and 1 (spine revision) nets
+rerouted.
+
+==================== ================================================= ===================================
+Case                 Run                                               Verdict
+==================== ================================================= ===================================
+tile revision        whole, ``make signoff-eco-revision``              SIGNOFF PASS, 30 passed; frozen,
+                                                                       equiv, bench and record among them
+spine revision       frozen, equiv, drc, lvs, antenna (``--only``)     all pass, antenna not applicable
+spine revision       whole                                             stopped in its DRC, not finished
+tile spare           frozen, equiv, drc, lvs, antenna (``--only``)     all pass, antenna not applicable
+==================== ================================================= ===================================
+
+::
+
+    SIGNOFF PASS tile: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    PASS  frozen       5 of 5 items passed    (cluster, spine revision)
+    PASS  equiv        6 of 6 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  drc          3 of 3 items passed    (3,534 s)
+    PASS  frozen       5 of 5 items passed    (tile, spare change)
+    PASS  equiv        6 of 6 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  drc          3 of 3 items passed
+
+The tile's revision run holds the bench's 15 runs at revision 1 (the case's
+design description adds ``+revision=1`` to each), and its record check
+found every main figure within 2% of the released tile's. Its slack equals
+the release's: setup +26.6 ps at SS, hold +8.3 ps at FF.
+
+Not finished here: the whole sign-off of the spine's revision case, which
+was stopped during its DRC to free the machine for the release run, and
+so the flat timing of the changed cluster (``make flat-eco-revision``),
+which reads that run's parasitics. The spine case's frozen, equiv, DRC and
+LVS passed in the run above, with the tile's revision views and GDS. The
+spare case's partial run was made with a configuration equal to
+``signoff/tile.eco.toml`` but for its name, and ``make signoff-eco-spare``
+runs it under the committed configuration.
+
+5. Failure cases
+================
+
+``make eco-fails`` stops the change list on a flag with an asynchronous
+reset, which needs a flop that no spare offers, and the metal stage on a
+database with one cell moved by a site:
+
+::
+
+    eco_unmappable: no spare kind gives u_regs.go_refused_seen_q$_DFFE_PN0P_ (DFFASRHQNx1_ASAP7_75t_R),
+                    a flop with a reset or preset
+    eco_moved_cell: cell u_regs.request_q$_SDFF_PP0_ moved from (15660 60750 FS) to (15714 60750 FS)
+
+The change list also re-simulates the patched layout with a second seed and
+must match the changed netlist at every point; a wrong input wired into a
+list by hand made it fail, naming ``reg_rsp_rdata[10]``. The equiv check
+of the changed netlist against the released layout fails, naming the same
+register, so it does see a missing change.
