@@ -113,6 +113,8 @@ tile revision        whole, ``make signoff-eco-revision``              SIGNOFF P
 spine revision       frozen, equiv, drc, lvs, antenna (``--only``)     all pass, antenna not applicable
 spine revision       whole                                             stopped in its DRC, not finished
 tile spare           frozen, equiv, drc, lvs, antenna (``--only``)     all pass, antenna not applicable
+tile spare           ``make signoff-eco-spare``: frozen, equiv,        all pass, antenna not applicable
+                     routing, antenna, drc, lvs, slack
 ==================== ================================================= ===================================
 
 ::
@@ -137,9 +139,11 @@ was stopped during its DRC to free the machine for the release run, and
 so the flat timing of the changed cluster (``make flat-eco-revision``),
 which reads that run's parasitics. The spine case's frozen, equiv, DRC and
 LVS passed in the run above, with the tile's revision views and GDS. The
-spare case's partial run was made with a configuration equal to
-``signoff/tile.eco.toml`` but for its name, and ``make signoff-eco-spare``
-runs it under the committed configuration.
+spare case's first partial run was made with a configuration equal to
+``signoff/tile.eco.toml`` but for its name; ``make signoff-eco-spare`` ran
+it again under the committed configuration, with routing and slack too
+(``SIGNOFF PARTIAL tile: 6 passed; not applicable: antenna``). The slack
+check there holds the changed tile to every corner and mode.
 
 5. Failure cases
 ================
