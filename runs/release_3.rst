@@ -16,13 +16,13 @@ whole sign-off of each with the release bars. The layouts came out
 identical to those of signoff_5: the final DEF and the GDS of each level
 are byte-identical to those of the working tree.
 
-The tile's whole run passed with the release bars, and its record check
-found its figures within 2% of ``runs/signoff.csv``. The cluster's whole
-run was still in its DRC when this record was written, with slack, clocks,
-constraints, power, routing and LVS passed, and its verdict, the project's
-checks after it and the run's exit status are not recorded here. The same
-checks passed on the same layouts in signoff_5, whose cluster run used the
-ordinary bars. The lock check has nothing to compare in the clone, which
+Both levels' whole runs gave SIGNOFF PASS with the release bars, and each
+record check found its figures within 2% of ``runs/signoff.csv``. The
+project's checks that ``make signoff`` runs after the two sign-offs (the
+floorplan, scan and reset checks, flat timing, the hand-off views, the hold
+count and the correlation) were still running when this record was
+written, so neither their results nor the run's exit status are recorded
+here. They passed on the same layouts in signoff_5. The lock check has nothing to compare in the clone, which
 has no lock folder beside it, and passed in signoff_5.
 
 A second whole sign-off, of the spine's ECO case, shared the machine with
@@ -49,7 +49,11 @@ cluster runs shared the cores.
     PASS  slack        36 of 36 items passed, 431 s
     PASS  clocks       16 of 16 items passed, 983 s
     PASS  lvs          7 of 7 items passed, 1650 s
-    (drc, ir, mutants and the record check still running)
+    PASS  drc          3 of 3 items passed, 3781 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS cluster: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
 2. CI
 =====
