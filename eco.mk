@@ -14,9 +14,10 @@ ECO := $(BUILD)/eco
 
 .PHONY: tile-eco-revision tile-eco-spare cluster-eco-revision eco-fails
 
-# Cell and macro Liberty at SS, as the layout stages read them
-ECO_LIBERTY := $(shell printf 'source flow/platform.tcl\nputs [concat [cell_libs ss] $$macro_libs]\n' | \
-                   FLOW_HOME=$(FLOW_HOME) tclsh 2>/dev/null)
+# Cell and macro Liberty at SS, as the layout stages read them. Expanded
+# only by the recipes that name it, so no other make call starts a Tcl shell.
+ECO_LIBERTY = $(shell printf 'source flow/platform.tcl\nputs [concat [cell_libs ss] $$macro_libs]\n' | \
+                  FLOW_HOME=$(FLOW_HOME) $(TCLSH) 2>/dev/null)
 
 # Points that the comparison leaves out: scan is compared with its enable
 # held low, and the chain outputs exist in the layout alone.
