@@ -827,7 +827,7 @@ class Mapper:
             order = sorted(cut)
             cols, mask = columns(len(order))
             leaves = {item[1]: cols[position] for position, item in enumerate(order)}
-            return order, self.table_of(node, leaves, mask), mask
+            return order, evaluate(node, leaves, mask), mask
 
         def best(node):
             if node.op == "var":
@@ -868,25 +868,6 @@ class Mapper:
         if cost is None:
             return None
         return (cost, lambda build: self.build(root, best_memo, nodes, build))
-
-    @staticmethod
-    def table_of(node, leaves, mask):
-        def walk(item):
-            if item.op == "var":
-                return leaves[item.name]
-            if id(item) in leaves:
-                return leaves[id(item)]
-            if item.op == "const":
-                return mask if item.name else 0
-            values = [walk(kid) for kid in item.kids]
-            if item.op == "not":
-                return ~values[0] & mask
-            if item.op == "and":
-                return values[0] & values[1]
-            if item.op == "or":
-                return values[0] | values[1]
-            return values[0] ^ values[1]
-        return walk(node)
 
     def build(self, root, plans, nodes, gate):
         """Makes the gates of root's cover with gate(kind, {pin: handle}) and returns root's handle."""
