@@ -61,12 +61,14 @@ signoff_5   5d84e6c  cluster sign-off     +6.6    0       +5.8     0        0   
 signoff_5   5d84e6c  flat    flat timing  +4.6    n/a     +5.8     n/a      n/a    n/a
 eco_1       119dc9f  tile    metal ECO    +24.6   0       +8.7     0        0      10,527 (core)
 eco_1       119dc9f  cluster metal ECO    +4.9    0       +4.8     0        0      113,352 (core)
+release_3   5d84e6c  both    release      +6.6    0       +5.8     0        0      113,352 (core)
 =========== ======== ======= ============ ======= ======= ======== ======== ====== ===============
 
 The RTL is frozen at commit fd42a01, the RTL of route_2, flat_2 and
 signoff_2 and of every later run up to release 1.1. Commit b342e55 added
 the REVISION register for release 1.2, because no register read back a
 metal revision, and route_5 and every later run carry it. Release 1.0 is commit 42bcdd8
-(``runs/release_1.rst``), and release 1.1 is commit 9921e4f
-(``runs/release_2.rst``). A later RTL change needs a reason from a report,
+(``runs/release_1.rst``), release 1.1 is commit 9921e4f
+(``runs/release_2.rst``), and release 1.2 is commit 5d84e6c
+(``runs/release_3.rst``). A later RTL change needs a reason from a report,
 a review or a failing test, and its run record names it.
