@@ -81,6 +81,24 @@ The picture shows the spare case's changed region (x 8 to 44 um, y 30 to
 58 um), with the spare groups in red, the seven spares used in blue and
 ``u_regs.reg_rsp_rdata[10]`` in green, drawn by ``scripts/mark_picture.py``.
 
+.. image:: img/tile_eco_revision_1.png
+   :width: 240px
+
+.. image:: img/cluster_eco_revision_1.png
+   :width: 240px
+
+The two pictures show the metal that the revision cases changed, in a
+window of 2 x 2 um around each level's bit (tile x 27.7 to 29.7 um, y 50.7
+to 52.7 um; cluster x 106.3 to 108.3 um, y 29.2 to 31.2 um). Wires and vias
+only in the released GDS are red, those only in the changed GDS blue, and
+the unchanged shapes of the same layers grey. They are drawn by
+``scripts/change_picture.py``, which compares the two GDS files layer by
+layer and stops when its window holds no difference. Over the whole tile
+the changed GDS differs from the released one in M2, M3, V1 and V2 alone,
+in one or two shapes of each. The changed cluster's GDS, which merges the
+changed tile, differs in the same four layers, in the eight tile copies'
+shapes and the spine's own.
+
 3. Timing
 =========
 
