@@ -39,6 +39,8 @@ help:
 	@echo "handoff handoff-netlist-check handoff-netlist-fails handoff-compare handoff-compare-fails"
 	@echo "hold-count correlation correlation-fails flat-timing flat-check"
 	@echo "eq check-floorplan flow-fails check-floorplan-fails clean-tile clean-cluster"
+	@echo "tile-eco-revision tile-eco-spare cluster-eco-revision eco-fails eco-pictures"
+	@echo "signoff-eco-revision signoff-eco-spare flat-eco-revision"
 
 # ============================================================================
 # Sources

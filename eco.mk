@@ -214,3 +214,24 @@ flat-eco-revision:
 	    FLAT_CLUSTER_SPEF_ff=$(SIGNOFF_OUT)/cluster-eco-revision/parasitics/FF.spef \
 	    FLAT_CLUSTER_DEF=$(SIGNOFF_OUT)/cluster-eco-revision/layout/final.def \
 	    FLAT_BLOCK_LIBS=$(ECO)/tile-revision/handoff/murre_tile_ss.lib
+
+# ============================================================================
+# Pictures of the changed regions
+# ============================================================================
+# Drawn into the build folder; the run record carries copies.
+
+ECO_PYTHON      ?= $(or $(PYTHON_EXE),python3)
+ECO_SPARES_USED := spare_g01_dffhqn_0,spare_g01_ao21_0,spare_g01_nand2_0,spare_g01_and2_0,spare_g01_and2_1,spare_g05_inv_0,spare_g05_ao21_0
+
+.PHONY: eco-pictures
+eco-pictures: tile-eco-revision cluster-eco-revision tile-eco-spare $(TILE)/handoff/murre_tile.gds $(CLUSTER)/murre_cluster.gds
+	@mkdir -p $(ECO)/pictures
+	$(ECO_PYTHON) scripts/change_picture.py --before $(TILE)/handoff/murre_tile.gds \
+	    --after $(ECO)/tile-revision/handoff/murre_tile.gds --top murre_tile --window 27.7,50.7,29.7,52.7 \
+	    --pixels 400 --png $(ECO)/pictures/tile_eco_revision_1.png
+	$(ECO_PYTHON) scripts/change_picture.py --before $(CLUSTER)/murre_cluster.gds \
+	    --after $(ECO)/cluster-revision/murre_cluster.gds --top murre_cluster --window 106.3,29.2,108.3,31.2 \
+	    --pixels 400 --png $(ECO)/pictures/cluster_eco_revision_1.png
+	$(ECO_PYTHON) scripts/mark_picture.py --def $(ECO)/tile-spare/12_final.def $(addprefix --lef ,$(filter-out %tech_1x_201209.lef,$(GDS_LEFS))) \
+	    --mark 'spares=spare_g*' --mark 'used=$(ECO_SPARES_USED)' --mark 'changed=u_regs.reg_rsp_rdata[[]10[]]*' \
+	    --window 8,30,44,58 --png $(ECO)/pictures/tile_eco_spare_1.png

@@ -80,6 +80,8 @@ and 4 for the cluster.
 The picture shows the spare case's changed region (x 8 to 44 um, y 30 to
 58 um), with the spare groups in red, the seven spares used in blue and
 ``u_regs.reg_rsp_rdata[10]`` in green, drawn by ``scripts/mark_picture.py``.
+``make eco-pictures`` draws this picture and the two below into
+``build/eco/pictures``, byte-identical to the copies here.
 
 .. image:: img/tile_eco_revision_1.png
    :width: 240px
