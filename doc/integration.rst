@@ -227,13 +227,20 @@ Make target                      Result (under ``build/eco/``)
 ``tile-eco-spare``               the tile with the patch ``eco_spare_logic.patch``
 ``eco-fails``                    the stage stops on a change no spare can take, and on a
                                  moved cell
+``signoff-eco-revision``         whole sign-off of both revision cases, tile first
+``signoff-eco-spare``            frozen, equiv, routing and layout checks and slack of the
+                                 spare case
+``flat-eco-revision``            flat timing of the changed cluster, every placement
+``eco-pictures``                 pictures of the changed regions
 ================================ ============================================================
 
 Each changed level is signed off whole with ``signoff/tile.eco.toml`` or
 ``signoff/cluster.eco.toml`` (``-D case=revision``), whose ``frozen``
 check holds the base layers, placement, clock tree, pins and outline to the
 released layout and whose ``equiv`` check compares the layout with the
-changed RTL's netlist.
+changed RTL's netlist. The cluster's run takes the changed tile's views and
+GDS, so the tile is signed off first, and the changed cluster is then
+timed flat with the changed tile in all eight placements.
 
 A change of the tile changes every placement of it. The chip must then merge
 the tile's new GDS into all four clusters, take its new views for timing,

@@ -131,7 +131,8 @@ Case                 Run                                               Verdict
 tile revision        whole, ``make signoff-eco-revision``              SIGNOFF PASS, 30 passed; frozen,
                                                                        equiv, bench and record among them
 spine revision       frozen, equiv, drc, lvs, antenna (``--only``)     all pass, antenna not applicable
-spine revision       whole                                             stopped in its DRC, not finished
+spine revision       whole, ``make signoff-eco-revision``              SIGNOFF PASS, 31 passed; frozen,
+                                                                       equiv, bench and record among them
 tile spare           frozen, equiv, drc, lvs, antenna (``--only``)     all pass, antenna not applicable
 tile spare           ``make signoff-eco-spare``: frozen, equiv,        all pass, antenna not applicable
                      routing, antenna, drc, lvs, slack
@@ -140,7 +141,14 @@ tile spare           ``make signoff-eco-spare``: frozen, equiv,        all pass,
 ::
 
     SIGNOFF PASS tile: 30 passed; not applicable: antenna, rebuilt, levels, faults
-    PASS  frozen       5 of 5 items passed    (cluster, spine revision)
+    PASS  frozen       5 of 5 items passed    (cluster, spine revision, whole run)
+    PASS  equiv        6 of 6 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  drc          3 of 3 items passed    (2,220 s)
+    PASS  record       20 of 20 items passed
+    SIGNOFF PASS cluster: 31 passed; not applicable: antenna, rebuilt, faults
+    PASS  frozen       5 of 5 items passed    (cluster, spine revision, first run)
     PASS  equiv        6 of 6 items passed
     PASS  lvs          7 of 7 items passed
     PASS  drc          3 of 3 items passed    (3,534 s)
@@ -154,16 +162,52 @@ design description adds ``+revision=1`` to each), and its record check
 found every main figure within 2% of the released tile's. Its slack equals
 the release's: setup +26.6 ps at SS, hold +8.3 ps at FF.
 
-Not finished here: the whole sign-off of the spine's revision case, which
-was stopped during its DRC to free the machine for the release run, and
-so the flat timing of the changed cluster (``make flat-eco-revision``),
-which reads that run's parasitics. The spine case's frozen, equiv, DRC and
-LVS passed in the run above, with the tile's revision views and GDS. The
-spare case's first partial run was made with a configuration equal to
+``make signoff-eco-revision`` signed off both revision cases whole, one
+after the other, each with SIGNOFF PASS: the tile in 21 minutes and the
+cluster in 59, 37 of them in DRC. The cluster's run reads the changed
+tile's views and GDS. Its bench ran the 16 runs at revision 1, and the
+gate-level run of the changed layout's netlist read revision 1 in all
+eight tiles and in the spine. Its record check found every main figure
+within 2% of the released cluster's, and its slack equals the release's:
+setup +6.6 ps at SS, hold +5.8 ps at FF. Its frozen figures are again 0
+cells added, removed, resized or moved and 1 net rerouted. The change-list
+script changed after the first partial runs above, so make built the
+cases again from it. The change lists came out the same, and the spare
+case's DEF is byte-identical to the one that its partial runs signed off.
+
+``make flat-eco-revision`` then timed the changed cluster flat, from the
+two sign-off runs' netlists and parasitics, with the changed tile in every
+placement. It passed, and its placement, crossing and clock tables equal
+those of the release's flat timing (signoff_5):
+
+========= =========== ============= ============ ============ ==============
+Placement Orientation func SS setup func SS hold func FF hold shift SS setup
+========= =========== ============= ============ ============ ==============
+u_tile_0  MY          26.4          33.4         10.1         4432.6
+u_tile_1  R0          26.4          33.4         10.1         4420.1
+u_tile_2  MY          26.4          33.4         10.1         4218.4
+u_tile_3  R0          26.4          33.4         10.1         4247.9
+u_tile_4  MY          26.4          33.4         10.1         4066.6
+u_tile_5  R0          26.4          33.4         10.1         4078.5
+u_tile_6  MY          26.4          33.4         10.1         3965.2
+u_tile_7  R0          26.4          33.4         10.1         3962.4
+spine     -           4.6           20.1         5.8          4347.4
+========= =========== ============= ============ ============ ==============
+
+::
+
+    Across the cluster the spread of clk is 82.5 ps at SS and 72.0 ps at FF
+    code_req_addr   output    28   482.0         u_tile_5 520.0
+    flat-check: PASS, no negative slack, every spread within 100 ps and every
+                compared port group within its budget in 4 sessions
+
+The spare case's first partial run was made with a configuration equal to
 ``signoff/tile.eco.toml`` but for its name; ``make signoff-eco-spare`` ran
 it again under the committed configuration, with routing and slack too
 (``SIGNOFF PARTIAL tile: 6 passed; not applicable: antenna``). The slack
-check there holds the changed tile to every corner and mode.
+check there holds the changed tile to every corner and mode. The spare
+case was not signed off whole or timed flat, which the change does not
+ask for.
 
 5. Failure cases
 ================

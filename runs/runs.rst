@@ -61,6 +61,9 @@ signoff_5   5d84e6c  cluster sign-off     +6.6    0       +5.8     0        0   
 signoff_5   5d84e6c  flat    flat timing  +4.6    n/a     +5.8     n/a      n/a    n/a
 eco_1       119dc9f  tile    metal ECO    +24.6   0       +8.7     0        0      10,527 (core)
 eco_1       119dc9f  cluster metal ECO    +4.9    0       +4.8     0        0      113,352 (core)
+eco_1       e4f55ce  tile    ECO sign-off +26.6   0       +8.3     0        0      10,527 (core)
+eco_1       e4f55ce  cluster ECO sign-off +6.6    0       +5.8     0        0      113,352 (core)
+eco_1       e4f55ce  flat    ECO flat     +4.6    n/a     +5.8     n/a      n/a    n/a
 release_3   5d84e6c  both    release      +6.6    0       +5.8     0        0      113,352 (core)
 =========== ======== ======= ============ ======= ======= ======== ======== ====== ===============
 
