@@ -220,8 +220,10 @@ flat-eco-revision:
 # ============================================================================
 # Drawn into the build folder; the run record carries copies.
 
-ECO_PYTHON      ?= $(or $(PYTHON_EXE),python3)
-ECO_SPARES_USED := spare_g01_dffhqn_0,spare_g01_ao21_0,spare_g01_nand2_0,spare_g01_and2_0,spare_g01_and2_1,spare_g05_inv_0,spare_g05_ao21_0
+ECO_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+# The spares that the metal stage took, from the mapping table of its report
+ECO_SPARES_USED = $(shell awk '$$3 ~ /^spare_g[0-9]+_/ { printf "%s%s", comma, $$3; comma = "," }' $(ECO)/tile-spare/reports/eco_metal.rpt)
 
 .PHONY: eco-pictures
 eco-pictures: tile-eco-revision cluster-eco-revision tile-eco-spare $(TILE)/handoff/murre_tile.gds $(CLUSTER)/murre_cluster.gds
