@@ -30,6 +30,15 @@ this run for its first hour, and the tile's spare-case sign-off and a
 clean-clone CI run for its second, so that the DRC windows of the two
 cluster runs shared the cores.
 
+.. image:: img/tile_route_5.png
+   :width: 240px
+
+.. image:: img/cluster_route_5.png
+   :width: 240px
+
+The pictures are of the route_5 layouts, which the clone rebuilt
+byte-identical, drawn by ``scripts/layout_picture.tcl``.
+
 1. Verdicts
 ===========
 
