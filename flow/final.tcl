@@ -65,8 +65,25 @@ line "fanout violations" [sta::max_fanout_violation_count]
 # ============================================================================
 # Clock tree
 # ============================================================================
-# Flops alone, as the port budgets count them: the mean arrival is the
-# insertion delay that the next level balances against.
+# Flops alone, as the port budgets count them. The next level balances
+# against the mean arrival behind the clock pin's loads. The arrival there
+# holds the delay of the port's driving cell, about 30 ps at SS, which the
+# next level's own tap replaces.
+
+proc load_arrival {port corner} {
+    global block
+    set times {}
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        with_output_to_variable text [list report_arrival -scene $corner -digits 6 [get_pins [$iterm getName]]]
+        if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+            error "final: no rising arrival at [$iterm getName] in $corner"
+        }
+        lappend times [expr {($early + $late) / 2}]
+    }
+    if {![llength $times]} { error "final: port $port drives no load" }
+    expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
 
 set published [open $report_dir/clock_insertion.tcl w]
 foreach clock [lmap clock [all_clocks] { get_name $clock }] {
@@ -82,7 +99,9 @@ foreach clock [lmap clock [all_clocks] { get_name $clock }] {
         line "$clock insertion $corner" [format "%.1f ps (%.1f to %.1f)" $mean $low $high]
         line "$clock skew at flops $corner" [format "%.1f ps" [expr {$high - $low}]]
         if {$clock eq $clock_port} {
-            puts $published [format "set clock_insertion(%s) %.1f" $corner $mean]
+            set behind [expr {$mean - [load_arrival $clock_port $corner]}]
+            line "$clock insertion behind the pin $corner" [format "%.1f ps" $behind]
+            puts $published [format "set clock_insertion(%s) %.1f" $corner $behind]
         }
     }
 }
