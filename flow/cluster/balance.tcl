@@ -92,7 +92,26 @@ proc head_mean {head} {
 
 # Loads that a delay buffer goes in front of: the free loads of a tap, the
 # gate driver, or the input of a tiles' tap. A buffer after a tiles' tap
-# would drive both tiles' pins and added 53 ps where 25 were asked.
+# would drive both tiles' pins and added 53 ps where 25 were asked. The
+# delay buffers of a gated head are no free loads: taken as such, a later
+# round delayed both heads, and the gated heads came 100 ps late.
+# A chain of delay buffers in front of a gate driver
+proc feeds_driver {inst driver} {
+    while {[string match BUF* [[$inst getMaster] getName]]} {
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL"} { return 0 }
+        set next {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {[$iterm getInst] eq $driver} { return 1 }
+            lappend next [$iterm getInst]
+        }
+        if {[llength $next] != 1} { return 0 }
+        set inst [lindex $next 0]
+    }
+    return 0
+}
+
 proc head_loads {head} {
     lassign $head kind net driver
     if {$kind eq "gated"} {
@@ -107,7 +126,8 @@ proc head_loads {head} {
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        if {$kind eq "free" && ([[$inst getMaster] isBlock] || ($driver ne "NULL" && $inst eq $driver))} continue
+        if {$kind eq "free" && [[$inst getMaster] isBlock]} continue
+        if {$kind eq "free" && $driver ne "NULL" && ($inst eq $driver || [feeds_driver $inst $driver])} continue
         lappend loads [sta::find_pin [$iterm getName]]
     }
     return $loads
