@@ -27,7 +27,7 @@ global_route -start_incremental
 foreach script $global_route_scripts {
     source $script
 }
-repair_stage $repair_route_setup $repair_route_hold
+repair_stage $repair_route_setup $repair_route_hold [expr {[info exists repair_route_options] ? $repair_route_options : {}}]
 legalize
 check_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repaired.rpt

@@ -15,9 +15,9 @@ proc repair_hold {margin} {
 }
 
 # Slew and load, setup, hold, and setup again
-proc repair_stage {setup_margin hold_margin} {
+proc repair_stage {setup_margin hold_margin {setup_options {}}} {
     repair_design -slew_margin $::repair_slew_margin
-    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -setup -setup_margin $setup_margin {*}$setup_options
     repair_hold $hold_margin
-    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -setup -setup_margin $setup_margin {*}$setup_options
 }
