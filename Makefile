@@ -251,10 +251,14 @@ $(CLUSTER)/1_synth.v: $(CLUSTER)/1_synth.sum
 	    SYNTH_BLOCK_LIBS="$(filter %.lib,$(TILE_VIEWS))" SYNTH_BLOCK_LEFS="$(filter %.lef,$(TILE_VIEWS))" \
 	    SYNTH_STAGES=$(CLUSTER)/1_synth_stages SYNTH_REPORTS=$(CLUSTER)/reports $(RUN_SYNTHESIS))
 
+# Moves after global placement
+CLUSTER_PLACE_MOVES := flow/cluster/upbus.tcl flow/cluster/downbus.tcl flow/cluster/foot_registers.tcl \
+                       flow/cluster/port_registers.tcl
+
 $(eval $(call layout_stage,cluster,2_floorplan,flow/cluster/floorplan.tcl,$(CLUSTER)/1_synth.v,$(TILE_VIEWS)))
 $(eval $(call layout_stage,cluster,3_pdn,flow/cluster/pdn.tcl,$(CLUSTER)/2_floorplan.odb,$(TILE_VIEWS)))
 $(eval $(call layout_stage,cluster,4_scan,flow/scan_swap.tcl,$(CLUSTER)/3_pdn.odb,$(TILE_VIEWS)))
-$(eval $(call layout_stage,cluster,5_gplace,flow/global_place.tcl,$(CLUSTER)/4_scan.odb,$(TILE_VIEWS) flow/cluster/upbus.tcl))
+$(eval $(call layout_stage,cluster,5_gplace,flow/global_place.tcl,$(CLUSTER)/4_scan.odb,$(TILE_VIEWS) $(CLUSTER_PLACE_MOVES)))
 $(eval $(call layout_stage,cluster,6_stitch,flow/scan_stitch.tcl,$(CLUSTER)/5_gplace.odb,$(TILE_VIEWS)))
 $(eval $(call layout_stage,cluster,7_place,flow/detail_place.tcl,$(CLUSTER)/6_stitch.odb,$(TILE_VIEWS)))
 $(eval $(call layout_stage,cluster,timing_place,flow/report.tcl,$(CLUSTER)/7_place.odb,$(TILE_VIEWS),$(CLUSTER)/reports/timing_place.rpt))
@@ -277,7 +281,7 @@ cluster-eco:    $(CLUSTER)/11_eco.odb
 cluster-final:  $(CLUSTER)/12_final.odb
 cluster-gds:    $(CLUSTER)/murre_cluster.gds
 
-$(eval $(call layout_stage,cluster,8_cts,flow/cluster/cts.tcl,$(CLUSTER)/7_place.odb,$(TILE_HANDOFF) flow/cluster/balance.tcl,,ss ff))
+$(eval $(call layout_stage,cluster,8_cts,flow/cluster/cts.tcl,$(CLUSTER)/7_place.odb,$(TILE_HANDOFF) flow/cluster/balance.tcl flow/cluster/port_registers.tcl,,ss ff))
 $(eval $(call layout_stage,cluster,9_groute,flow/global_route.tcl,$(CLUSTER)/8_cts.odb,$(TILE_HANDOFF) flow/cluster/balance.tcl flow/cluster/rebalance.tcl,,ss ff))
 $(eval $(call layout_stage,cluster,10_route,flow/detail_route.tcl,$(CLUSTER)/9_groute.odb,$(TILE_HANDOFF),,ss ff))
 $(eval $(call layout_stage,cluster,11_eco,flow/eco.tcl,$(CLUSTER)/10_route.odb,$(TILE_HANDOFF),,ss ff))

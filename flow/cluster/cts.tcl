@@ -19,11 +19,13 @@ proc um {value} {
 # ============================================================================
 # Trunk and taps
 # ============================================================================
-# The trunk runs from the foot up the spine to mid-height, splits into two
-# equal branches to the middle of each pair of rows, and each of these into
-# two equal branches to the row taps. Every tap is reached through the same
-# buffers and the same length of wire. The foot band's flops hang on a tap
-# of their own, fed from the trunk at the foot.
+# The trunk is a chain of like repeaters, each driving one stage of wire no
+# longer than the stage length. It runs from the foot up the spine to the
+# rows' mid-height, splits there into two chains to the middle of each pair
+# of rows, and each of these splits into the two rows' taps, so every row
+# tap lies behind the same number of repeaters and of stages. The foot
+# band's tap lies behind as many, whose stages zigzag across the band
+# beside the foot.
 
 set clock_net [[$block findBTerm $clock_port] getNet]
 
@@ -43,18 +45,77 @@ proc drive {inst net_name} {
     return $net
 }
 
-set tile_lib    [$db findMaster $tile_master]
-set tile_width  [expr {double([$tile_lib getWidth]) / $dbu}]
-set tile_height [expr {double([$tile_lib getHeight]) / $dbu}]
-
-set row_y {}
-for {set row 0} {$row < $row_stage_count} {incr row} {
-    lappend row_y [expr {$foot_height + $row * ($tile_height + $row_gap) + $tile_height / 2.0}]
+# Spine and rows, from the tiles as placed
+set rows {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$box yMax]]
 }
-set centre [expr {$tile_width + $spine_width / 2.0}]
+set row_y {}
+set spine_west {}
+set spine_east {}
+foreach y_min [lsort -integer [dict keys $rows]] {
+    lassign [lsort -integer -index 0 [dict get $rows $y_min]] west east
+    lappend row_y [expr {($y_min + [lindex $west 2]) / 2.0 / $dbu}]
+    lappend spine_west [expr {[lindex $west 1] / double($dbu)}]
+    lappend spine_east [expr {[lindex $east 0] / double($dbu)}]
+}
+if {[llength $row_y] != $row_stage_count} {
+    error "cts: [llength $row_y] rows of tiles found, planned $row_stage_count"
+}
+set centre [expr {([tcl::mathfunc::max {*}$spine_west] + [tcl::mathfunc::min {*}$spine_east]) / 2.0}]
 set middle [expr {([lindex $row_y 0] + [lindex $row_y end]) / 2.0}]
 set lower  [expr {([lindex $row_y 0] + [lindex $row_y 1]) / 2.0}]
 set upper  [expr {([lindex $row_y 2] + [lindex $row_y 3]) / 2.0}]
+
+# A repeater's point slides back along its stage, a row at a time, until
+# it lies clear of every block and placement blockage.
+set obstacles {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend obstacles [$inst getBBox] }
+}
+foreach blockage [$block getBlockages] {
+    lappend obstacles [$blockage getBBox]
+}
+
+proc clear_point {x y step_x step_y} {
+    global obstacles
+    for {set step 0} {$step < 100} {incr step} {
+        set at_x [expr {$x + $step * $step_x}]
+        set at_y [expr {$y + $step * $step_y}]
+        set blocked 0
+        foreach box $obstacles {
+            if {[um $at_x] >= [$box xMin] && [um $at_x] <= [$box xMax] &&
+                [um $at_y] >= [$box yMin] && [um $at_y] <= [$box yMax]} { set blocked 1 }
+        }
+        if {!$blocked} { return [list $at_x $at_y] }
+    }
+    error "cts: no clear point near ($x, $y)"
+}
+
+# Repeaters in equal stages from a net's driver at (x0, y0) to (x1, y1),
+# where the last, named by the caller, stands. No stage is longer than the
+# stage length, and each repeater's net is named after it.
+set stage_report {}
+proc repeat_to {net chain last x0 y0 x1 y1} {
+    global clock_repeater clock_stage_length row_height stage_report
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set stages [expr {max(1, int(ceil($length / $clock_stage_length - 1e-6)))}]
+    set back_x [expr {$x1 == $x0 ? 0.0 : ($x1 > $x0 ? -1 : 1) * 2 * $row_height}]
+    set back_y [expr {$y1 == $y0 ? 0.0 : ($y1 > $y0 ? -1 : 1) * 2 * $row_height}]
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+        set name [expr {$stage == $stages ? $last : "${chain}_$stage"}]
+        set x [expr {$x0 + ($x1 - $x0) * $stage / double($stages)}]
+        set y [expr {$y0 + ($y1 - $y0) * $stage / double($stages)}]
+        lassign [clear_point $x $y $back_x $back_y] x y
+        set repeater [place_buffer $name $clock_repeater $x $y]
+        [$repeater findITerm A] connect $net
+        lappend stage_report [format "%-22s %8.2f %8.2f %7.2f" $name $x $y [expr {$length / $stages}]]
+        if {$stage < $stages} { set net [drive $repeater ${name}_out] }
+    }
+    return $repeater
+}
 
 # Sinks, taken off the port's net before the trunk is built
 set sinks {}
@@ -63,12 +124,11 @@ foreach iterm [$clock_net getITerms] {
     $iterm disconnect
 }
 
-set foot_buffer [place_buffer clk_trunk_foot $trunk_buffer $centre $trunk_foot_y]
+set foot_buffer [place_buffer clk_trunk_foot $clock_repeater $centre $trunk_foot_y]
 [$foot_buffer findITerm A] connect $clock_net
 set trunk_net [drive $foot_buffer clk_trunk]
 
-set mid_buffer [place_buffer clk_trunk_mid $trunk_buffer $centre $middle]
-[$mid_buffer findITerm A] connect $trunk_net
+set mid_buffer [repeat_to $trunk_net clk_trunk clk_trunk_mid $centre $trunk_foot_y $centre $middle]
 set mid_net [drive $mid_buffer clk_trunk_split]
 
 # Each row has two taps side by side, one for the row stage's trees and one
@@ -78,79 +138,47 @@ set mid_net [drive $mid_buffer clk_trunk_split]
 # tile's.
 set tap_nets {}
 set tile_nets {}
+set branch_nets {}
 set row 0
 foreach {name y} [list clk_branch_lower $lower clk_branch_upper $upper] {
-    set branch [place_buffer $name $trunk_buffer $centre $y]
-    [$branch findITerm A] connect $mid_net
+    set branch [repeat_to $mid_net $name $name $centre $middle $centre $y]
     set branch_net [drive $branch ${name}_out]
     foreach tap_y [lrange $row_y $row [expr {$row + 1}]] {
-        set tap [place_buffer clk_row_tap_$row $tap_buffer $centre $tap_y]
-        [$tap findITerm A] connect $branch_net
+        set tap [repeat_to $branch_net clk_row_tap_$row clk_row_tap_$row $centre $y $centre $tap_y]
         lappend tap_nets [drive $tap clk_row_$row] $tap_y
-        set tile_tap [place_buffer clk_tile_tap_$row $tap_buffer $centre $tap_y]
-        [$tile_tap findITerm A] connect $branch_net
+        set tile_tap [repeat_to $branch_net clk_tile_tap_$row clk_tile_tap_$row $centre $y $centre $tap_y]
         lappend tile_nets [drive $tile_tap clk_tiles_$row] $tap_y
         incr row
     }
 }
 
-# The foot's tap hangs on the trunk's split at mid-height, like the rows'
-# branches, and not on the trunk's foot. Its clock then runs through as
-# much wire as theirs, so it follows them from SS to FF. Fed from the foot
-# and delayed by buffers alone, it came 69 ps before the first row at FF
-# when balanced at SS. A buffer of its own at the split drives the long
-# wire down, because hung on the split's net that wire loaded the lower
-# branch alone, and the lower rows' taps came 45 ps after the upper ones.
-set foot_branch [place_buffer clk_branch_foot $trunk_buffer $centre $middle]
-[$foot_branch findITerm A] connect $mid_net
-set foot_branch_net [drive $foot_branch clk_branch_foot_out]
-set foot_tap [place_buffer clk_foot_tap $tap_buffer $centre $foot_tap_y]
-[$foot_tap findITerm A] connect $foot_branch_net
+# The foot's chain leaves the trunk's foot buffer and takes as many
+# repeaters as a row tap has behind that buffer. Its stages cross the band
+# between two points either side of the spine's centre, so its clock passes
+# through cells and wire in about the rows' shares and follows them from SS
+# to FF. Fed from the foot by buffers alone, the foot's flops came 69 ps
+# before the first row's at FF when balanced at SS.
+set row_repeaters [llength [lsearch -all -regexp $stage_report {^clk_(trunk|branch_lower|row_tap_0)}]]
+set net $trunk_net
+set x0 $centre
+set y0 $trunk_foot_y
+for {set stage 1} {$stage < $row_repeaters} {incr stage} {
+    set x [expr {$centre + ($stage % 2 ? -1 : 1) * $foot_chain_reach}]
+    set repeater [repeat_to $net clk_foot_chain_$stage clk_foot_chain_$stage $x0 $y0 $x $foot_tap_y]
+    set net [drive $repeater clk_foot_chain_${stage}_out]
+    set x0 $x
+    set y0 $foot_tap_y
+}
+set foot_tap [repeat_to $net clk_foot_tap clk_foot_tap $x0 $y0 $centre $foot_tap_y]
 set foot_net [drive $foot_tap clk_foot]
 
-# Port registers: the flops that a port reaches, or that reach a port,
-# through logic alone. Clock, scan and test ports start none.
-proc is_register {inst} {
-    set master [$inst getMaster]
-    expr {![$master isBlock] && [$inst findITerm CLK] ne "NULL" && ![string match ICG* [$master getName]]}
-}
+set handle [open $report_dir/clock_stages.rpt w]
+puts $handle [format "%-22s %8s %8s %7s" repeater "x um" "y um" "wire um"]
+puts $handle [join $stage_report \n]
+close $handle
+puts "cts: [llength $stage_report] repeaters, $row_repeaters behind the foot buffer to each tap"
 
-proc port_registers {} {
-    global block port_register_skip
-    set found {}
-    set seen {}
-    set nets {}
-    foreach bterm [$block getBTerms] {
-        set skip 0
-        foreach pattern $port_register_skip {
-            if {[string match $pattern [$bterm getName]]} { set skip 1 }
-        }
-        if {$skip || [$bterm getNet] eq "NULL" || [[$bterm getNet] getSigType] in {POWER GROUND}} continue
-        lappend nets [list [$bterm getNet] [expr {[$bterm getIoType] eq "INPUT" ? "forward" : "backward"}]]
-    }
-    while {[llength $nets]} {
-        lassign [lindex $nets end] net way
-        set nets [lrange $nets 0 end-1]
-        if {[dict exists $seen "$way [$net getName]"]} continue
-        dict set seen "$way [$net getName]" 1
-        foreach iterm [$net getITerms] {
-            if {$way eq "forward" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
-            set inst [$iterm getInst]
-            if {[is_register $inst]} {
-                dict set found [$inst getName] 1
-                continue
-            }
-            if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} continue
-            foreach other [$inst getITerms] {
-                if {[$other getNet] eq "NULL" || [[$other getNet] getSigType] in {POWER GROUND}} continue
-                if {$way eq "forward" ? [$other isOutputSignal] : [$other isInputSignal]} {
-                    lappend nets [list [$other getNet] $way]
-                }
-            }
-        }
-    }
-    return $found
-}
+source flow/cluster/port_registers.tcl
 
 set registers [port_registers]
 puts "cts: [dict size $registers] port registers join the foot's tap"
@@ -229,10 +257,12 @@ foreach {net tap_y} $tap_nets {
 dict set gate_drivers [$foot_net getName] [gate_driver $foot_net clk_foot_gates]
 
 legalize
-# Trunk and branches get double width and spacing.
+# The repeaters' stages get double width and spacing.
 create_ndr -name clock_trunk -spacing $trunk_ndr_spacing -width $trunk_ndr_width
-foreach name {clk_trunk clk_trunk_split clk_branch_lower_out clk_branch_upper_out clk_branch_foot_out} {
-    assign_ndr -ndr clock_trunk -net $name
+foreach net [$block getNets] {
+    if {[regexp {^clk_(trunk|branch_|foot_chain_)} [$net getName]]} {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+    }
 }
 foreach {net tap_y} $tap_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]
@@ -289,13 +319,15 @@ estimate_parasitics -placement
 # Balance against the tiles
 # ============================================================================
 # The spine's flops of each tap, and those of the foot, are brought to the
-# tiles' mean by delay buffers at the head of their tree. Global routing
-# balances all heads again on its own parasitics.
+# tiles' mean, less a lead, by delay buffers at the head of their tree.
+# Global routing balances all heads again on its own parasitics, and can
+# only delay a head, so the lead keeps the spine's heads from passing the
+# tiles' there.
 
 source flow/cluster/balance.tcl
 
 set tile_means [lmap head [clock_heads 1] { expr {[lindex $head 0] eq "tiles" ? [head_mean $head] : [continue]} }]
-balance_heads cts [clock_heads 0] [expr {[tcl::mathop::+ {*}$tile_means] / [llength $tile_means]}] \
+balance_heads cts [clock_heads 0] [expr {[tcl::mathop::+ {*}$tile_means] / [llength $tile_means] - $balance_cts_lead}] \
     {estimate_parasitics -placement}
 
 # ============================================================================

@@ -148,7 +148,7 @@ set keep_enable_trees   {scan_en}
 # register into the foot band at the height below, the last stage to the
 # rows' mid-height and the two between evenly. Their registers are the flattened bits of the
 # four stages, a field's width apart.
-set global_place_scripts {flow/cluster/upbus.tcl flow/cluster/downbus.tcl}
+set global_place_scripts {flow/cluster/upbus.tcl flow/cluster/downbus.tcl flow/cluster/foot_registers.tcl}
 set upbus_stage_pattern  {^u_spine\.u_sample_in\.stage_(data|dest|valid)_q\[([0-9]+)\]}
 set upbus_stage_widths   {data 64 dest 3 valid 1}
 set upbus_stage_count    4
@@ -160,42 +160,49 @@ set upbus_margin         2.0
 set downbus_pattern {^u_spine\.g_row\[([0-9]+)\]\.u_row\.g_down_reg\.}
 set downbus_margin  2.0
 
+# Port registers, the flops that a port reaches or that reach a port through
+# logic alone, are moved into the foot band, this far below its top.
+set port_register_skip   {clk ring_clk scan_en test_mode scan_in* scan_out*}
+set foot_register_margin 3.0
+
 # ============================================================================
 # Clock tree
 # ============================================================================
 # The trunk is built by hand from the foot at the port up the spine to
-# mid-height, then in two equal branches to the middle of each pair of
-# rows and in two more to the row taps, each of these a buffer at the row's
-# mid-height between the tiles' clock pins. Trunk and branches are double
-# width and spacing. The foot band's flops have a tap of their own beside
-# the foot buffer, fed back down from mid-height. The clock gates of each
-# tap share a driver on it. Trees
-# are built below the taps and the gates only, since gated branches are not
-# balanced against free ones, and each tap's free and gated flops and the
-# foot's are then delayed apart to the tiles' flops, which see the tile's
-# published insertion delay behind the pin.
+# mid-height, then in two equal branches to the middle of each pair of rows
+# and in two more to the row taps, each of these a repeater at the row's
+# mid-height between the tiles' clock pins. Each stage of the trunk is one
+# repeater and at most a stage length of wire. The foot band's tap is
+# reached through as many repeaters, across the band. The clock gates of
+# each tap share a driver on it. Trees are built below the taps and the
+# gates only, since gated branches are not balanced against free ones, and
+# each tap's free and gated flops and the foot's are then delayed apart to
+# the tiles' flops, which see the tile's published insertion delay behind
+# the pin.
 
-set trunk_buffer      BUFx16f_ASAP7_75t_L
-set tap_buffer        BUFx16f_ASAP7_75t_L
-set gate_buffer       BUFx12f_ASAP7_75t_L
-set gate_cell         ICGx4_ASAP7_75t_R
-set trunk_foot_y      3.0
-set foot_tap_y        18.0
-set trunk_ndr_width   *2
-set trunk_ndr_spacing *2
-set ring_clock_port   ring_clk
-set cts_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set cts_root_buffer   BUFx12f_ASAP7_75t_L
-set cts_max_skew      30.0
-set cts_wire_layer    M5
+# BUFx12f drives a load about a third faster than BUFx16f at SS, for the
+# same input capacitance. The stage length is derived in the plan (section
+# 10) from the routed M7's resistance and capacitance in sign-off's
+# extraction; at 56 um every stage of the trunk is a single even share.
+set clock_repeater     BUFx12f_ASAP7_75t_L
+set clock_stage_length 84.0
+set foot_chain_reach   35.0
+set gate_buffer        BUFx12f_ASAP7_75t_L
+set gate_cell          ICGx4_ASAP7_75t_R
+set trunk_foot_y       3.0
+set foot_tap_y         18.0
+set trunk_ndr_width    *2
+set trunk_ndr_spacing  *2
+set ring_clock_port    ring_clk
+set cts_buffers        {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_root_buffer    BUFx12f_ASAP7_75t_L
+set cts_max_skew       30.0
+set cts_wire_layer     M5
 
 # The trees aim at 40 ps of slew at the clock pins at SS. With the
 # libraries' limit, sign-off's extraction read 70 ps at TT in the row
 # stages, over the 60 ps that it allows.
 set cts_max_slew      40.0
-
-# Ports that start or end no port path of the foot's tap
-set port_register_skip {clk ring_clk scan_en test_mode scan_in* scan_out*}
 
 # BUFx2 delay cells left a 115 ps edge at the head of a tap's tree, and 61
 # clock pins over the 60 ps slew limit at TT, so the delay cells are BUFx4.
@@ -205,14 +212,18 @@ set balance_buffer    BUFx4_ASAP7_75t_L
 set balance_window    10.0
 set balance_step      25.0
 
-# Balanced again on the global route, the tiles' heads came out 13 ps
-# before the spine's mean there and 39 ps before it in sign-off's
-# extraction, since the routed trunk to the tiles' short taps gained more
-# than the spine's trees did. The tiles' heads therefore aim 26 ps after
-# the latest head. At the outline of release 1.1, with the foot's rows cut
-# under the pin band, the copies' flops then came 8 ps before the spine's
-# mean in sign-off's extraction (480.3 against 488.3 ps at SS).
-set balance_tile_offset 26.0
+# The placement's estimate read the spine's trees up to 60 ps early against
+# the global route's, and the trunk to the tiles 45 ps early. Balanced
+# level with the tiles on the placement, the spine's gated heads came 25 ps
+# after them on the global route, which can only add delay, so the tree
+# stage aims this far before the tiles.
+set balance_cts_lead  20.0
+
+# Balanced again on the global route, the tiles' heads aim at the latest
+# head. Up to release 1.2 they aimed 26 ps after it, because the routed
+# trunk, one unrepeated stage of 221 um, gained more in sign-off's
+# extraction than the spine's trees did.
+set balance_tile_offset 0.0
 
 # Repair behind the tree, setup at SS and hold at both corners with scan
 # free, as in the tile. Sign-off's extraction keeps each long wire as one
@@ -234,6 +245,11 @@ set route_adjustments  {M2-M7 0.15}
 set global_route_scripts {flow/cluster/rebalance.tcl}
 set repair_route_setup 30.0
 set repair_route_hold  3.0
+
+# On the global route of release 1.3 the setup repair took 546 buffers out
+# of the up-bus's long nets and then, timed in full, read those paths 154
+# ps short, which no later stage won back. It keeps every buffer here.
+set repair_route_options {-skip_buffer_removal}
 set route_iterations   64
 set route_time_limit   1800
 set fill_cells         {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
@@ -247,7 +263,10 @@ set fill_cells         {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
 # first round of release 1.1).
 
 set eco_setup_margin 0.0
-set eco_hold_margin  3.0
+
+# Hold at FF is held to +5 ps at sign-off. With 3 ps in hand the routed
+# cluster of release 1.3 ended at +4.5 ps in the flow's extraction.
+set eco_hold_margin  6.0
 set eco_rounds       2
 
 # ============================================================================
