@@ -604,6 +604,60 @@ correlation: $(foreach pair,$(CORRELATION_PAIRS),$(foreach source,signoff final 
 	done; exit $$status
 
 # ============================================================================
+# Clock distribution and estimate records
+# ============================================================================
+# clock-stages lists the delay and slews of each repeater of the cluster's
+# clock on sign-off's extraction and on the global route's estimate, at SS
+# and FF. clock-picture draws the routed distribution. rc-layers compares
+# each level's wire length and RC by layer, the global route's estimate
+# against the routed layout and sign-off's extraction.
+
+.PHONY: clock-stages clock-picture rc-layers
+PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+define clock_stages
+$(CORRELATION)/cluster_$(1)_$(2)_stages.txt: $(3) $(if $(filter estimate,$(4)),,$(4)) scripts/clock_stages.tcl
+	@mkdir -p $$(@D)
+	STAGES_PARASITICS=$(4) STAGES_OUT=$$@ FLOW_LEVEL=cluster FLOW_CORNER=$(1) FLOW_IN=$(3) FLOW_OUT=$(CORRELATION)/cluster/x \
+	    FLOW_BLOCK_LIBS=$(TILE)/handoff/murre_tile_$(1).lib $(RUN_LAYOUT) scripts/clock_stages.tcl > $$(@:.txt=.log) 2>&1
+CLOCK_STAGES += $(CORRELATION)/cluster_$(1)_$(2)_stages.txt
+endef
+CLOCK_STAGES :=
+$(foreach corner,ss ff,\
+    $(eval $(call clock_stages,$(corner),signoff,$(CLUSTER)/12_final.odb,$(SIGNOFF_OUT)/cluster-full/parasitics/$(shell echo $(corner) | tr a-z A-Z).spef)) \
+    $(eval $(call clock_stages,$(corner),estimate,$(CLUSTER)/9_groute.odb,estimate)))
+
+clock-stages: $(CLOCK_STAGES)
+	@for file in $^; do echo "== $$file"; cat $$file; done
+
+CLOCK_PICTURE_LEFS := $(filter-out %tech_1x_201209.lef,$(GDS_LEFS)) $(TILE)/handoff/murre_tile.lef
+
+$(CLUSTER)/clock_tree.png: $(CLUSTER)/12_final.def $(TILE)/handoff/murre_tile.lef scripts/clock_picture.py scripts/mark_picture.py
+	$(PICTURE_PYTHON) scripts/clock_picture.py --def $< $(addprefix --lef ,$(CLOCK_PICTURE_LEFS)) \
+	    --net 'clk_trunk*' --net 'clk_branch*' --net 'clk_row_[0-9]' --net 'clk_tiles_*' --net 'clk_foot*' \
+	    --mark 'clk_trunk*' --mark 'clk_branch*' --mark 'clk_*tap*' --mark 'clk_foot_chain*' --pixels 500 --png $@
+
+clock-picture: $(CLUSTER)/clock_tree.png
+
+# $(1) level
+define rc_layers
+.PHONY: rc-layers-$(1)
+rc-layers-$(1): $(BUILD)/$(1)/9_groute.odb $(BUILD)/$(1)/12_final.def
+	@mkdir -p $(CORRELATION)/$(1)
+	RC_DB=$(BUILD)/$(1)/9_groute.odb RC_OUT=$(CORRELATION)/$(1)_groute_layers.tsv $(RUN_LAYOUT) scripts/rc_layers.tcl \
+	    > $(CORRELATION)/$(1)_groute_layers.log 2>&1
+	ESTIMATE_SPEF=$(CORRELATION)/$(1)_estimate.spef FLOW_LEVEL=$(1) FLOW_CORNER=ss FLOW_IN=$(BUILD)/$(1)/9_groute.odb \
+	    FLOW_OUT=$(CORRELATION)/$(1)/x FLOW_BLOCK_LIBS="$(if $(filter cluster,$(1)),$(TILE)/handoff/murre_tile_ss.lib)" \
+	    $(RUN_LAYOUT) scripts/estimate_spef.tcl > $(CORRELATION)/$(1)_estimate_spef.log 2>&1
+	python3 scripts/rc_layers.py $(CORRELATION)/$(1)_groute_layers.tsv $(BUILD)/$(1)/12_final.def \
+	    $(SIGNOFF_OUT)/$(1)-full/parasitics/SS.spef --rc $(ASAP7)/setRC.tcl --lef $(ASAP7)/lef/asap7_tech_1x_201209.lef \
+	    --estimate $(CORRELATION)/$(1)_estimate.spef --rc-out $(CORRELATION)/$(1)_fitted_rc.tcl
+endef
+$(foreach level,tile cluster,$(eval $(call rc_layers,$(level))))
+
+rc-layers: rc-layers-tile rc-layers-cluster
+
+# ============================================================================
 # Housekeeping
 # ============================================================================
 
