@@ -1146,45 +1146,74 @@ put the cell that drives the bit, so a new revision moves one short wire.
 10. Clock tree
 ==============
 
-``clk`` enters at the centre of the south edge and runs up the spine to the
-rows' mid-height at y = 254.52 um. There it splits into two equal, equally
-buffered branches of 110.76 um to the middle of the lower pair of rows (y =
-143.76 um) and of the upper pair (y = 365.28 um). Each of these splits again
-into two branches of 55.38 um to the rows' mid-height. There each branch
-feeds two taps side by side. One drives the clock pins of both tiles, on
-their spine edges at mid-height, 13.5 um to either side, and nothing else.
-The other drives the row stage's trees. Trunk, branches and the row stages'
-taps are routed with a non-default rule of double width and double spacing.
-The tiles' taps keep the default rule, because their pins lie on M6, where
-a spine strap can run within half a micron of the pin's height. The foot
-band's tap is fed back down from the split at mid-height through a buffer
-of its own, so its clock passes through wire as the rows' clocks do, 237 um
-of it against the rows' 166 um, and its flops are balanced against the taps
-at SS. In the first routed cluster the foot's tap hung
-on the trunk's foot and was delayed by buffers alone, and at FF its flops
-were clocked 69 ps before the first row's, which broke hold between them.
+``clk`` enters at the centre of the south edge and is distributed by a
+chain of like repeaters, each a ``BUFx12f_ASAP7_75t_L`` that drives one
+stage of wire. The trunk runs up the spine's centre line from a foot buffer
+at y = 3 um to the rows' mid-height at y = 254.56 um in three stages of
+83.85 um. There it splits into two chains of two stages of 55.34 um to the
+middle of the lower pair of rows (y = 143.87 um) and of the upper pair
+(y = 365.24 um), and each of these splits again into one stage of 55.39 um
+to each row's mid-height. Every row tap therefore lies behind the foot
+buffer and six repeaters, through the same lengths of wire. At each row two
+taps stand side by side. One drives the clock pins of both tiles, on their
+spine edges 13.5 um to either side, and nothing else. The other drives the
+row stage's trees. The flow finds the spine's centre line and the rows'
+heights from the tiles as placed, and moves a repeater along its stage
+where a block or a placement blockage covers its point.
+
+The stage length follows from the routed wire and the repeater at SS. In
+sign-off's extraction of the 1.2 layout the trunk's M7 runs carry 12.5
+ohm/um and 0.165 fF/um, the figures of the default width. The router draws
+the non-default rule's width on no segment and sign-off holds the rule's
+nets to the LEF's spacing, so the rule is kept only for the global
+router's track count. At SS ``BUFx12f`` takes about 21 ps with a 20 ps
+input edge and 0.23 kohm of drive (its delay slope from 46 to 92 fF), with
+2.26 fF of input. ``BUFx16f`` has the same input and 0.35 kohm, and is
+slower at every load that the trunk presents. A stage of length L takes::
+
+    t(L) = t0 + Rd (c L + Cin) + r L (c L / 2 + Cin)
+
+which is shortest per micron at L = sqrt(2 (t0 + Rd Cin) / (r c)), about
+144 um. The extraction keeps each straight run as one resistor with the
+run's coupling at its far node, where the global route's estimate spreads
+it along the run, and the difference grows as L squared: about 1 ps on a 55
+um stage, 3.4 ps on the 111 um branch and 33 ps on the 221 um trunk of
+release 1.2. At 84 um a stage takes about 34 ps, within 11% of the best
+delay per micron, and keeps the difference near 2 ps. The spine's 251.5 um
+to mid-height then falls into three equal stages, and each 110.8 um branch
+into two.
+
+The foot band's tap lies behind the foot buffer and six repeaters too.
+They stand in the band at 35 um either side of the centre line, so each
+stage crosses 70 um of the band (50 um for the first, 35 um for the last)
+and the foot's clock passes through cells and wire in about the rows'
+shares. At SS the foot's tap is reached 47 ps before the row taps and is
+delayed by the balance below. Its share of wire makes it follow the rows
+to FF, where the balanced foot lies within a few picoseconds of them.
+Release 1.2 fed the foot's tap through 237 um of wire brought back down
+from mid-height, and release 1.0 from the foot by buffers alone, which put
+its flops 69 ps before the first row's at FF.
 
 Every free port register of the spine, the registers that a port reaches or
-that reach a port through logic alone, hangs on the foot's tap wherever it
-is placed, so that the port budgets count from one tree.
+that reach a port through logic alone, is moved into the top of the foot
+band after global placement and hangs on the foot's tap, so that the port
+budgets count from one compact tree. Left to the placer, the sample
+input's credit counters stood at 143 um and the output's permit register
+at 224 um, and the foot's tree reached them through a 200 um branch.
 
 The tile's tree is built once, inside the tile, and its insertion delay is
-published with the tile's timing views. The cluster's tree takes that delay
-behind each tile clock pin, so the spine's flops are balanced against the
-tiles' flops. Each tap's free flops, its gated flops and the tiles' pins of
-a row form a head, which delay buffers beside the tap or its one load bring
-into line. The heads are balanced once behind the tree, on the placement's
-estimate, and again on the global route's parasitics, where every head is
-brought to the latest and the tiles' heads to 26 ps after it. In run route_3
-the tiles' heads came 13 ps before the spine's mean on the global route and
-39 ps before it in sign-off's extraction, because the routed trunk to the
-tiles' short taps gained more than the spine's trees did, and the offset is
-the difference. The flow's ECO and final stages now extract the routed
-layout with OpenROAD's extraction and the platform's via resistances, as
-sign-off does. The router's own extraction, used before, split long wires
-into 50-ohm pieces and read the cluster's clock up to 57 ps early (run
-flat_3). With the offset kept at 26 ps, the copies' flops lie from 465.6 to
-519.6 ps at SS in flat_4, about the spine's mean of 488.3 ps.
+published with the tile's timing views as the mean arrival at its flops
+behind the loads of its clock pin (146.5 ps at SS and 85.5 ps at FF). Up to
+release 1.2 the published figure also held the delay of the tile port's
+driving cell, 31 ps at SS, which the cluster's own tap replaces, and the
+cluster kept a 26 ps offset for the tiles to make up for it. The offset is
+gone. Each tap's free flops, its gated flops and the tiles' pins of a row
+form a head, which delay buffers beside the tap or its one load bring into
+line. The heads are balanced once behind the tree on the placement's
+estimate, 20 ps before the tiles' mean, and again on the global route's
+parasitics, where every head is brought to the latest. The global route
+can only add delay, and the placement's estimate reads the spine's trees
+up to 60 ps early against it, hence the lead.
 
 Inside the tile the IRF macros' read clock is taken early by up to 150 ps, as
 deliberate useful skew for the operand loop, which starts at the IRF's
