@@ -507,10 +507,11 @@ signoff-early: tile-place tile-views tile-abstract cluster-place
 
 # Every level to GDS, then the whole sign-off of each level, tile first,
 # the project's own checks, flat timing on the sign-off runs' parasitics,
-# the hand-off views, the hold buffer count and the correlation of the
-# flow's extraction with sign-off's. Runs outside CI; each miss is listed in
-# signoff/pending. SIGNOFF_FLAGS=--release applies the release bars to both
-# whole runs.
+# the hold buffer count, the correlation of the flow's extraction with
+# sign-off's and the hand-off views. Runs outside CI; each miss is listed in
+# signoff/pending, and the views' comparison, which holds the one listed
+# miss, comes last. SIGNOFF_FLAGS=--release applies the release bars to
+# both whole runs.
 .PHONY: signoff
 SIGNOFF_FLAGS ?=
 signoff: tile-handoff cluster-gds feed-points-current
@@ -520,8 +521,8 @@ signoff: tile-handoff cluster-gds feed-points-current
 	$(MAKE) check-floorplan check-floorplan-final check-floorplan-final-fails check-scan-shift check-fourstate \
 	    check-scan-shift-cluster check-scan-shift-cluster-fails
 	$(MAKE) flat-timing flat-check flat-check-fails flat-timing-fails
-	$(MAKE) handoff handoff-compare handoff-compare-fails
 	$(MAKE) hold-count correlation-fails correlation
+	$(MAKE) handoff handoff-compare-fails handoff-compare
 
 # Each layout stage writes its DEF beside its database
 $(TILE)/%.def: $(TILE)/%.odb ;
