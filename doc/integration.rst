@@ -76,24 +76,24 @@ Clock        ``func``                      ``shift``
 ``ring_clk`` 100 MHz, asynchronous to clk  100 MHz
 ============ ============================= ==================================
 
-``clk`` enters at its pin on the south edge. The cluster's tree runs up the
-spine to the rows' mid-height, splits into equal branches to the rows, and
-drives the tiles' clock pins and the spine's own trees from taps at each
-row's mid-height. The insertion delay from the ``clk`` pin to the registers
-is listed below, as the mean arrival at the spine's registers and the range
-of the tile copies' registers.
+``clk`` enters at its pin on the south edge. The cluster's repeated trunk
+runs up the spine to the rows' mid-height, splits into equal branches to
+the rows, and drives the tiles' clock pins and the spine's own trees from
+taps at each row's mid-height. The insertion delay from the ``clk`` pin to
+the registers is listed below, as the mean arrival at the spine's registers
+and the range of the tile copies' registers.
 
 ============ ============== ============= =============== ===============
 Corner       Spine mean, ps Tile, ps      Spread at flops Port registers
 ============ ============== ============= =============== ===============
-SS           485.6          477 to 501    82.5 ps         49.6 ps
-FF           318.4          315 to 333    72.0 ps         49.4 ps
+SS           415.1          403 to 424    43.0 ps         15.6 ps
+FF           258.4          253 to 268    39.4 ps         13.9 ps
 ============ ============== ============= =============== ===============
 
 The spread is that of every flop of the cluster, tiles included, and the
 port registers' column gives their largest distance from the mean, which
 the port budgets count from (section 5). ``ring_clk`` drives only the ring
-node and its side of the crossing, through a tree of about 67 ps at SS. The
+node and its side of the crossing, through a tree of about 63 ps at SS. The
 chip balances its own trees against these delays, which the cluster's
 timing views give. Every crossing between the two clocks lies inside the
 spine and passes a two-stage synchronizer.
