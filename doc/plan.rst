@@ -1215,6 +1215,14 @@ parasitics, where every head is brought to the latest. The global route
 can only add delay, and the placement's estimate reads the spine's trees
 up to 60 ps early against it, hence the lead.
 
+The routed distribution is drawn below, M7 in purple and M6 in blue, with
+each repeater marked in red (``make clock-picture``, on the layout of run
+route_6). The delay and the edges of every repeater at SS and FF are listed
+in that run's sign-off record (``runs/signoff_6.rst``, section 3).
+
+.. image:: ../runs/img/cluster_clock_6.png
+   :width: 250px
+
 Inside the tile the IRF macros' read clock is taken early by up to 150 ps, as
 deliberate useful skew for the operand loop, which starts at the IRF's
 output. Hold on the paths out of the IRF is checked at FF. Hold into the IRF's
