@@ -152,7 +152,10 @@ tile's views and of the cluster's SS view agrees with the layout within
 0.1 ps, but at FF and TT the cluster's view gives ``m_axis_tready`` a
 rising setup check 4.71 and 5.96 ps smaller than the layout's timing. The
 layout's path runs through a full adder from its CON output into its SN
-output. ``signoff/pending`` lists the miss, and ``make signoff`` runs the
+output, an arc between two outputs of one cell, which the layout tool's
+timing model leaves out: with the CON-to-SN arcs of the cluster's 55 full
+adders disabled, the layout's own check at FF reads 5.81 ps, the view's
+figure. ``signoff/pending`` lists the miss, and ``make signoff`` runs the
 comparison last.
 
 5. Power
