@@ -102,8 +102,19 @@ estimate's own wire length ran 1.65 times the routed length on M3 and
 error that differs so by layer and, as the rows show, by region. At FF the
 fitted figures read -9.4 to +3.5 ps.
 
+A fourth estimate took the extraction rules' forecast with the non-default
+rule taken off every clock net, since the router draws that rule's width
+nowhere and the forecast reads it. It reads -26.2 to +2.5 ps at SS and
+-22.7 to +2.1 ps at FF. The trees below the taps then follow the
+extraction within about 3 ps of their tap, and what remains is the trunk:
+the row taps read 12.9 to 15.7 ps early, about 2.5 ps a stage, which is
+the far-end coupling of each 84 um run that sign-off's extraction keeps
+and no forecast spreads that way. Brought under 5 ps by shorter stages,
+the trunk would need stages of about 35 um, twice the repeaters and about
+100 ps more insertion, against the release's bar of 437 ps.
+
 The cluster keeps the platform's figures, on which the tree was balanced,
-and ``signoff/pending`` keeps its row with the best figure of the three
-and this cause. Run notes: the trials read the estimate in sessions of
+and ``signoff/pending`` keeps its row with the best figure and this
+cause. Run notes: the trials read the estimate in sessions of
 their own, with the hooks that set the figures, and did not rebuild the
 layout with them.
