@@ -558,7 +558,8 @@ hold-count: $(TILE)/12_final.odb $(CLUSTER)/12_final.odb $(TILE)/handoff/murre_t
 
 # $(1) level, $(2) corner, $(3) source name, $(4) database, $(5) parasitics
 define correlation_table
-$(CORRELATION)/$(1)_$(2)_$(3).tsv: $(4) $(if $(filter estimate,$(5)),,$(5)) scripts/clock_correlation.tcl
+$(CORRELATION)/$(1)_$(2)_$(3).tsv: $(4) $(if $(filter estimate,$(5)),,$(5)) scripts/clock_correlation.tcl \
+        scripts/timing_session.tcl
 	@mkdir -p $$(@D)
 	CORR_PARASITICS=$(5) CORR_OUT=$$@ FLOW_LEVEL=$(1) FLOW_CORNER=$(2) FLOW_IN=$(4) FLOW_OUT=$(CORRELATION)/$(1)/x \
 	    FLOW_BLOCK_LIBS="$(if $(filter cluster,$(1)),$(TILE)/handoff/murre_tile_$(2).lib)" \
@@ -617,7 +618,8 @@ correlation: $(foreach pair,$(CORRELATION_PAIRS),$(foreach source,signoff final 
 PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 define clock_stages
-$(CORRELATION)/cluster_$(1)_$(2)_stages.txt: $(3) $(if $(filter estimate,$(4)),,$(4)) scripts/clock_stages.tcl
+$(CORRELATION)/cluster_$(1)_$(2)_stages.txt: $(3) $(if $(filter estimate,$(4)),,$(4)) scripts/clock_stages.tcl \
+        scripts/timing_session.tcl
 	@mkdir -p $$(@D)
 	STAGES_PARASITICS=$(4) STAGES_OUT=$$@ FLOW_LEVEL=cluster FLOW_CORNER=$(1) FLOW_IN=$(3) FLOW_OUT=$(CORRELATION)/cluster/x \
 	    FLOW_BLOCK_LIBS=$(TILE)/handoff/murre_tile_$(1).lib $(RUN_LAYOUT) scripts/clock_stages.tcl > $$(@:.txt=.log) 2>&1

@@ -6,17 +6,10 @@
 # file, or "estimate" for the global route's estimate on FLOW_IN. CORR_OUT
 # receives the worst slacks and one line for each register clock pin.
 
-set ::clock_tree_built 1
-source flow/load.tcl
+source scripts/timing_session.tcl
 
 set source $::env(CORR_PARASITICS)
-if {$source eq "estimate"} {
-    estimate_parasitics -global_routing
-} else {
-    read_spef $source
-}
-read_constraints
-set_propagated_clock [all_clocks]
+read_parasitics $source
 
 set block [ord::get_db_block]
 set handle [open $::env(CORR_OUT) w]

@@ -7,17 +7,10 @@
 # STAGES_OUT receives one line a repeater, in ps at the late derate:
 # arrival and slew at its input, delay to its output and slew there.
 
-set ::clock_tree_built 1
-source flow/load.tcl
+source scripts/timing_session.tcl
 
 set source $::env(STAGES_PARASITICS)
-if {$source eq "estimate"} {
-    estimate_parasitics -global_routing
-} else {
-    read_spef $source
-}
-read_constraints
-set_propagated_clock [all_clocks]
+read_parasitics $source
 
 set block [ord::get_db_block]
 set pattern {^clk_(trunk|branch|row_tap|tile_tap|foot_chain|foot_tap)}
