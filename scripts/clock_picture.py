@@ -329,14 +329,8 @@ def main():
     view.show_layout(layout, False)
     view.max_hier()
     view.clear_layers()
-    for name, colour, filled in styles:
-        props = lay.LayerPropertiesNode()
-        props.source = f"{layout.get_info(layers[name]).layer}/0@1"
-        props.frame_color = colour
-        props.fill_color = colour
-        props.dither_pattern = 0 if filled else 1
-        props.width = 2 if name == "marked" else 1
-        view.insert_layer(view.end_layers(), props)
+    mark_picture.add_layer_styles(view, layout, layers, styles,
+                                  {name: 2 if name == "marked" else 1 for name, _c, _f in styles})
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
     view.set_config("text-font", "0")

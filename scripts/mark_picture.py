@@ -61,6 +61,19 @@ def def_components(path):
     return die, parts
 
 
+def add_layer_styles(view, layout, layers, styles, widths=None):
+    """Draw each (name, colour, filled) layer in its colour, in order."""
+    for name, colour, filled in styles:
+        props = lay.LayerPropertiesNode()
+        props.source = f"{layout.get_info(layers[name]).layer}/0@1"
+        props.frame_color = colour
+        props.fill_color = colour
+        props.dither_pattern = 0 if filled else 1
+        if widths and name in widths:
+            props.width = widths[name]
+        view.insert_layer(view.end_layers(), props)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
@@ -116,13 +129,7 @@ def main():
     view.max_hier()
     styles = [("die", 0x000000, False), ("macro", 0xA0A0A0, True), ("cell", 0xD8D8D8, True)]
     styles += [(label, COLOURS[number % len(COLOURS)], True) for number, (label, _p) in enumerate(marks)]
-    for label, colour, filled in styles:
-        props = lay.LayerPropertiesNode()
-        props.source = f"{layout.get_info(layers[label]).layer}/0@1"
-        props.frame_color = colour
-        props.fill_color = colour
-        props.dither_pattern = 0 if filled else 1
-        view.insert_layer(view.end_layers(), props)
+    add_layer_styles(view, layout, layers, styles)
     view.set_config("background-color", "#ffffff")
     if args.window:
         view.zoom_box(db.DBox(*[float(v) for v in args.window.split(",")]))
