@@ -12,7 +12,11 @@ The table below lists each fault found in the plan with a failing case, its
 severity, the fix that the specification now carries, and the bench run,
 assertion or check that covers it. DR23 to DR28 come from the review of the
 revised floorplan at the 105.30 um tile outline, which worked through the
-requirements and the plan alone. That review recomputed the outlines and
+requirements and the plan alone. DR29 to DR34 come from the review of the
+repeated clock trunk of release 1.3, which worked through the requirements
+and the plan alone. It found the row taps' equal chains, the split
+heights, the foot chain's clearance of the keep-out, the tiles' 13.5 um
+pins and the slew along the chain right. That review recomputed the outlines and
 their rounding, the pin pitches, the macro places, the M7 strap set, the
 channel widths, the row stages' reach, the sample latency and the clock
 branch lengths, and found them right.
@@ -179,6 +183,39 @@ DR28 The utilization band of the outline  minor    Section 8.1 gives 51.4% to 52
      was misstated (3,600 um2 gives                and section 1.2 states the           and its failure case
      51.4%, not 51.5%), and the plan gave          tolerance of one point on the
      no tolerance for the 52% target.              routed tile.
+DR29 The foot's chain carries 365 um of   minor    Section 10 gives the measured leads  run signoff_6 (port
+     wire against the rows' 418 um, so by          (47 ps at SS, 34 ps at FF) and the   register skew 15.6 ps at
+     the plan's stage formula its tap              result of balancing at SS: the port  SS, 13.9 ps at FF)
+     leads the rows by about 11 ps, not            registers' mean equals the spine's
+     the 47 ps stated, and delay cells             within 0.1 ps at SS and at FF.
+     that fill a wire-delay gap at SS
+     shrink at FF, leaving the foot up to
+     20 ps early there.
+DR30 Balanced to the tiles, the foot's    minor    None needed. Port budgets count from run signoff_6 (setup at SS
+     port registers are clocked about 358          the port registers' mean clock       +58.0 ps over every path)
+     ps after the ``clk`` pin, which               arrival, which section 7.1 now
+     would leave an AXI output about 100           states, so the insertion delay takes
+     ps if its 510 ps counted from the             nothing from them.
+     pin.
+DR31 The tree stage aims 20 ps before the minor    None. In the measured run the lead   run route_6 (heads of 417
+     tiles, while the placement's                  kept every spine head from passing   to 443 ps on the global
+     estimate reads the spine's trees up           the tiles on the global route, where route)
+     to 60 ps early, so a head can still           the tiles were the latest head.
+     land 40 ps after the tiles on the
+     global route.
+DR32 The stage-length figures were off:   minor    Section 10 now gives 12% and the     run signoff_6 (stage
+     84 um takes 12.3% more per micron             measured correlation of each trunk   table)
+     than the best, not 11%, and the               repeater in place of the scaling
+     quoted differences at 55, 111 and             claim.
+     221 um do not grow as L squared.
+DR33 Section 10 moved every port register minor    Section 10 now moves only the port   run route_6 (64 registers
+     to the top of the foot band, while            registers that the placer leaves     moved, up-bus stage 0 at
+     section 8.8 places the up-bus's               above the band, and the up-bus's     20 um)
+     first stage, a port register, at y =          first stage stays at 20 um.
+     20 um.
+DR34 The foot's odd repeaters share one   minor    Section 10 states that they are      run route_6 (legal
+     point and its even ones another, so           placed at two points and legalized   placement, no routing
+     as written they stand on each other.          side by side.                        violation)
 ==== ==================================== ======== ==================================== ==========================
 
 Entries marked planned name a script or run that has not been built yet.

@@ -573,7 +573,9 @@ constraint is never looser than the clock. ``ring_clk`` is asynchronous to
 ``clk`` in ``func``.
 
 In ``func``, ``scan_en`` and ``test_mode`` are 0 and the ports have the budgets
-of section 1.2. In ``shift``, both clocks run at 100 MHz, ``scan_en`` and
+of section 1.2. Each budget counts from the mean clock arrival at the port
+registers, not from the edge at the ``clk`` pin, so the cluster's insertion
+delay takes nothing from it. In ``shift``, both clocks run at 100 MHz, ``scan_en`` and
 ``test_mode`` are 1, ``test_mode`` opens every clock gate through its test
 enable, and every port has a budget of 5.0 ns in and out. Setup uncertainty is
 30 ps and hold uncertainty 8 ps in both modes.
@@ -1176,28 +1178,36 @@ slower at every load that the trunk presents. A stage of length L takes::
 which is shortest per micron at L = sqrt(2 (t0 + Rd Cin) / (r c)), about
 144 um. The extraction keeps each straight run as one resistor with the
 run's coupling at its far node, where the global route's estimate spreads
-it along the run, and the difference grows as L squared: about 1 ps on a 55
-um stage, 3.4 ps on the 111 um branch and 33 ps on the 221 um trunk of
-release 1.2. At 84 um a stage takes about 34 ps, within 11% of the best
-delay per micron, and keeps the difference near 2 ps. The spine's 251.5 um
-to mid-height then falls into three equal stages, and each 110.8 um branch
-into two.
+it along the run, and the difference grows faster than the length: about 1
+ps on a 55 um stage and 3.4 ps on the 111 um branch of release 1.2, and 33
+ps on its 221 um trunk, whose 231 ps edge also slowed the next buffer. At
+84 um a stage takes about 34 ps by the formula, 12% more per micron than
+the best, and the spine's 251.5 um to mid-height falls into three equal
+stages and each 110.8 um branch into two. On the routed layout of release
+1.3 the global route's estimate of each trunk repeater's input lies within
+3 ps of sign-off's extraction (``runs/signoff_6.rst``, section 3).
 
 The foot band's tap lies behind the foot buffer and six repeaters too.
-They stand in the band at 35 um either side of the centre line, so each
-stage crosses 70 um of the band (50 um for the first, 35 um for the last)
-and the foot's clock passes through cells and wire in about the rows'
-shares. At SS the foot's tap is reached 47 ps before the row taps and is
-delayed by the balance below. Its share of wire makes it follow the rows
-to FF, where the balanced foot lies within a few picoseconds of them.
+The odd repeaters are placed at one point 35 um west of the centre line
+and the even ones at one point 35 um east, and are legalized side by side,
+so each stage crosses 70 um of the band (50 um for the first, 35 um for
+the last, 365 um in all against the rows' 418 um). The foot's stages carry
+less wire than the rows', so in sign-off's extraction its tap is reached
+47 ps before the row taps at SS and 34 ps before them at FF, and the
+balance below delays the foot's heads by the difference at SS. Balanced
+so, the port registers' mean arrival equals the spine's mean within 0.1 ps
+at SS (415.1 against 415.2 ps) and at FF (258.4 ps at both) in run
+signoff_6.
 Release 1.2 fed the foot's tap through 237 um of wire brought back down
 from mid-height, and release 1.0 from the foot by buffers alone, which put
 its flops 69 ps before the first row's at FF.
 
 Every free port register of the spine, the registers that a port reaches or
-that reach a port through logic alone, is moved into the top of the foot
-band after global placement and hangs on the foot's tap, so that the port
-budgets count from one compact tree. Left to the placer, the sample
+that reach a port through logic alone, hangs on the foot's tap, so that the
+port budgets count from one compact tree. A port register that the placer
+leaves above the foot band is moved to the band's top after global
+placement, and the up-bus's first stage keeps its place at y = 20 um
+(section 8.8). Left to the placer, the sample
 input's credit counters stood at 143 um and the output's permit register
 at 224 um, and the foot's tree reached them through a 200 um branch.
 
