@@ -183,7 +183,7 @@ DR28 The utilization band of the outline  minor    Section 8.1 gives 51.4% to 52
      was misstated (3,600 um2 gives                and section 1.2 states the           and its failure case
      51.4%, not 51.5%), and the plan gave          tolerance of one point on the
      no tolerance for the 52% target.              routed tile.
-DR29 The foot's chain carries 365 um of   minor    Section 10 gives the measured leads  run signoff_6 (port
+DR29 The foot's chain carries 365 um of   serious  Section 10 gives the measured leads  run signoff_6 (port
      wire against the rows' 418 um, so by          (47 ps at SS, 34 ps at FF) and the   register skew 15.6 ps at
      the plan's stage formula its tap              result of balancing at SS: the port  SS, 13.9 ps at FF)
      leads the rows by about 11 ps, not            registers' mean equals the spine's
@@ -191,7 +191,7 @@ DR29 The foot's chain carries 365 um of   minor    Section 10 gives the measured
      that fill a wire-delay gap at SS
      shrink at FF, leaving the foot up to
      20 ps early there.
-DR30 Balanced to the tiles, the foot's    minor    None needed. Port budgets count from run signoff_6 (setup at SS
+DR30 Balanced to the tiles, the foot's    serious  None needed. Port budgets count from run signoff_6 (setup at SS
      port registers are clocked about 358          the port registers' mean clock       +58.0 ps over every path)
      ps after the ``clk`` pin, which               arrival, which section 7.1 now
      would leave an AXI output about 100           states, so the insertion delay takes
