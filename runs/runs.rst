@@ -69,6 +69,9 @@ route_6       0ebfe09  cluster final        +57.9   0       +6.2     0        0 
 signoff_6     0ebfe09  cluster sign-off     +58.0   0       +6.2     0        0      113,352 (core)
 signoff_6     0ebfe09  flat    flat timing  +26.4   n/a     +6.2     n/a      n/a    n/a
 correlation_3 0ebfe09  both    estimate     n/a     n/a     n/a      n/a      n/a    n/a
+eco_2         8f0c757  tile    ECO sign-off +26.6   0       +8.3     0        0      10,527 (core)
+eco_2         8f0c757  cluster ECO sign-off +58.0   0       +6.2     0        0      113,352 (core)
+eco_2         8f0c757  flat    ECO flat     +26.4   n/a     +6.2     n/a      n/a    n/a
 ============= ======== ======= ============ ======= ======= ======== ======== ====== ===============
 
 The RTL is frozen at commit fd42a01, the RTL of route_2, flat_2 and
