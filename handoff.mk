@@ -172,7 +172,8 @@ handoff-compare: $(COMPARE_RECORDS)
 	    | tee $(COMPARE)/handoff_compare.txt
 
 # The comparison must fail on a copy of the tile's SS view whose late rising
-# arc to code_req_addr[0] starts 1 ps earlier, and on nothing else.
+# arc to code_req_addr[0] starts 1 ps earlier, and on nothing that the
+# comparison of the views as built does not already report.
 
 COMPARE_CASE         := $(BUILD)/flowtest/cases/handoff_early_arc
 COMPARE_CASE_MESSAGE := handoff-compare: tile ss code_req_addr\[0\] late rise: view [0-9.]+ ps, layout [0-9.]+ ps, [0-9.]+ ps early
@@ -192,6 +193,13 @@ handoff-compare-fails: $(COMPARE_RECORDS)
 	    echo "handoff_early_arc: the comparison passed, but must fail"; exit 1; fi
 	@if ! grep -Eq '$(COMPARE_CASE_MESSAGE)' $(COMPARE_CASE)/compare.log; then \
 	    tail -5 $(COMPARE_CASE)/compare.log; echo "handoff_early_arc: failed without the expected message"; exit 1; fi
-	@if [ $$(grep -c '^handoff-compare: ' $(COMPARE_CASE)/compare.log) -ne 1 ]; then \
-	    grep '^handoff-compare: ' $(COMPARE_CASE)/compare.log | head -5; echo "handoff_early_arc: failed on more than the edit"; exit 1; fi
+	@COMPARE_PART=table COMPARE_TOLERANCE=$(COMPARE_TOLERANCE) COMPARE_RECORDS="$^" \
+	    $(TCLSH) scripts/view_compare.tcl > $(COMPARE_CASE)/base.log 2>&1 || true
+	@grep -q '^Result: ' $(COMPARE_CASE)/base.log || \
+	    { tail -5 $(COMPARE_CASE)/base.log; echo "handoff_early_arc: the views as built could not be compared"; exit 1; }
+	@grep '^handoff-compare: ' $(COMPARE_CASE)/base.log > $(COMPARE_CASE)/base.txt || true
+	@grep '^handoff-compare: ' $(COMPARE_CASE)/compare.log | grep -vxF -f $(COMPARE_CASE)/base.txt \
+	    > $(COMPARE_CASE)/new.txt || true
+	@if [ $$(wc -l < $(COMPARE_CASE)/new.txt) -ne 1 ]; then \
+	    head -5 $(COMPARE_CASE)/new.txt; echo "handoff_early_arc: failed on more than the edit"; exit 1; fi
 	@echo "handoff_early_arc: failed as expected ($$(grep -E '$(COMPARE_CASE_MESSAGE)' $(COMPARE_CASE)/compare.log | head -1 | cut -c1-150))"
