@@ -72,6 +72,7 @@ correlation_3 0ebfe09  both    estimate     n/a     n/a     n/a      n/a      n/
 eco_2         8f0c757  tile    ECO sign-off +26.6   0       +8.3     0        0      10,527 (core)
 eco_2         8f0c757  cluster ECO sign-off +58.0   0       +6.2     0        0      113,352 (core)
 eco_2         8f0c757  flat    ECO flat     +26.4   n/a     +6.2     n/a      n/a    n/a
+release_4     8f0c757  both    release      +26.6   0       +6.2     0        0      113,352 (core)
 ============= ======== ======= ============ ======= ======= ======== ======== ====== ===============
 
 The RTL is frozen at commit fd42a01, the RTL of route_2, flat_2 and
@@ -79,6 +80,7 @@ signoff_2 and of every later run up to release 1.1. Commit b342e55 added
 the REVISION register for release 1.2, because no register read back a
 metal revision, and route_5 and every later run carry it. Release 1.0 is commit 42bcdd8
 (``runs/release_1.rst``), release 1.1 is commit 9921e4f
-(``runs/release_2.rst``), and release 1.2 is commit 5d84e6c
-(``runs/release_3.rst``). A later RTL change needs a reason from a report,
-a review or   a failing test, and its run record names it.
+(``runs/release_2.rst``), release 1.2 is commit 5d84e6c
+(``runs/release_3.rst``), and release 1.3 is commit 8f0c757
+(``runs/release_4.rst``). A later RTL change needs a reason from a report,
+a review or a failing test, and its run record names it.
