@@ -90,11 +90,6 @@ proc head_mean {head} {
     }
 }
 
-# Loads that a delay buffer goes in front of: the free loads of a tap, the
-# gate driver, or the input of a tiles' tap. A buffer after a tiles' tap
-# would drive both tiles' pins and added 53 ps where 25 were asked. The
-# delay buffers of a gated head are no free loads: taken as such, a later
-# round delayed both heads, and the gated heads came 100 ps late.
 # A chain of delay buffers in front of a gate driver
 proc feeds_driver {inst driver} {
     while {[string match BUF* [[$inst getMaster] getName]]} {
@@ -112,6 +107,11 @@ proc feeds_driver {inst driver} {
     return 0
 }
 
+# Loads that a delay buffer goes in front of: the free loads of a tap, the
+# gate driver, or the input of a tiles' tap. A buffer after a tiles' tap
+# would drive both tiles' pins and added 53 ps where 25 were asked. The
+# delay buffers of a gated head are no free loads: taken as such, a later
+# round delayed both heads, and the gated heads came 100 ps late.
 proc head_loads {head} {
     lassign $head kind net driver
     if {$kind eq "gated"} {

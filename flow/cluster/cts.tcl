@@ -45,12 +45,18 @@ proc drive {inst net_name} {
     return $net
 }
 
-# Spine and rows, from the tiles as placed
+# Spine and rows, from the tiles as placed. The tiles and the placement
+# blockages are the obstacles that a repeater's point must clear.
 set rows {}
+set obstacles {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
     dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$box yMax]]
+    lappend obstacles $box
+}
+foreach blockage [$block getBlockages] {
+    lappend obstacles [$blockage getBBox]
 }
 set row_y {}
 set spine_west {}
@@ -70,15 +76,7 @@ set lower  [expr {([lindex $row_y 0] + [lindex $row_y 1]) / 2.0}]
 set upper  [expr {([lindex $row_y 2] + [lindex $row_y 3]) / 2.0}]
 
 # A repeater's point slides back along its stage, a row at a time, until
-# it lies clear of every block and placement blockage.
-set obstacles {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} { lappend obstacles [$inst getBBox] }
-}
-foreach blockage [$block getBlockages] {
-    lappend obstacles [$blockage getBBox]
-}
-
+# it lies clear of every obstacle.
 proc clear_point {x y step_x step_y} {
     global obstacles
     for {set step 0} {$step < 100} {incr step} {
@@ -138,7 +136,6 @@ set mid_net [drive $mid_buffer clk_trunk_split]
 # tile's.
 set tap_nets {}
 set tile_nets {}
-set branch_nets {}
 set row 0
 foreach {name y} [list clk_branch_lower $lower clk_branch_upper $upper] {
     set branch [repeat_to $mid_net $name $name $centre $middle $centre $y]
@@ -155,8 +152,9 @@ foreach {name y} [list clk_branch_lower $lower clk_branch_upper $upper] {
 # The foot's chain leaves the trunk's foot buffer and takes as many
 # repeaters as a row tap has behind that buffer. Its stages cross the band
 # between two points either side of the spine's centre, so its clock passes
-# through cells and wire in about the rows' shares and follows them from SS
-# to FF. Fed from the foot by buffers alone, the foot's flops came 69 ps
+# through wire as well as cells and follows the rows from SS to FF, though
+# its tap is reached 47 ps before theirs at SS and its heads take delay
+# buffers. Fed from the foot by buffers alone, the foot's flops came 69 ps
 # before the first row's at FF when balanced at SS.
 set row_repeaters [llength [lsearch -all -regexp $stage_report {^clk_(trunk|branch_lower|row_tap_0)}]]
 set net $trunk_net

@@ -183,8 +183,8 @@ set foot_register_margin 3.0
 # BUFx12f drives a load about a third faster than BUFx16f at SS, for the
 # same input capacitance. The stage length is derived in the plan (section
 # 10) from the routed M7's resistance and capacitance in sign-off's
-# extraction. The foot's chain crosses the band 35 um either side of the
-# centre line, so its stages carry about the rows' lengths of wire.
+# extraction. The foot's chain crosses the band between points 35 um
+# either side of the centre line, 365 um of wire against the rows' 418 um.
 set clock_repeater     BUFx12f_ASAP7_75t_L
 set clock_stage_length 84.0
 set foot_chain_reach   35.0
