@@ -5,6 +5,8 @@
 
 module dmem_bank (
   input  logic        clk,
+  input  logic        reset,
+  input  logic        test_mode,
   input  logic        enable,
   input  logic        write,
   input  logic [7:0]  row,
@@ -12,8 +14,20 @@ module dmem_bank (
   output logic [31:0] read_data
 );
 
+  logic ram_clk;
+
+  // The macro takes a full clock edge whatever ce_in says, so its clock
+  // runs only in the cycles that access it.
+  clock_gate u_cg_ram (
+    .clk        (clk),
+    .enable     (enable),
+    .force_open (reset),
+    .test_mode  (test_mode),
+    .gated_clk  (ram_clk)
+  );
+
   fakeram7_256x32 u_ram (
-    .clk     (clk),
+    .clk     (ram_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (row),

@@ -84,6 +84,7 @@ module murre_tile
   irf_word_t    word;
   logic [127:0] irf_read_data;
   logic [5:0]   irf_read_addr;
+  logic         irf_read_enable;
   logic         irf_write;
   logic [5:0]   irf_write_addr;
   logic [127:0] irf_write_data;
@@ -186,9 +187,14 @@ module murre_tile
   // Instruction register file
   // ==========================================================================
 
+  // A halted tile reads no word. The start edge reads the first one.
+  assign irf_read_enable = ~halted | start;
+
   irf_ram u_irf (
     .clk          (clk),
-    .read_enable  (1'b1),
+    .reset        (reset),
+    .test_mode    (test_mode),
+    .read_enable  (irf_read_enable),
     .read_addr    (irf_read_addr),
     .read_data    (irf_read_data),
     .write_enable (irf_write),
@@ -503,6 +509,8 @@ module murre_tile
 
   dmem_bank u_bank_0 (
     .clk        (clk),
+    .reset      (reset),
+    .test_mode  (test_mode),
     .enable     (bank_enable[0]),
     .write      (bank_write[0]),
     .row        (bank_row[0]),
@@ -512,6 +520,8 @@ module murre_tile
 
   dmem_bank u_bank_1 (
     .clk        (clk),
+    .reset      (reset),
+    .test_mode  (test_mode),
     .enable     (bank_enable[1]),
     .write      (bank_write[1]),
     .row        (bank_row[1]),
@@ -521,6 +531,8 @@ module murre_tile
 
   dmem_bank u_bank_2 (
     .clk        (clk),
+    .reset      (reset),
+    .test_mode  (test_mode),
     .enable     (bank_enable[2]),
     .write      (bank_write[2]),
     .row        (bank_row[2]),
@@ -530,6 +542,8 @@ module murre_tile
 
   dmem_bank u_bank_3 (
     .clk        (clk),
+    .reset      (reset),
+    .test_mode  (test_mode),
     .enable     (bank_enable[3]),
     .write      (bank_write[3]),
     .row        (bank_row[3]),
