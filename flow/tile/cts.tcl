@@ -11,10 +11,11 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ============================================================================
-# SRAM clock pins off the tree
+# SRAM clock gates off the tree
 # ============================================================================
-# The tree builder would give the SRAMs a macro tree of their own, clocked
-# well ahead of the flops. Their pins wait outside until the register tree
+# Every SRAM clock pin is driven by a clock gate of its own. The tree
+# builder would give the gates a macro tree of their own, clocked well ahead
+# of the flops, so their clock pins wait outside until the register tree
 # stands.
 
 unset_clock_latency $early_clock_sinks
@@ -25,14 +26,23 @@ foreach inst [$block getInsts] {
     foreach {sink_master pin} $cts_macro_pins {
         if {$master ne $sink_master} continue
         set iterm [$inst findITerm $pin]
-        if {[$iterm getNet] eq "NULL"} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
             error "cts: [$inst getName]/$pin has no clock"
         }
-        lappend macro_sinks [list $iterm [$iterm getNet]]
-        $iterm disconnect
+        set gate {}
+        foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal]} { set gate [$driver getInst] }
+        }
+        if {$gate eq {} || [$gate findITerm CLK] eq "NULL" || [llength [$net getITerms]] != 2} {
+            error "cts: [$inst getName]/$pin is not driven by a clock gate of its own"
+        }
+        set gate_clock [$gate findITerm CLK]
+        lappend macro_sinks [list $iterm $gate]
+        $gate_clock disconnect
     }
 }
-puts "cts: [llength $macro_sinks] SRAM clock pins taken off"
+puts "cts: [llength $macro_sinks] SRAM clock gates taken off"
 
 # ============================================================================
 # Tree
@@ -53,16 +63,16 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ============================================================================
-# SRAM clock pins on the register tree
+# SRAM clock gates on the register tree
 # ============================================================================
-# Each SRAM clock pin loads 25 fF, which would slow a leaf and its flops, so
-# every pin gets a driver of its own beside it. The driver hangs on a net of
-# the register tree that arrives early enough for the pin's aim (the
-# registers' mean arrival, less the planned advance for the IRF read clock),
-# the nearest such net among the latest, and delay buffers in front of the
-# driver trim it to within 15 ps below and 10 ps above that aim. Only nets that
-# the port's own net reaches through the tree's buffers take a driver, never
-# one behind a clock gate. Arrivals are the mean of early and late at SS.
+# Each SRAM clock pin loads 25 fF, so its gate is sized up and placed beside
+# the pin. The gate hangs on a net of the register tree that arrives early
+# enough for the pin's aim (the registers' mean arrival, less the planned
+# advance for the IRF read clock), the nearest such net among the latest,
+# and delay buffers in front of the gate trim it to within 15 ps below and
+# 10 ps above that aim. Only nets that the port's own net reaches through
+# the tree's buffers take a gate, never one behind another clock gate.
+# Arrivals are the mean of early and late at SS.
 
 set timing_scene [lindex $repair_corners 0]
 
@@ -116,19 +126,14 @@ foreach net [buffer_tree $clock_root] {
     }
 }
 
-set sink_aims {}
-set driver_inputs {}
-foreach sink $macro_sinks {
-    lassign $sink iterm
-    set pin [[$iterm getMTerm] getName]
-    set advance 0.0
-    # The port's own net is the earliest point of the tree, so the advance
-    # can be no more than a driver's delay short of the registers' arrival.
-    if {[[[$iterm getInst] getMaster] getName] eq $early_clock_master && $pin in $early_clock_pins} {
-        set advance [expr {min($early_clock_aim, $register_arrival - $macro_clock_driver_delay)}]
-    }
-    set aim [expr {$register_arrival - $advance}]
-    set latest [expr {$aim - $macro_clock_driver_delay}]
+set gate_master [[ord::get_db] findMaster $macro_clock_gate]
+if {$gate_master eq "NULL"} {
+    error "cts: no master $macro_clock_gate"
+}
+
+# The nearest net, weighed by distance, that arrives by the given time
+proc hang_gate {iterm gate latest} {
+    global tree_nets dbu macro_clock_ps_per_um
     lassign [iterm_location $iterm] x y
     set best {}
     foreach tree $tree_nets {
@@ -141,27 +146,70 @@ foreach sink $macro_sinks {
     if {$best eq {}} {
         error "cts: no tree net arrives early enough for [$iterm getName]"
     }
-    $iterm connect [lindex $best 0]
-    insert_buffer -buffer_cell $macro_clock_driver -load_pins [sta::find_pin [$iterm getName]] \
-        -location [list [expr {$x / double($dbu) + 1.0}] [expr {$y / double($dbu)}]] \
-        -buffer_name sram_clock_driver -net_name sram_clock
-    set driver [[net_driver [$iterm getNet]] getInst]
-    lappend sink_aims [$iterm getName] $advance
-    dict set driver_inputs [$iterm getName] [[$driver findITerm A] getName]
-    puts [format "cts: %s on %s (%.1f ps), aim %.1f ps" [$iterm getName] [[lindex $best 0] getName] \
-        [lindex $best 2] $aim]
+    set clock [$gate findITerm CLK]
+    if {[$clock getNet] ne "NULL"} { $clock disconnect }
+    $clock connect [lindex $best 0]
+    puts [format "cts: %s on %s (%.1f ps)" [$iterm getName] [[lindex $best 0] getName] [lindex $best 2]]
+    return [lindex $best 2]
+}
+
+# A pin's aim is the registers' mean arrival, less the advance of an early
+# pin. The port's own net is the earliest point of the tree, so the
+# advance can be no more than a gate's delay short of the registers.
+proc pin_aim {pin} {
+    global sink_aims register_arrival early_clock_aim macro_clock_gate_delay
+    if {![dict get $sink_aims $pin]} {
+        return $register_arrival
+    }
+    return [expr {$register_arrival - min($early_clock_aim, $register_arrival - $macro_clock_gate_delay)}]
+}
+
+set sink_aims {}
+set driver_inputs {}
+set hung_at {}
+foreach sink $macro_sinks {
+    lassign $sink iterm gate
+    set pin [[$iterm getMTerm] getName]
+    set early [expr {[[[$iterm getInst] getMaster] getName] eq $early_clock_master && $pin in $early_clock_pins}]
+    lappend sink_aims [$iterm getName] $early
+    set aim [pin_aim [$iterm getName]]
+    lassign [iterm_location $iterm] x y
+    $gate swapMaster $gate_master
+    $gate setLocation [expr {$x + $dbu}] $y
+    $gate setPlacementStatus PLACED
+    dict set hung_at [$iterm getName] [hang_gate $iterm $gate [expr {$aim - $macro_clock_gate_delay}]]
+    dict set driver_inputs [$iterm getName] [[$gate findITerm CLK] getName]
 }
 detailed_placement
 estimate_parasitics -placement
 
-# The drivers load the upper nets, so the registers' arrival is read again
+# A gate with its wire can take longer than planned. A pin that then comes
+# late is hung again by its own measured delay, with 5 ps in hand.
+set register_arrival [mean_clock_arrival clk $timing_scene]
+set rehung 0
+foreach sink $macro_sinks {
+    lassign $sink iterm gate
+    set name [$iterm getName]
+    set aim [pin_aim $name]
+    set at [pin_arrival $name]
+    if {$at <= $aim + 5.0} continue
+    set delay [expr {$at - [dict get $hung_at $name]}]
+    dict set hung_at $name [hang_gate $iterm $gate [expr {$aim - $delay - 5.0}]]
+    incr rehung
+}
+if {$rehung} {
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+# The gates load the upper nets, so the registers' arrival is read again
 # in every round.
 for {set round 0} {$round < 12} {incr round} {
     set register_arrival [mean_clock_arrival clk $timing_scene]
     set trimmed 0
-    foreach {pin advance} $sink_aims {
+    foreach pin [dict keys $sink_aims] {
         set at [pin_arrival $pin]
-        set aim [expr {$register_arrival - $advance}]
+        set aim [pin_aim $pin]
         puts [format "cts: round %d, %s at %.1f ps, aim %.1f ps" $round $pin $at $aim]
         if {$at >= $aim - 15.0} continue
         insert_buffer -buffer_cell $macro_clock_buffer -load_pins [sta::find_pin [dict get $driver_inputs $pin]] \
@@ -173,9 +221,9 @@ for {set round 0} {$round < 12} {incr round} {
     estimate_parasitics -placement
 }
 set register_arrival [mean_clock_arrival clk $timing_scene]
-foreach {pin advance} $sink_aims {
+foreach pin [dict keys $sink_aims] {
     set at [pin_arrival $pin]
-    set aim [expr {$register_arrival - $advance}]
+    set aim [pin_aim $pin]
     if {$at < $aim - 15.0 || $at > $aim + 10.0} {
         report_checks -scene $timing_scene -path_delay max -through [sta::find_pin $pin] \
             -format full_clock_expanded -fields {cap slew}
@@ -218,7 +266,7 @@ set report $report_dir/cts.rpt
 set handle [open $report w]
 set register_arrival [mean_clock_arrival clk $timing_scene]
 puts $handle [format "%-32s %8.1f ps" "register mean arrival (SS)" $register_arrival]
-foreach {pin advance} $sink_aims {
+foreach pin [dict keys $sink_aims] {
     puts $handle [format "%-32s %8.1f ps, %.1f ps ahead" $pin [pin_arrival $pin] \
         [expr {$register_arrival - [pin_arrival $pin]}]]
 }

@@ -145,14 +145,15 @@ set case_held_ports    {scan_en test_mode}
 # ============================================================================
 # Clock tree
 # ============================================================================
-# The tree is built from LVT buffers on the register sinks alone. The SRAMs'
-# clock pins are taken off first and get drivers of their own after, which
-# hang on the tree net that leaves time for the driver's delay and is
-# nearest (distance weighed at 1 ps an um). The IRF read clock aims 100 ps
-# ahead of the registers. A driver fed from the port's own net arrives about
-# that much ahead, which is the most that the tree gives without slowing
-# every register, so 100 ps is aimed for rather than the 150 ps that the
-# placement modelled. Clock wires are estimated from the extraction rules
+# The tree is built from LVT buffers on the register sinks alone. Each
+# SRAM clock pin has a clock gate of its own in the RTL. The gates' clock
+# pins are taken off first, and each gate is then sized up, placed beside
+# its macro's pin and hung on the tree net that leaves time for the gate's
+# delay and is nearest (distance weighed at 1 ps an um). The IRF read clock
+# aims 100 ps ahead of the registers. A gate fed from the port's own net
+# arrives about that much ahead, which is the most that the tree gives
+# without slowing every register, so 100 ps is aimed for rather than the
+# 150 ps that the placement modelled. Clock wires are estimated from the extraction rules
 # like the rest. The skew bound is the tile's share of the cluster's budget.
 
 set cts_buffers              {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
@@ -161,8 +162,8 @@ set cts_max_skew             40.0
 set cts_wire_layer           {}
 set cts_macro_pins           {fakeram7_256x32 clk fakeregfile_64x64 wclk fakeregfile_64x64 rclk}
 set early_clock_aim          100.0
-set macro_clock_driver       BUFx16f_ASAP7_75t_L
-set macro_clock_driver_delay 65.0
+set macro_clock_gate         ICGx5_ASAP7_75t_L
+set macro_clock_gate_delay   85.0
 set macro_clock_ps_per_um    1.0
 set macro_clock_buffer       BUFx2_ASAP7_75t_L
 

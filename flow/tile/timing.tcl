@@ -11,7 +11,15 @@ set early_clock_sinks {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] eq $early_clock_master} {
         foreach pin $early_clock_pins {
-            lappend early_clock_sinks [sta::find_pin [[$inst findITerm $pin] getName]]
+            set iterm [$inst findITerm $pin]
+            lappend early_clock_sinks [sta::find_pin [$iterm getName]]
+
+            # The macro's clock gate sees the same advance at its own clock pin
+            foreach driver [[$iterm getNet] getITerms] {
+                if {[$driver isOutputSignal] && [[$driver getInst] findITerm CLK] ne "NULL"} {
+                    lappend early_clock_sinks [sta::find_pin [[[$driver getInst] findITerm CLK] getName]]
+                }
+            }
         }
     }
 }
