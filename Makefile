@@ -37,7 +37,7 @@ help:
 	@echo "cluster-synth cluster-floorplan cluster-pdn cluster-scan cluster-gplace cluster-stitch cluster-place"
 	@echo "cluster-cts cluster-groute cluster-route cluster-eco cluster-final cluster-gds"
 	@echo "handoff handoff-netlist-check handoff-netlist-fails handoff-compare handoff-compare-fails"
-	@echo "hold-count correlation correlation-fails flat-timing flat-check"
+	@echo "hold-count correlation correlation-fails flat-timing flat-check macro-clocks macro-clocks-fails"
 	@echo "eq check-floorplan flow-fails check-floorplan-fails clean-tile clean-cluster"
 	@echo "tile-eco-revision tile-eco-spare cluster-eco-revision eco-fails eco-pictures"
 	@echo "signoff-eco-revision signoff-eco-spare flat-eco-revision"
@@ -521,7 +521,7 @@ signoff: tile-handoff cluster-gds feed-points-current
 	$(MAKE) check-floorplan check-floorplan-final check-floorplan-final-fails check-scan-shift check-fourstate \
 	    check-scan-shift-cluster check-scan-shift-cluster-fails
 	$(MAKE) flat-timing flat-check flat-check-fails flat-timing-fails
-	$(MAKE) hold-count correlation-fails correlation
+	$(MAKE) macro-clocks-fails macro-clocks hold-count correlation-fails correlation
 	$(MAKE) handoff handoff-compare-fails handoff-compare
 
 # Each layout stage writes its DEF beside its database
@@ -555,6 +555,34 @@ hold-count: $(TILE)/12_final.odb $(CLUSTER)/12_final.odb $(TILE)/handoff/murre_t
 	    FLOW_BLOCK_LIBS=$(TILE)/handoff/murre_tile_ff.lib FLOW_IN=$(CLUSTER)/12_final.odb FLOW_OUT=$(CORRELATION)/cluster/hold \
 	    $(RUN_LAYOUT) scripts/hold_buffers.tcl > $(CORRELATION)/hold_cluster.log 2>&1
 	@for level in tile cluster; do echo "$$level"; cat $(BUILD)/$$level/reports/hold_buffers.txt; done
+
+# ============================================================================
+# Macro clock activity
+# ============================================================================
+# The tile's whole run records the workload's activity for power. Each
+# macro clock pin may pass an edge only in a cycle in which its gate's
+# enable is high, and a bank or IRF write clock only in a cycle that
+# accesses its macro or in reset, when every gate is forced open. The
+# check must fail on an activity table in which bank 0 is clocked on every
+# cycle without an access.
+
+MACRO_CLOCKS_ACTIVITY := $(SIGNOFF_OUT)/tile-full/activity/activity.tcl
+MACRO_CLOCKS_CASE     := $(BUILD)/flowtest/cases/macro_clocks_ungated
+
+.PHONY: macro-clocks macro-clocks-fails
+macro-clocks:
+	@mkdir -p $(TILE)/reports
+	python3 scripts/macro_clocks.py --activity $(MACRO_CLOCKS_ACTIVITY) --out $(TILE)/reports/macro_clocks.txt
+
+macro-clocks-fails:
+	@rm -rf $(MACRO_CLOCKS_CASE) && mkdir -p $(MACRO_CLOCKS_CASE)
+	@if python3 scripts/macro_clocks.py --activity tests/cases/macro_clocks_ungated.tcl \
+	    --out $(MACRO_CLOCKS_CASE)/macro_clocks.txt > $(MACRO_CLOCKS_CASE)/check.log 2>&1; then \
+	    echo "macro_clocks_ungated: the check passed, but must fail"; exit 1; fi
+	@if ! grep -q 'macro-clocks: u_bank_0.u_ram.clk passes 1.0000 edges a cycle, u_bank_0.u_ram.ce_in is high in 0.0000 and the reset in 0.0027' \
+	    $(MACRO_CLOCKS_CASE)/check.log; then \
+	    tail -5 $(MACRO_CLOCKS_CASE)/check.log; echo "macro_clocks_ungated: failed without the expected message"; exit 1; fi
+	@echo "macro_clocks_ungated: failed as expected"
 
 # $(1) level, $(2) corner, $(3) source name, $(4) database, $(5) parasitics
 define correlation_table
