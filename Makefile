@@ -214,7 +214,7 @@ $(TILE)/handoff/murre_tile.gds: $(TILE)/12_final.def flow/gds.py
 # them.
 
 $(eval $(call layout_stage,tile,handoff/murre_tile,flow/tile/abstract.tcl,$(TILE)/12_final.odb,,$(TILE)/handoff/murre_tile.lef))
-$(foreach corner,ss tt ff,$(eval $(call layout_stage,tile,handoff/murre_tile_$(corner),flow/tile/handoff.tcl,$(TILE)/12_final.odb,$(TILE)/12_final.spef,$(TILE)/handoff/murre_tile_$(corner).lib,$(corner))))
+$(foreach corner,ss tt ff,$(eval $(call layout_stage,tile,handoff/murre_tile_$(corner),flow/tile/handoff.tcl,$(TILE)/12_final.odb,$(TILE)/12_final.spef flow/view_bound.tcl,$(TILE)/handoff/murre_tile_$(corner).lib,$(corner))))
 
 $(TILE)/handoff/murre_tile.v: $(TILE)/12_final.v
 	@mkdir -p $(@D)

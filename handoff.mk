@@ -56,7 +56,7 @@ $(foreach mode,$(HANDOFF_MODES),$(TILE)/handoff/murre_tile_$(mode).sdc): $(TILE)
 SECTIONS_handoff/murre_cluster := Floorplan
 
 $(eval $(call layout_stage,cluster,handoff/murre_cluster,flow/cluster/abstract.tcl,$(CLUSTER)/12_final.odb,,$(CLUSTER)/handoff/murre_cluster.lef))
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call layout_stage,cluster,handoff/murre_cluster_$(corner),flow/cluster/handoff.tcl,$(CLUSTER)/12_final.odb,$(CLUSTER)/12_final.spef $(TILE)/handoff/murre_tile_$(corner).lib,$(CLUSTER)/handoff/murre_cluster_$(corner).lib,$(corner))))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call layout_stage,cluster,handoff/murre_cluster_$(corner),flow/cluster/handoff.tcl,$(CLUSTER)/12_final.odb,$(CLUSTER)/12_final.spef $(TILE)/handoff/murre_tile_$(corner).lib flow/view_bound.tcl,$(CLUSTER)/handoff/murre_cluster_$(corner).lib,$(corner))))
 
 $(CLUSTER)/handoff/murre_cluster.gds: $(CLUSTER)/murre_cluster.gds
 	@mkdir -p $(@D)

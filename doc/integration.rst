@@ -187,6 +187,21 @@ SPEF            one file a corner (the kit's extraction rules hold one RC corner
 SDC             one file each for ``func`` and ``shift``
 =============== ======================================================================
 
+Each Liberty view is written by the layout tool's timing model writer in a
+session of the routed layout with its extracted parasitics. The writer
+leaves out arcs between two outputs of one cell (a full adder's CON into its
+SN), and it counts the clock latency into the check of a reset path that is
+bounded with ``-ignore_clock_latency``, so its tables can be optimistic.
+
+In the same session every input check and clock-to-output arc is therefore
+timed again by the full timer at the tables' first entries, with no clock
+uncertainty and, for the arcs, no derate. A table that is optimistic by more
+than 0.005 ps is moved as a whole by the difference, rounded up to 0.01 ps,
+and a check or arc that the layout times but the view lacks stops the stage.
+On the layouts of release 1.3 this raises the setup check of ``m_axis_tready`` by
+5.96 ps, that of the tile's ``south_in_valid`` by up to 6.19 ps and that of
+``ring_rst_n`` by up to 46.53 ps. Every other table moves by 0.02 ps at most.
+
 9. Metal-only changes
 =====================
 

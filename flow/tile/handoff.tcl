@@ -16,3 +16,7 @@ read_spef [file rootname $flow_in].spef
 
 file mkdir [file dirname $flow_out]
 write_timing_model -library_name murre_tile_$flow_corner -cell_name $design_top $flow_out.lib
+
+# Tables held to the full timer
+source flow/view_bound.tcl
+bound_timing_view $flow_out.lib
