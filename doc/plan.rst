@@ -931,6 +931,8 @@ Sample up-bus  last stage at y = 254.5 um to every row  1      about 350 ps     
 Core reset     ``rst_n`` fan-out register in the foot   1      about 800 ps         about 135 ps
                band to the rows' reset registers, up
                to 385 um
+Bank gate      wait decision, bank select, across the   1      about 700 ps, gate   about 100 ps
+               tile to the bank's clock gate                   clock 70 ps early
 ============== ======================================== ====== ==================== ================
 
 The SRAM macros are characterized at a typical corner only, with 218 ps from
@@ -1148,6 +1150,9 @@ put the cell that drives the bit, so a new revision moves one short wire.
 10. Clock tree
 ==============
 
+10.1 Cluster distribution
+-------------------------
+
 ``clk`` enters at the centre of the south edge and is distributed by a
 chain of like repeaters, each a ``BUFx12f_ASAP7_75t_L`` that drives one
 stage of wire. The trunk runs up the spine's centre line from a foot buffer
@@ -1233,6 +1238,9 @@ in that run's sign-off record (``runs/signoff_6.rst``, section 3).
 .. image:: ../runs/img/cluster_clock_6.png
    :width: 250px
 
+10.2 Tile tree
+--------------
+
 Inside the tile the IRF macros' read clock is taken early by up to 150 ps, as
 deliberate useful skew for the operand loop, which starts at the IRF's
 output. Hold on the paths out of the IRF is checked at FF. Hold into the IRF's
@@ -1244,6 +1252,99 @@ in every copy.
 
 ``ring_clk`` drives only ``ring_node`` and its side of the crossing in the
 foot band, through a tree of its own.
+
+10.3 Macro clock gates
+----------------------
+
+Each of the tile's eight macro clock pins is driven by a clock gate of its
+own, placed inside the macro's wrapper. The kit's macro views charge 1.345
+pJ on each clock edge, rising and falling, whatever ``ce_in`` or ``wen_in``
+say, so a pin that is clocked on every cycle draws 2.64 mW at 983.04 MHz
+and TT. The gates open only in the cycles that use the macro, as the
+following table gives.
+
+=========================== ============================== ==============================================
+Macro pin                   Gate                           Enable
+=========================== ============================== ==============================================
+``u_bank_N.u_ram/clk``      ``u_bank_N.u_cg_ram``          the bank's ``ce_in``: a load, a store or a
+                                                           register-port access to bank N in this cycle
+``u_irf.u_ram_lo/wclk``,    ``u_irf.u_cg_write_lo``,       the fill write of an IRF word (``wen_in``)
+``u_irf.u_ram_hi/wclk``     ``u_irf.u_cg_write_hi``
+``u_irf.u_ram_lo/rclk``,    ``u_irf.u_cg_read_lo``,        the tile is not halted, or it starts at this
+``u_irf.u_ram_hi/rclk``     ``u_irf.u_cg_read_hi``         edge
+=========================== ============================== ==============================================
+
+A gate passes the rising edge that follows a low phase in which its enable
+was high. Every gate is forced open while the tile's reset is asserted and
+whenever ``test_mode`` is 1, as the project's other gates are. In reset the
+macros are therefore clocked on every cycle as before. A store or fill
+write issued in the cycle in which the reset is first seen completes at the
+edge that resets the flops, as in release 1.3, and ``ce_in`` and ``wen_in``
+are low after it. In scan shift and in capture ``test_mode`` is 1, so the
+macros see every edge, as in release 1.3, and no macro is on a scan chain.
+In the first cycle after the reset ends the read gates close, because the
+tile comes out of reset halted, and the bank and write gates follow their
+accesses.
+
+The read clock is gated only on a halted tile, and never on a stall. A
+stall reads the same word again on purpose: a word that is filled while the
+sequencer waits on it must be read again after its write (section 4.7), and
+a stalled word's valid bit is judged at the edge that read it. A gate on
+the stall would also put its enable on the path of the bank compare and
+issue stall, whose budget (section 8.8) the gate would shorten by the read
+clock's advance of 100 ps and its own delay. Both terms of the read
+enable, the sequencer's run state and the registered run write, are flip
+flop outputs. The latest input of that gate's enable is the tile's reset,
+which the clock-gate wrapper adds and which fans out across the tile, and
+it still arrives with 287 ps to spare. The read output holds its word while
+the tile is halted, and nothing reads it then.
+
+A gate's clock pin arrives one gate delay ahead of its macro's pin, so
+each enable must meet the gate's setup at that earlier edge. The bank
+enable is the wait decision itself, which crosses the tile from the
+sequencer to the banks, so it reaches its gate about 700 ps into the cycle
+(section 8.8), and the gate's clock comes about 70 ps ahead of the bank's.
+Each gate is sized to ``ICGx5_ASAP7_75t_L`` and placed beside its macro's
+clock pin after the tree is built. It hangs on the tree net that brings its
+macro's pin to the same aim as the ungated drivers of release 1.3 did: the
+registers' mean arrival, less up to 100 ps for the read clock. The gate
+takes 85 to 110 ps from that net with its wire, against 65 ps for the
+release 1.3 driver, so a pin that comes late is hung again by its own
+measured delay. A read gate fed from the port's own net arrives about 86
+ps after the port, which bounds the read clock's advance at the registers'
+arrival less that figure (98 ps in run route_7). The tile's published
+insertion delay is read from the tree as built.
+
+The saving of one macro clock pin is a function of its access duty d, the
+share of cycles in which its gate opens::
+
+    P(d) = d x 2.64 mW + P_gate
+    S(d) = (1 - d) x 2.64 mW - P_gate
+
+where P_gate is the gate's own power, 0.4 to 1.3 uW in run signoff_7.
+
+On the sign-off workload at TT (run signoff_7, the tile's copy at
+``u_tile_7``) the gates open at the following duties, from the power run's
+activity (``make macro-clocks``).
+
+==================== ============= ======================================== ===========
+Macro pins           Duty          Cause                                    Saving
+==================== ============= ======================================== ===========
+Bank clocks (4)      0.27 %        the reset alone; the workload's tile     2.63 mW each
+                                   moves its data by stream loads and
+                                   stores and makes no bank access
+IRF write clocks (2) 0.30 %        0.03 % fill writes and the reset         2.63 mW each
+IRF read clocks (2)  5.69 %        the cycles in which the tile runs, or    2.49 mW each
+                                   starts, and the reset
+==================== ============= ======================================== ===========
+
+The read clocks are the exception to the rule that a macro is clocked only
+in a cycle that accesses it: they run in every cycle in which the tile is
+not halted, stalled or not. The reset opens every gate, 0.27 % of this
+run. These figures come from the kit's views, which charge a full clock
+edge on a cycle in which the macro is disabled. A compiled memory charges
+far less on such a cycle, so its saving from the same gates would be
+smaller.
 
 11. Scan
 ========
