@@ -216,6 +216,41 @@ DR33 Section 10 moved every port register minor    Section 10 now moves only the
 DR34 The foot's odd repeaters share one   minor    Section 10 states that they are      run route_6 (legal
      point and its even ones another, so           placed at two points and legalized   placement, no routing
      as written they stand on each other.          side by side.                        violation)
+DR35 With 70 ps allowed for a macro clock serious  The gate is placed first and hung    run route_7 (every macro
+     gate, each bank gate was hung on a            with 85 ps; a pin that still comes   pin within its band, read
+     tree net at 78.8 ps and its pin came          late is hung again by its own        clock 97 to 99 ps ahead)
+     17 ps late, past the trim's band,             measured delay, and the read clock's
+     which can only add delay, so the              advance follows the registers'
+     tree stage stopped; the ICGx5 takes           arrival as it moves.
+     55 ps against the old driver's 34
+     ps.
+DR36 The bank enable is the wait decision minor    Section 10.3 and the table of        run signoff_7 (gate
+     itself and crosses the tile to the            section 8.8 give the figure and its  enables +92.3 ps at SS)
+     banks, so it reaches its gate about           margin.
+     700 ps into the cycle, not at the
+     520 ps that section 10.3 gave.
+DR37 The read gates' enable is latest     minor    Section 10.3 names the reset term as run signoff_7 (read gate
+     through the reset term that the               the latest input.                    enables +286.6 ps)
+     clock-gate wrapper ORs in, not
+     through the run state.
+DR38 A store or fill write issued in the  minor    Section 10.3 states the case.        none; behaviour unchanged
+     cycle in which the tile's reset is            Release 1.3 behaves the same.        from 1.3
+     first seen still completes at the
+     edge that resets the flops, so
+     ``ce_in`` and ``wen_in`` are not low
+     through the whole reset, against
+     section 10.3.
+DR39 The locked bench accesses no gated   serious  Listed as a weakness of the bench    ``make macro-clocks`` and
+     macro in the first cycle after any            for the next job that may change it. ``make macro-clocks-
+     reset ends, except the IRF read               The macro clock check catches a gate fails``
+     after ``ring_rst_n``, never touches           that stays open.
+     a bank in a reset test, and cannot
+     fail on a gate that stays open.
+DR40 Before the tree, only the read gates minor    Planned: the bank and write gates'   run signoff_7 (gate
+     carry their planned advance, so               clock pins take minus the gate delay enables +92.3 ps)
+     placement and repair time the bank            as ideal latency too. The routed
+     and write gates' enables about 70 ps          tile keeps 92 ps on those enables.
+     looser than the built tree gives.
 ==== ==================================== ======== ==================================== ==========================
 
 Entries marked planned name a script or run that has not been built yet.
