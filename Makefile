@@ -642,7 +642,7 @@ correlation: $(foreach pair,$(CORRELATION_PAIRS),$(foreach source,signoff final 
 # each level's wire length and RC by layer, the global route's estimate
 # against the routed layout and sign-off's extraction.
 
-.PHONY: clock-stages clock-picture rc-layers
+.PHONY: clock-stages clock-picture gate-picture rc-layers
 PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 define clock_stages
@@ -669,6 +669,13 @@ $(CLUSTER)/clock_tree.png: $(CLUSTER)/12_final.def $(TILE)/handoff/murre_tile.le
 	    --mark 'clk_trunk*' --mark 'clk_branch*' --mark 'clk_*tap*' --mark 'clk_foot_chain*' --pixels 500 --png $@
 
 clock-picture: $(CLUSTER)/clock_tree.png
+
+# The tile with its SRAM clock gates and their delay buffers marked
+$(TILE)/macro_gates.png: $(TILE)/12_final.def scripts/mark_picture.py
+	$(PICTURE_PYTHON) scripts/mark_picture.py --def $< $(addprefix --lef ,$(filter-out %tech_1x_201209.lef,$(GDS_LEFS))) \
+	    --mark 'gates=u_bank_*.u_cg_ram.u_icg,u_irf.u_cg_*.u_icg' --mark 'delays=sram_clock_delay*' --png $@
+
+gate-picture: $(TILE)/macro_gates.png
 
 # $(1) level
 define rc_layers

@@ -73,6 +73,9 @@ eco_2         8f0c757  tile    ECO sign-off +26.6   0       +8.3     0        0 
 eco_2         8f0c757  cluster ECO sign-off +58.0   0       +6.2     0        0      113,352 (core)
 eco_2         8f0c757  flat    ECO flat     +26.4   n/a     +6.2     n/a      n/a    n/a
 release_4     8f0c757  both    release      +26.6   0       +6.2     0        0      113,352 (core)
+route_7       aefefe5  tile    final        +26.7   0       +6.5     0        0      10,527 (core)
+route_7       aefefe5  cluster ECO stopped  +10.9   n/a     -10.2    126      n/a    113,352 (core)
+signoff_7     aefefe5  tile    sign-off     +29.5   0       +7.1     0        0      10,527 (core)
 ============= ======== ======= ============ ======= ======= ======== ======== ====== ===============
 
 The RTL is frozen at commit fd42a01, the RTL of route_2, flat_2 and
@@ -82,5 +85,6 @@ metal revision, and route_5 and every later run carry it. Release 1.0 is commit 
 (``runs/release_1.rst``), release 1.1 is commit 9921e4f
 (``runs/release_2.rst``), release 1.2 is commit 5d84e6c
 (``runs/release_3.rst``), and release 1.3 is commit 8f0c757
-(``runs/release_4.rst``). A later RTL change needs a reason from a report,
+(``runs/release_4.rst``). Commit c7b254f gated the tile's SRAM clocks for
+power, and route_7 and every later run carry the gates. A later RTL change needs a reason from a report,
 a review or a failing test, and its run record names it.

@@ -22,15 +22,15 @@ tile,bench_in_words_per_kcycle,1000
 tile,bench_out_words_per_kcycle,1000
 tile,bench_window_end_ns,7823.84
 tile,bench_window_start_ns,7139.74
-tile,cell_area_um2,3471.5
+tile,cell_area_um2,3514.23
 tile,core_area_um2,10526.8
 tile,die_area_um2,10974.7
 tile,excepted_endpoints,0
 tile,exceptions,4
-tile,hold_slack_ns,0.008254
+tile,hold_slack_ns,0.007102
 tile,period_ns,1.01725
-tile,power_mw,42.0505
-tile,setup_slack_ns,0.026553
-tile,synth_cells,18014
-tile,timed_endpoints,19856
-tile,wire_length_um,168749
+tile,power_mw,21.4234
+tile,setup_slack_ns,0.029536
+tile,synth_cells,18116
+tile,timed_endpoints,19872
+tile,wire_length_um,181650
