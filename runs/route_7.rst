@@ -71,19 +71,22 @@ below (``make gate-picture``).
    :width: 300px
 
 Run e built the cluster on run c's tile. The tile's insertion behind its
-pin rose from 146.5 to 155.6 ps at SS, the heads on the global route stood
-at 439 to 466 ps (417 to 443 ps in route_6), and the global route left an
-overflow of 126, where route_6 had none. The ECO stage began at +10.9 ps of
-setup and -10.2 ps of hold with two limit violations, and stopped on a
-hold buffer that its limit repair could not size up::
+pin rose from 146.5 to 155.6 ps at SS, and the heads on the global route
+stood at 439 to 466 ps (417 to 443 ps in route_6). The global route's
+repair left an overflow of 126 in its incremental pass, which the reroute
+that follows cleared to one gcell edge one track over its adjusted
+capacity, with free tracks. The ECO stage began at +10.9 ps of setup and
+-10.2 ps of hold with two limit violations, and stopped on a hold buffer
+that its limit repair could not size up::
 
     eco: before, setup 10.92 ps, hold -10.20 ps, 2 limit violations
     Error: eco.tcl, 188 eco: no stronger cell for hold15774 (HB1xp67_ASAP7_75t_R)
 
-The cause of the overflow and of the two late tile heads (clk_tiles_2 and
-clk_tiles_3 at 465 to 466 ps) was not found in this run. The cluster's
-placement was redone from its floorplan on the new tile's placement view,
-so the overflow may come from that placement rather than from the tile.
+The ECO's limit repair takes the next drive strength of a driver's kind,
+and the kit's hold buffers (``HB1xp67`` to ``HB4xp67``) differ in delay,
+not in drive, so a limit broken behind a hold buffer has no mend in that
+rule. The cause of the two late tile heads (clk_tiles_2 and clk_tiles_3 at
+465 to 466 ps) and of the lower setup margin was not found in this run.
 
 Runs d and f moved each leaf buffer of the cluster's trees to its
 registers. The tree builder keeps its buffers out of the row stages'

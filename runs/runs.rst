@@ -74,7 +74,7 @@ eco_2         8f0c757  cluster ECO sign-off +58.0   0       +6.2     0        0 
 eco_2         8f0c757  flat    ECO flat     +26.4   n/a     +6.2     n/a      n/a    n/a
 release_4     8f0c757  both    release      +26.6   0       +6.2     0        0      113,352 (core)
 route_7       aefefe5  tile    final        +26.7   0       +6.5     0        0      10,527 (core)
-route_7       aefefe5  cluster ECO stopped  +10.9   n/a     -10.2    126      n/a    113,352 (core)
+route_7       aefefe5  cluster ECO stopped  +10.9   n/a     -10.2    0        n/a    113,352 (core)
 signoff_7     aefefe5  tile    sign-off     +29.5   0       +7.1     0        0      10,527 (core)
 ============= ======== ======= ============ ======= ======= ======== ======== ====== ===============
 
