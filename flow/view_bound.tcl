@@ -207,6 +207,21 @@ proc timed_arc {port kind clock clock_edge data_edge} {
 # Bound
 # ============================================================================
 
+# Each kind and edge pair of one port against every clock, by the proc given
+proc time_port {timedName port clocks kinds timer} {
+    upvar $timedName timed
+    dict for {name clock} $clocks {
+        foreach kind $kinds {
+            foreach clock_edge {rise fall} {
+                foreach data_edge {rise fall} {
+                    dict set timed [list $port $kind $name $clock_edge $data_edge] \
+                        [$timer $port $kind $clock $clock_edge $data_edge]
+                }
+            }
+        }
+    }
+}
+
 proc table_name {key} {
     lassign $key port kind clock clock_edge data_edge
     if {$kind in {setup hold}} {
@@ -259,16 +274,7 @@ proc bound_timing_view {lib} {
     set_clock_uncertainty -hold  0.0 [all_clocks]
     set timed {}
     foreach port $inputs {
-        dict for {name clock} $clocks {
-            foreach kind {setup hold} {
-                foreach clock_edge {rise fall} {
-                    foreach data_edge {rise fall} {
-                        dict set timed [list $port $kind $name $clock_edge $data_edge] \
-                            [timed_check $port $kind $clock $clock_edge $data_edge]
-                    }
-                }
-            }
-        }
+        time_port timed $port $clocks {setup hold} timed_check
     }
 
     # Arcs to the outputs take the next level's derates, so none here. Each
@@ -298,16 +304,7 @@ proc bound_timing_view {lib} {
             }
             set_load [expr {max($external, 0.0)}] [get_ports $port]
         }
-        dict for {name clock} $clocks {
-            foreach kind {late early} {
-                foreach clock_edge {rise fall} {
-                    foreach data_edge {rise fall} {
-                        dict set timed [list $port $kind $name $clock_edge $data_edge] \
-                            [timed_arc $port $kind $clock $clock_edge $data_edge]
-                    }
-                }
-            }
-        }
+        time_port timed $port $clocks {late early} timed_arc
     }
 
     # Tables moved, and figures that the view lacks

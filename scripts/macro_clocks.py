@@ -78,15 +78,16 @@ def main():
                           f" and the reset in {reset_share:.4f}")
         rows.append((pin, activity[pin][0], edges, enable, access_share))
 
+    table = [f"# activity {args.activity}",
+             f"# reset high in {reset_share:.4f} of the time, every gate open",
+             f"{'pin':<24} {'toggles/s':>12} {'edges/cycle':>12} {'enable':>8} {'access':>8}"]
+    for pin, toggles, edges, enable, access_share in rows:
+        shown = f"{access_share:8.4f}" if access_share is not None else f"{'run':>8}"
+        table.append(f"{pin:<24} {toggles:12.4g} {edges:12.4f} {enable:8.4f} {shown}")
+    text = "\n".join(table) + "\n"
     with open(args.out, "w") as handle:
-        handle.write(f"# activity {args.activity}\n")
-        handle.write(f"# reset high in {reset_share:.4f} of the time, every gate open\n")
-        handle.write(f"{'pin':<24} {'toggles/s':>12} {'edges/cycle':>12} {'enable':>8} {'access':>8}\n")
-        for pin, toggles, edges, enable, access_share in rows:
-            shown = f"{access_share:8.4f}" if access_share is not None else f"{'run':>8}"
-            handle.write(f"{pin:<24} {toggles:12.4g} {edges:12.4f} {enable:8.4f} {shown}\n")
-    with open(args.out) as handle:
-        sys.stdout.write(handle.read())
+        handle.write(text)
+    sys.stdout.write(text)
     if faults:
         for fault in faults:
             print(f"macro-clocks: {fault}")
