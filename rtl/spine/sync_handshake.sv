@@ -74,6 +74,17 @@ module sync_handshake #(
     .q   (flag_sync)
   );
 
+  logic                 flag_seen_q;
+  logic                 flag_echo;
+
+  sync_cell #(
+    .WIDTH (1)
+  ) u_sync_echo (
+    .clk (clk),
+    .d   (flag_seen_q),
+    .q   (flag_echo)
+  );
+
   sync_cell #(
     .WIDTH (RSP_WIDTH)
   ) u_sync_rsp_data (
@@ -116,6 +127,12 @@ module sync_handshake #(
     end
   end
 
+  // Echo of the flag as the ring side has acted on it. It falls at the edge
+  // that clears the request, and no request can rise again while it is low.
+  always_ff @(posedge ring_clk) begin
+    flag_seen_q <= flag_sync;
+  end
+
   assign ring_held_data = req_data_q;
   assign ring_done      = req_q & ack_sync;
   assign ring_failed    = (req_q | launch_q) & ~ack_sync & ~flag_sync;
@@ -129,8 +146,10 @@ module sync_handshake #(
   logic busy_q;
   logic rsp_seen_q;
 
-  // After reset a request is taken only once the line has been seen low, so
-  // a request left standing from before the reset is never performed
+  // After reset the flag rises only once the ring side has echoed it low and
+  // the request line reads low. A request that the ring side launched before
+  // it saw the flag fall is then gone, so it is never performed on the reset
+  // state, however short the reset.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flag_q     <= 1'b0;
@@ -138,7 +157,7 @@ module sync_handshake #(
       rsp_seen_q <= 1'b0;
       ack_q      <= 1'b0;
     end else begin
-      flag_q     <= flag_q | ~req_sync;
+      flag_q     <= flag_q | (~req_sync & ~flag_echo);
       busy_q     <= (busy_q | core_req) & ~(ack_q & ~req_sync);
       rsp_seen_q <= core_rsp;
       ack_q      <= rsp_seen_q | (ack_q & req_sync);
