@@ -163,6 +163,7 @@ module murre_tile
   logic [1:0] half_error;
   logic       pf_refused;
   logic       seq_prefetch;
+  logic       seq_prefetch_word;
   logic [1:0] seq_descriptor;
   logic       go_request;
   logic [1:0] go_descriptor;
@@ -282,6 +283,7 @@ module murre_tile
     .half_error        (half_error),
     .fwd0              (fwd[0]),
     .seq_prefetch      (seq_prefetch),
+    .seq_prefetch_word (seq_prefetch_word),
     .seq_descriptor    (seq_descriptor),
     .access_write      (access_write),
     .access_addr       (access_addr),
@@ -652,7 +654,7 @@ module murre_tile
     .go_request        (go_request),
     .go_descriptor     (go_descriptor),
     .block_open        (block_open),
-    .seq_prefetch      (seq_prefetch),
+    .prefetch_word     (seq_prefetch_word),
     .dmem_access       (dmem_access),
     .dmem_write        (dmem_write),
     .dmem_addr         (dmem_addr),

@@ -117,9 +117,7 @@ module tile_prefetch
   logic       refuse;
   logic       start;
 
-  // The sequencer wins a cycle in which both start a block, and PF_GO is
-  // then answered with an error.
-  assign start_request = seq_start | (go_start & ~block_open_q);
+  assign start_request = seq_start | go_start;
   assign descriptor    = seq_start ? seq_descriptor : go_descriptor;
   assign length        = length_q[descriptor];
   assign half          = half_q[descriptor];
@@ -265,5 +263,11 @@ module tile_prefetch
       access_rdata = valid_q[31:0];
     end
   end
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  single_block : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(start & block_open_q));
 
 endmodule

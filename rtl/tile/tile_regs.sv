@@ -36,7 +36,7 @@ module tile_regs
   output logic            go_request,
   output logic [1:0]      go_descriptor,
   input  logic            block_open,
-  input  logic            seq_prefetch,
+  input  logic            prefetch_word,
 
   // Data memory
   output logic            dmem_access,
@@ -170,13 +170,19 @@ module tile_regs
     end
   end
 
+  // A word with a PREFETCH wins over PF_GO in each of its cycles, and PF_GO
+  // then gets an error as if the block were open
+  logic go_refused;
+
+  assign go_refused = go_q & (block_open | prefetch_word);
+
   assign access_write = access_write_q;
   assign access_addr  = access_addr_q;
   assign access_wdata = access_wdata_q;
 
   assign run_write     = run_write_q;
   assign run_value     = access_wdata_q[0];
-  assign go_request    = go_q;
+  assign go_request    = go_q & ~go_refused;
   assign go_descriptor = access_wdata_q[1:0];
 
   // ==========================================================================
@@ -271,15 +277,11 @@ module tile_regs
   // Response
   // ==========================================================================
 
-  // A data memory read answers one cycle later, from the bank. A block start
-  // from the sequencer in the access cycle wins over PF_GO, which then gets
-  // an error as if the block were open.
+  // A data memory read answers one cycle later, from the bank
   logic respond_now;
-  logic go_refused;
   logic response_clk;
 
   assign respond_now = access_q & ~(dmem_q & ~access_write_q);
-  assign go_refused  = go_q & (block_open | seq_prefetch);
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -62,6 +62,7 @@ module tile_seq
 
   // Block prefetch
   output logic            seq_prefetch,
+  output logic            seq_prefetch_word,
   output logic [1:0]      seq_descriptor,
 
   // Register access
@@ -408,6 +409,10 @@ module tile_seq
   assign pc_half = pc_q[5];
 
   assign seq_prefetch   = word_go & (seq.op == SEQ_PREFETCH);
+
+  // Every cycle of a word whose PREFETCH takes effect, both of a split word,
+  // since its waits were checked once before the first
+  assign seq_prefetch_word = (word_ok | second_q) & (seq.op == SEQ_PREFETCH);
   assign seq_descriptor = seq.aux[1:0];
 
   // ==========================================================================
