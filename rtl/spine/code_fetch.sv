@@ -237,6 +237,8 @@ module code_fetch (
   logic [2:0]   ar_id_q;
   logic [7:0]   id_hot;
   logic [7:0]   issue_hot;
+  logic [7:0]   issued_q;
+  logic [7:0]   live;
   logic         burst_end;
 
   always_ff @(posedge clk) begin
@@ -271,13 +273,18 @@ module code_fetch (
     issue_hot[req_tile_q] = issue;
   end
 
-  assign burst_end = r_valid_q & r_last_q & outstanding_q[r_id_q];
+  // A beat is judged a cycle after it completed, so an ID whose AR was
+  // issued at the edge that took the beat did not have it outstanding
+  assign live      = outstanding_q & ~issued_q;
+  assign burst_end = r_valid_q & r_last_q & live[r_id_q];
 
   always_ff @(posedge clk) begin
     if (!axi_rst_n) begin
       outstanding_q <= 8'h00;
+      issued_q      <= 8'h00;
     end else begin
       outstanding_q <= (outstanding_q & ~(id_hot & {8{burst_end}})) | issue_hot;
+      issued_q      <= issue_hot;
     end
   end
 
@@ -294,7 +301,7 @@ module code_fetch (
 
   // Beats of an ID with no block open (bursts left over from rst_n, or
   // strays) are taken and dropped
-  assign beat_ok        = r_valid_q & outstanding_q[r_id_q] & open_q[r_id_q];
+  assign beat_ok        = r_valid_q & live[r_id_q] & open_q[r_id_q];
   assign drop           = r_valid_q & ~beat_ok;
   assign second_pending = req_valid_q & (req_tile_q == r_id_q);
   assign block_end      = beat_ok & r_last_q & ~second_pending;
