@@ -39,6 +39,29 @@ proc eco_misses {} {
     return [list $setup $hold $limits]
 }
 
+# A driver with no stronger cell of its kind is moved beside its one load,
+# so the long wire is driven by the cell ahead of it. The kit's hold buffers
+# differ in delay only, and one that hold repair placed at the far end of a
+# long net breaks the slew limit there.
+proc move_to_load {inst} {
+    set loads {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        foreach member [[$iterm getNet] getITerms] {
+            if {[$member isInputSignal]} {
+                lappend loads [$member getInst]
+            }
+        }
+    }
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[llength $loads] != 1} {
+        error "eco: no stronger cell for $name ($master), and [llength $loads] loads"
+    }
+    $inst setLocation {*}[[lindex $loads 0] getLocation]
+    puts "eco: $name ($master) moved to its load [[lindex $loads 0] getName]"
+}
+
 # Each net that breaks a slew or load limit gets the next drive strength of
 # its driver's kind and flavour.
 proc upsize_limit_drivers {} {
@@ -57,7 +80,8 @@ proc upsize_limit_drivers {} {
     dict for {name inst} $drivers {
         set master [[$inst getMaster] getName]
         if {![regexp {^(.*x)([0-9]+)(f?)(_ASAP7_75t_[A-Z]+)$} $master -> kind drive fast flavour]} {
-            error "eco: no stronger cell for $name ($master)"
+            move_to_load $inst
+            continue
         }
         set stronger {}
         foreach candidate [get_lib_cells ${kind}*$flavour] {
@@ -72,7 +96,8 @@ proc upsize_limit_drivers {} {
             }
         }
         if {$stronger eq ""} {
-            error "eco: no stronger cell for $name ($master)"
+            move_to_load $inst
+            continue
         }
         replace_cell $name [lindex $stronger 1]
         puts "eco: $name from $master to [lindex $stronger 1]"
