@@ -159,16 +159,20 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # ============================================================================
 # Crossings between clk and ring_clk
 # ============================================================================
-# The clocks are asynchronous. The handshake's request and acknowledge pass
-# two synchronizer stages, and its data are held stable from before the
-# request until the acknowledge, so every crossing path is bounded by one clk
-# period, to stay well inside the two stages, and has no hold check.
+# The clocks are asynchronous. The handshake's request, acknowledge and
+# ready flag pass two synchronizer stages, and its data are held stable from
+# before the request until the acknowledge, so every crossing path has no
+# hold check and is bounded by one clk period. The request word leads the
+# request by a ring_clk period. The response word leads the acknowledge by
+# two clk periods, so under this bound it reaches its first stage at least
+# one clk period, less the skew between the two launching flops, before the
+# acknowledge can.
 
 # Core to ring: acknowledge and response data, within one clk period
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # No hold check across the asynchronous core to ring crossing
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
-# Ring to core: request and request data, within one clk period
+# Ring to core: request, request data and the flag's echo, within one clk period
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # No hold check across the asynchronous ring to core crossing
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

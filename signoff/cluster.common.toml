@@ -57,16 +57,17 @@ from   = ["ring_rst_n"]
 to     = ["u_spine.u_ring_reset.u_sync.stage1_q"]
 reason = "ring reset, synchronized to ring_clk in two stages"
 
-# The register ring's four-phase handshake. Request, acknowledge and the
-# core's ready flag each pass a two-stage synchronizer.
+# The register ring's four-phase handshake. Request, acknowledge, the
+# core's ready flag and its echo from the ring side each pass a two-stage
+# synchronizer.
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_spine.u_handshake.req_q", "u_spine.u_handshake.ack_q", "u_spine.u_handshake.flag_q"]
-reason = "handshake request, acknowledge and ready flag, each one bit through two stages"
+from   = ["u_spine.u_handshake.req_q", "u_spine.u_handshake.ack_q", "u_spine.u_handshake.flag_q", "u_spine.u_handshake.flag_seen_q"]
+reason = "handshake request, acknowledge, ready flag and flag echo, each one bit through two stages"
 
 # The handshake's data words pass two-stage synchronizers bit by bit. The
 # request word is loaded a ring_clk cycle before the request rises and held
-# until the acknowledge returns. The response word is loaded a clk cycle
+# until the acknowledge returns. The response word is loaded two clk cycles
 # before the acknowledge rises and held until the next request, and both
 # paths are bounded to one clk period.
 [[crossing]]

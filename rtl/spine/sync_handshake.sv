@@ -145,6 +145,7 @@ module sync_handshake #(
 
   logic busy_q;
   logic rsp_seen_q;
+  logic rsp_held_q;
 
   // After reset the flag rises only once the ring side has echoed it low and
   // the request line reads low. A request that the ring side launched before
@@ -155,16 +156,20 @@ module sync_handshake #(
       flag_q     <= 1'b0;
       busy_q     <= 1'b0;
       rsp_seen_q <= 1'b0;
+      rsp_held_q <= 1'b0;
       ack_q      <= 1'b0;
     end else begin
       flag_q     <= flag_q | (~req_sync & ~flag_echo);
       busy_q     <= (busy_q | core_req) & ~(ack_q & ~req_sync);
       rsp_seen_q <= core_rsp;
-      ack_q      <= rsp_seen_q | (ack_q & req_sync);
+      rsp_held_q <= rsp_seen_q;
+      ack_q      <= rsp_held_q | (ack_q & req_sync);
     end
   end
 
-  // Response data lead the acknowledge by one clk cycle
+  // Response data lead the acknowledge by two clk cycles, so with both paths
+  // bounded to one clk period the data reach their first stage a clk period
+  // ahead of the acknowledge, less the skew between their clocks
   always_ff @(posedge clk) begin
     if (core_rsp) begin
       rsp_data_q <= core_rsp_data;
