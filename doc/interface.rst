@@ -803,8 +803,10 @@ Fetch from a half in error     When the word at the PC is not valid and its half
                                whichever beat was in error and also when the tile was already
                                waiting for that word. Words that are valid execute normally.
 PREFETCH, block open           Waits (section 6.8)
-PF_GO, block open              A PF_GO while a block is open, or in the cycle in which a PREFETCH
-                               starts one, gets an error response and has no effect (section 7)
+PF_GO, block open or PREFETCH  A PF_GO while a block is open, or in any cycle of a word whose
+                               PREFETCH takes effect (both cycles of a two-cycle word, and
+                               whether the PREFETCH starts its block or is refused), gets an
+                               error response and has no effect.
 ============================== =================================================================
 
 6.10 Start and halt
@@ -917,9 +919,8 @@ Address Name           Type Reset      Description
 0x09+2n PF_CTL n       RW   0          Bits 5:0 length (0 to 63; a start accepts 1 to
                                        32), bit 8 half
 0x10    PF_GO          WO   -          A write of bits 1:0 = n starts the block of
-                                       descriptor n (section 6.9); error response and no
-                                       effect while a block is open or in the cycle in
-                                       which a PREFETCH starts one. A read returns 0.
+                                       descriptor n, unless section 6.9 refuses it or
+                                       answers it with an error. A read returns 0.
 0x11    VALID0         RO   0          Valid bits of half 0, word i in bit i
 0x12    VALID1         RO   0          Valid bits of half 1, word 32 + i in bit i
 0x14    REVISION       RO   0 (metal)  Bits 3:0: the tile's metal revision, 0 at release
@@ -980,10 +981,8 @@ PF_ADDR, PF_CTL The value                         Taken; a block already started
                                                   address, length and half. A PREFETCH that
                                                   starts a block at the edge of the write uses
                                                   the old value.
-PF_GO           0                                 Starts a block as in section 6.9: refused
-                                                  (pf_refused, no error) into the PC's half;
-                                                  error while a block is open or as a PREFETCH
-                                                  starts one
+PF_GO           0                                 Starts a block, is refused or gets an error,
+                                                  as section 6.9 gives
 DMEM_ADDR       The value                         Taken
 H registers     Error, no effect                  Error, no effect; DMEM_ADDR is not stepped
 =============== ================================= =============================================
