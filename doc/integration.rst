@@ -108,25 +108,29 @@ power-up all three are asserted, and ``rst_n`` is released only after
 can be asserted alone, in any order, and the effect of each at the ports is
 given in the Murre-KPC Interface, section 2. ``m_axi_aresetn`` is shared with
 the NoC router's port, so the router and the cluster's AXI side are reset
-together. The resets are timed by a bound of two ``clk`` periods from their
-pins, and carry no port budget.
+together. Each reset has the input budget of its row in section 5, and its
+path from the pin to its synchronizer is bounded by two ``clk`` periods for
+``rst_n`` and ``m_axi_aresetn`` and by one ``ring_clk`` period for
+``ring_rst_n``.
 
 5. Port budgets
 ===============
 
-The port budgets of the specification are counted from the mean clock
-arrival at the cluster's registers, with the drivers and loads below.
+The port budgets of the specification in ``func`` are listed below with the
+drivers and loads. Each is counted from the mean arrival of the port's clock
+at the cluster's registers.
 
-================= =================== =================== =====================
-Interface         Input delay (func)  Output delay (func) Driver and load
-================= =================== =================== =====================
-``m_axi_``        510 ps              510 ps              BUFx4, 8 fF
-``s_axis_``       360 ps              360 ps              BUFx4, 4 fF
-``m_axis_``       360 ps              360 ps              BUFx4, 4 fF
-``ring_in_``,     5.0 ns              5.0 ns              BUFx4, 4 fF
-``ring_out_``
-other ports       510 ps              510 ps              BUFx4, 4 fF
-================= =================== =================== =====================
+========================================== ============ =========== ============ ===============
+Ports                                      Clock        Input delay Output delay Driver and load
+========================================== ============ =========== ============ ===============
+``m_axi_``, ``m_axi_aresetn`` included     ``clk``      510 ps      510 ps       BUFx4, 8 fF
+``s_axis_``                                ``clk``      360 ps      360 ps       BUFx4, 4 fF
+``m_axis_``                                ``clk``      360 ps      360 ps       BUFx4, 4 fF
+``rst_n``                                  ``clk``      510 ps      none         BUFx4
+``scan_en``, ``test_mode``, chains 0 to 34 ``clk``      510 ps      510 ps       BUFx4, 4 fF
+``ring_in_``, ``ring_out_``                ``ring_clk`` 5.0 ns      5.0 ns       BUFx4, 4 fF
+``ring_rst_n``, ``ring_node_id``, chain 35 ``ring_clk`` 510 ps      510 ps       BUFx4, 4 fF
+========================================== ============ =========== ============ ===============
 
 In ``shift`` every port has a budget of 5.0 ns in and out.
 ``ring_node_id`` must be static while ``ring_rst_n`` is released. The tile's
