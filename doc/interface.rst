@@ -440,7 +440,7 @@ and ``reg_req_wdata``, which the two tiles of a row share, hold the request.
 The tile takes a request in any cycle, halted or running, and performs the
 access in the second cycle after the request cycle (the access cycle of
 section 7.2). ``reg_rsp_valid`` is 1 for one cycle, in the third cycle after
-the request cycle, or the fourth for a read of ``DMEM_DATA``.
+the request cycle, or the fourth for a read of ``DMEM_DATA`` without error.
 
 ================= ===== ========= =======================================================
 Port              Width Direction Description
