@@ -436,7 +436,8 @@ samp_out_credit   1     in        One spine buffer entry freed
 
 The spine sends one request at a time and waits for its response.
 ``reg_req_valid`` is 1 for one cycle, and ``reg_req_write``, ``reg_req_addr``
-and ``reg_req_wdata``, which the two tiles of a row share, hold the request.
+and ``reg_req_wdata``, which the two tiles of a row share, hold the request
+in the cycle in which ``reg_req_valid`` is 1 and are ignored in other cycles.
 The tile takes a request in any cycle, halted or running, and performs the
 access in the second cycle after the request cycle (the access cycle of
 section 7.2). ``reg_rsp_valid`` is 1 for one cycle, in the third cycle after
