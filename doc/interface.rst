@@ -649,9 +649,12 @@ Bits     Meaning
 ======== =================================================================
 
 A post-increment sets XI to XI + 1, or to 0 where XI + 1 equals
-``XRF_DEPTH``. An XI that a word names twice with post-increment is
-incremented once, and every use in that word takes its old value. A read at an
-address of ``XRF_DEPTH`` or more returns 0 and a write there is dropped.
+``XRF_DEPTH``. Only a field that the word uses steps its XI: ``xra`` with
+``xre`` = 1 or with an ST, STS or STL of the slot whose ``sdata`` is 0, and
+``xwa`` with ``dst`` = 9 in an operation other than NOP, MUL and MULU. An XI
+that a word names twice with post-increment is incremented once, and every
+use in that word takes its old value. A read at an address of ``XRF_DEPTH``
+or more returns 0 and a write there is dropped.
 
 6.6 Sequencer operations
 ------------------------
