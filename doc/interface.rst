@@ -705,7 +705,8 @@ first.
 
 The results of a kernel are those of executing its words one at a time in
 program order, as described below. They never depend on stalls, conflicts
-or fill timing.
+or fill timing, except that a half in error halts the tile at the first word
+that is not valid once its error flag is set (section 6.9).
 
 * Every read of a word (operands, XRF, store data, addresses, FWD for a
   branch) sees the state before the word.
