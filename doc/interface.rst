@@ -770,8 +770,8 @@ are cleared, STATUS.block_open is set, the request is raised on the code port
 with the descriptor's address and length (a later write of the descriptor
 does not change it), and fill beats are written from the half's first word
 on. The other half is never touched. Only one block is open in a tile at a
-time, from its start to the edge that takes in its last beat (the beat with
-``code_fill_last``, section 5.2).
+time, from its start to the edge that writes its last beat (the end of cycle
+``t`` + 1 in the table below), the beat with ``code_fill_last`` (section 5.2).
 
 A block is refused when its length is 0 or over 32, or when the tile runs
 (STATUS.running = 1) and the block's half is the one that holds the PC in the
@@ -949,9 +949,9 @@ Address Name           Type Reset      Description
 7.1 STATUS
 ----------
 
-===== ===================== ============================================ =============================
+===== ===================== ============================================ ==============================
 Bit   Name                  Set                                          Cleared
-===== ===================== ============================================ =============================
+===== ===================== ============================================ ==============================
 0     running               Start                                        End of the drain (6.10)
 1     halted by HALT        HALT executes                                Start
 2     fetch_error           Fetch error (6.9)                            Start
@@ -960,11 +960,11 @@ Bit   Name                  Set                                          Cleared
 5     north output blocked  The north output has held a word for which   When the output is empty or
                             ready has stayed 0 for 16 cycles             its ready is 1
 6     south output blocked  The same for the south output                The same
-7     block open            A block starts (6.9)                         Its last beat is taken in
+7     block open            A block starts (6.9)                         Its last beat is written (6.9)
 8     half 0 in error       A beat in error arrives for a block into     A block into half 0 starts
                             half 0
 9     half 1 in error       The same for half 1                          A block into half 1 starts
-===== ===================== ============================================ =============================
+===== ===================== ============================================ ==============================
 
 7.2 Access while a kernel runs
 ------------------------------
