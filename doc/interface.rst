@@ -836,9 +836,13 @@ CTRL.run     Tile                  Outcome
 
 The tile also stops by itself on HALT (section 6.6), on an illegal word
 (section 6.4) and on a fetch error (section 6.9). After every stop the tile
-drains: results in flight land, and then STATUS.running falls. CTRL.run reads
-1 while the tile issues, from the start to the stop, and 0 while it drains
-and while it is halted.
+drains while its results in flight land. STATUS.running falls at the edge
+that ends the first cycle after the stop in which no result is pending
+(section 6.8). The stop is the last cycle of the word that stops the tile or
+that executes in the access cycle of CTRL.run = 0, or else the cycle of that
+access, of the illegal word or of the fetch error. CTRL.run reads 1 while
+the tile issues, from the start to the stop, and 0 while it drains and while
+it is halted.
 
 6.11 Two load/store slots on one bank or link
 ---------------------------------------------
