@@ -961,8 +961,9 @@ Bit   Name                  Set                                          Cleared
 2     fetch_error           Fetch error (6.9)                            Start
 3     pf_refused            A block is refused (6.9)                     Start
 4     illegal               An illegal word halts the tile (6.4)         Start
-5     north output blocked  The north output has held a word for which   When the output is empty or
-                            ready has stayed 0 for 16 cycles             its ready is 1
+5     north output blocked  At the edge that ends the 16th consecutive   At the edge that ends a cycle
+                            cycle in which the north output holds a      in which the output is empty
+                            word and its ready is 0                      or its ready is 1
 6     south output blocked  The same for the south output                The same
 7     block open            A block starts (6.9)                         Its last beat is written (6.9)
 8     half 0 in error       A beat in error arrives for a block into     A block into half 0 starts
