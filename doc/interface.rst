@@ -174,11 +174,11 @@ A transfer that completes at a port at edge 3 or earlier is handled
 normally. A transfer that completes at edge 4 itself, with a valid or ready
 that the port still showed from before the reset, has left the cluster if it
 is an output (an ``m_axis`` word, a ring word) and is discarded if it is an
-input (an ``s_axis`` word, an R beat, a ring word). An AR whose handshake
-completes at edge 4 is forgotten, and beats that come back for it are dropped
-(section 9). After edge 4 no port offers or accepts a transfer while the
-logic behind it is in reset. Clocks run during reset, and every clock gate
-is open while its domain is in reset.
+input (an ``s_axis`` word, an R beat at an AXI reset, a ring word). An AR
+whose handshake completes at edge 4 is forgotten, and beats that come back
+for it are dropped (section 9). After edge 4 no port offers or accepts a
+transfer while the logic behind it is in reset. Clocks run during reset, and
+every clock gate is open while its domain is in reset.
 
 2.2 rst_n alone
 ---------------
@@ -208,12 +208,13 @@ ORF entry may have changed that word.
 
 The AXI side of ``code_fetch`` keeps running on ``m_axi_aresetn``. An AR whose
 ``m_axi_arvalid`` is 1 stays valid until ``m_axi_arready``. R beats go on
-being accepted. Those of the bursts requested before the reset are dropped
-and counted in ``RDROP`` (section 9), and ``FETCH_STAT`` bits 15:8 show the
-bursts still outstanding. A block request that has not been presented as an
-AR when ``rst_n`` takes effect, including the second burst of a split block,
-is discarded with the tile's state. After release, a tile's block request is
-granted only once every burst of its ID has ended.
+being accepted. Those of the bursts requested before the reset, a beat that
+completes at edge 4 included, are dropped and counted in ``RDROP`` (section
+9), and ``FETCH_STAT`` bits 15:8 show the bursts still outstanding. A block
+request that has not been presented as an AR when ``rst_n`` takes effect,
+including the second burst of a split block, is discarded with the tile's
+state. After release, a tile's block request is granted only once every
+burst of its ID has ended.
 
 2.3 m_axi_aresetn alone
 -----------------------
