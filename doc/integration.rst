@@ -161,8 +161,8 @@ Interface, section 1.5). They are listed below.
 Chains   Clock    Count Flops each     Part
 ======== ======== ===== ============== =============================
 0 to 31  clk      32    1,161 or 1,162 tile ``k`` holds 4k to 4k + 3
-32 to 34 clk      3     2,176          spine
-35       ring_clk 1     224            ring node and its crossing
+32 to 34 clk      3     2,179 or 2,180 spine
+35       ring_clk 1     225            ring node and its crossing
 ======== ======== ===== ============== =============================
 
 In ``func``, ``scan_en`` and ``test_mode`` must be held at 0. ``scan_out`` is

@@ -306,11 +306,13 @@ which a response leaves ``ring_out`` and the cycle in which the next request
 for the same node arrives at ``ring_in``. An earlier request may be answered
 with an error, and then has no effect.
 
-The ``clk`` side raises a ready flag once ``rst_n`` has been released and it
-has seen the crossing's request line low, and lowers it at edge 4 of
-``rst_n``. A request that arrives at the fourth ``ring_clk`` edge after edge 4
-of the release, or later, is performed; one that arrives earlier may be
-refused. If the flag falls while a request that the node has taken is
+The ``clk`` side lowers a ready flag at edge 4 of ``rst_n``. It raises the
+flag again once ``rst_n`` has been released, the ring side has seen the flag
+low, and the crossing's request line is low. A request that arrives no
+earlier than the fourth ``ring_clk`` edge after edge 4 of the release and
+the eighth ``ring_clk`` edge after edge 4 of the assertion is performed; one
+that arrives earlier may be refused. A request that the node took before it
+saw the flag low is never performed after the reset. If the flag falls while a request that the node has taken is
 pending, the node withdraws it and answers with an error in the first empty
 slot, unless the access's response has already crossed, which is then sent.
 An error response means that the access had no effect, except for a write

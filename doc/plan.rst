@@ -591,6 +591,28 @@ too, so every bit that crosses meets a synchronizer. The clocks are declared
 asynchronous, and every crossing keeps a maximum delay of one ``clk`` period
 instead of being left unconstrained.
 
+The request word is loaded a ``ring_clk`` period before the request rises.
+The response word is loaded two ``clk`` cycles before the acknowledge rises,
+so under the same bound it reaches its first stage at least one ``clk``
+period (1017 ps), less the skew between the two launching flops, ahead of
+the acknowledge.
+
+The core's ready flag also crosses into ``ring_clk``, and the ring side
+returns the flag that it acts on through two ``clk`` stages. After a reset of
+the core side the flag rises only when that echo and the request line both
+read 0. The echo falls at the ``ring_clk`` edge that clears the request, so
+a request that the ring side launched before it saw the flag fall is gone
+before the core side can take one, however short the reset.
+
+With the rated clocks and a reset shorter than the echo, the edges after
+edge 4 of the assertion are counted as follows. The ring side reads the flag
+low at the second ``ring_clk`` edge. The echo falls and any request is
+cleared at the third, and three ``clk`` edges later the flag rises. The ring
+side reads it high at the fifth ``ring_clk`` edge, so a request is performed
+from the sixth. The Murre-KPC Interface (section 3.2) states the eighth,
+which leaves one edge for each ring-side synchronizer that resolves a cycle
+late.
+
 7.3 Tile port budgets
 ---------------------
 
