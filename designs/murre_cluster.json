@@ -90,7 +90,8 @@
       "+test=links",
       "+test=tile_sweep",
       "+test=random +seed=1",
-      "+test=revision"
+      "+test=revision",
+      "+test=rst_overtake"
     ],
     "timescale": "1ns/1ps"
   },

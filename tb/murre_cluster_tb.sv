@@ -2381,6 +2381,199 @@ module murre_cluster_tb;
   endtask
 
   // ==========================================================================
+  // rst_overtake: rst_n overtakes a ring request on its way into clk
+  // ==========================================================================
+
+  localparam int        OVERTAKE_TILE  = 3;
+  localparam int        OVERTAKE_KINDS = 6;
+  localparam int        OVERTAKE_LAST  = 10;           // latest fall, clk cycles after arrival
+  localparam bit [9:0]  OVERTAKE_ADDR  = 10'd300;      // DMEM_ADDR before a DMEM_DATA access
+  localparam bit [31:0] OVERTAKE_WORD0 = 32'h0DD0_5EED;
+
+  localparam int OV_SCRATCH    = 0;
+  localparam int OV_CTRL       = 1;
+  localparam int OV_START_PC   = 2;
+  localparam int OV_DMEM_ADDR  = 3;
+  localparam int OV_DMEM_READ  = 4;
+  localparam int OV_DMEM_WRITE = 5;
+
+  bit [31:0] overtake_word300;
+
+  function automatic string overtake_name(int kind);
+    case (kind)
+      OV_SCRATCH:   return "SCRATCH write";
+      OV_CTRL:      return "CTRL.run write";
+      OV_START_PC:  return "START_PC write";
+      OV_DMEM_ADDR: return "DMEM_ADDR write";
+      OV_DMEM_READ: return "DMEM_DATA read";
+      default:      return "DMEM_DATA write";
+    endcase
+  endfunction
+
+  // Fraction of a clk cycle from the last rising edge to t
+  function automatic real clock_phase(realtime t);
+    real cycles = (t - last_rise) / clock_period;
+    return cycles - $floor(cycles);
+  endfunction
+
+  task automatic overtake_write(int target, bit [7:0] address, bit [31:0] data, string what);
+    bit        got;
+    bit        error;
+    bit [31:0] seen;
+    reg_raw(1, target, address, data, got, error, seen);
+    checks++;
+    if (!got || error)
+      fail($sformatf("%s: write response %0b error %0b", what, got, error));
+  endtask
+
+  task automatic overtake_read(int target, bit [7:0] address, output bit [31:0] data, input string what);
+    bit got;
+    bit error;
+    reg_raw(0, target, address, 0, got, error, data);
+    checks++;
+    if (!got || error)
+      fail($sformatf("%s: read response %0b error %0b", what, got, error));
+  endtask
+
+  // One request, and rst_n falls in the clk cycle that starts `offset`
+  // cycles after the request reaches ring_in. The ring edge that drives it
+  // is chosen at phase (2 * bin + 1) / 6 of a clk cycle.
+  task automatic overtake_once(input int kind, int hold, int offset, int bin, output string outcome);
+    int        k    = OVERTAKE_TILE;
+    bit        dmem = kind >= OV_DMEM_READ;
+    bit        write;
+    int        target;
+    bit [7:0]  address;
+    bit [31:0] wdata;
+    bit [31:0] data;
+    bit [31:0] seen;
+    int        tag;
+    bit        got;
+    bit        error;
+    string     what;
+
+    case (kind)
+      OV_SCRATCH:   {write, target, address, wdata} = {1'b1, TARGET_SPINE, 8'h01, 32'h5A5A_5A5A};
+      OV_CTRL:      {write, target, address, wdata} = {1'b1, k, 8'h01, 32'd1};
+      OV_START_PC:  {write, target, address, wdata} = {1'b1, k, 8'h03, 32'd33};
+      OV_DMEM_ADDR: {write, target, address, wdata} = {1'b1, k, 8'hA0, 32'd777};
+      OV_DMEM_READ: {write, target, address, wdata} = {1'b0, k, 8'hA1, 32'd0};
+      default:      {write, target, address, wdata} = {1'b1, k, 8'hA1, 32'hD500_0000 | 32'(hold * 16 + offset)};
+    endcase
+    what = $sformatf("%s overtaken by rst_n at +%0d cycles, held %0d, phase bin %0d", overtake_name(kind),
+                     offset, hold, bin);
+    if (dmem)
+      overtake_write(k, 8'hA0, 32'(OVERTAKE_ADDR), {what, ", DMEM_ADDR before"});
+    // Foreign words hold the response back until an empty slot
+    u_ring.through_percent = dmem ? 40 : 0;
+
+    // The request goes out at the next ring edge once its phase is right
+    do
+      @(negedge ring_clk);
+    while (clock_phase($realtime + RING_PERIOD_NS / 2.0) < (2 * bin + 0.4) / 6.0 ||
+           clock_phase($realtime + RING_PERIOD_NS / 2.0) > (2 * bin + 1.6) / 6.0);
+    fork
+      u_ring.inject(ring_request(NODE_ID, write, target, address, wdata), tag);
+      begin
+        @(posedge ring_clk);
+        #(offset * clock_period);
+        @(negedge clk);
+        rst_n = 1'b0;
+        repeat (hold) @(negedge clk);
+        rst_n = 1'b1;
+      end
+    join
+    u_ring.await(tag, got, error, data);
+    u_ring.through_percent = 0;
+    model.reset_all();
+    scratch_expected = 0;
+    outcome = !got ? "-" : error ? "E" : "A";
+    checks++;
+    if (!got)
+      fail({what, ": no response"});
+
+    // Eight ring edges after edge 4 of the release also follow edge 4 of
+    // the assertion by eight, which a short reset needs
+    clocks(4);
+    ring_clocks(8);
+    @(negedge ring_clk);
+
+    case (kind)
+      OV_SCRATCH: begin
+        overtake_read(TARGET_SPINE, 8'h01, seen, what);
+        expect_equal({what, ": SCRATCH after the release"}, seen, 0);
+      end
+      OV_CTRL: begin
+        overtake_read(k, 8'h02, seen, what);
+        expect_equal({what, ": STATUS after the release"}, seen & 32'h3FF, 0);
+        if (seen[0]) begin
+          overtake_write(k, 8'h01, 32'd0, {what, ", stop"});
+          wait_halted(k);
+        end
+      end
+      OV_START_PC: begin
+        overtake_read(k, 8'h03, seen, what);
+        expect_equal({what, ": START_PC after the release"}, seen, 0);
+      end
+      default: begin
+        overtake_read(k, 8'hA0, seen, what);
+        expect_equal({what, ": DMEM_ADDR after the release"}, seen, 0);
+      end
+    endcase
+
+    // A success response only for the access as addressed before the reset
+    if (kind == OV_DMEM_READ && got && !error)
+      expect_equal({what, ": data of the read answered without error"}, data, overtake_word300);
+    if (kind == OV_DMEM_WRITE) begin
+      overtake_write(k, 8'hA0, 32'd0, what);
+      overtake_read(k, 8'hA1, seen, what);
+      expect_equal({what, ": DMEM word 0"}, seen, OVERTAKE_WORD0);
+      if (seen != OVERTAKE_WORD0) begin
+        overtake_write(k, 8'hA0, 32'd0, what);
+        overtake_write(k, 8'hA1, OVERTAKE_WORD0, what);
+      end
+      overtake_write(k, 8'hA0, 32'(OVERTAKE_ADDR), what);
+      overtake_read(k, 8'hA1, seen, what);
+      checks++;
+      if (got && !error && seen != wdata)
+        fail($sformatf("%s: answered without error, but DMEM word %0d holds %08h", what, OVERTAKE_ADDR, seen));
+      else if (seen != wdata && seen != overtake_word300)
+        fail($sformatf("%s: DMEM word %0d holds %08h, neither the old %08h nor the written %08h", what,
+                       OVERTAKE_ADDR, seen, overtake_word300, wdata));
+      overtake_word300 = seen;
+    end
+  endtask
+
+  task automatic test_rst_overtake();
+    int    k = OVERTAKE_TILE;
+    string outcomes [OVERTAKE_KINDS][2];
+
+    overtake_word300 = 32'h3003_0300;
+    overtake_write(k, 8'hA0, 32'd0, "DMEM_ADDR");
+    overtake_write(k, 8'hA1, OVERTAKE_WORD0, "DMEM word 0");
+    overtake_write(k, 8'hA0, 32'(OVERTAKE_ADDR), "DMEM_ADDR");
+    overtake_write(k, 8'hA1, overtake_word300, "DMEM word 300");
+
+    // Each offset meets every phase bin over the kinds and holds
+    for (int kind = 0; kind < OVERTAKE_KINDS; kind++)
+      for (int h = 0; h < 2; h++) begin
+        outcomes[kind][h] = "";
+        for (int offset = 0; offset <= OVERTAKE_LAST; offset++) begin
+          string outcome;
+          overtake_once(kind, h ? 12 : 8, offset, (kind + h + offset) % 3, outcome);
+          outcomes[kind][h] = {outcomes[kind][h], outcome};
+        end
+      end
+    for (int kind = 0; kind < OVERTAKE_KINDS; kind++)
+      $display("NOTE rst_overtake %s, offsets 0 to %0d: held 8 %s, held 12 %s", overtake_name(kind),
+               OVERTAKE_LAST, outcomes[kind][0], outcomes[kind][1]);
+
+    for (int t = 0; t < TILES; t++)
+      reg_read_expect(t, 8'h02, 32'd0, 32'h0000_03FF, $sformatf("tile %0d STATUS after the sweep", t));
+    reg_read_expect(TARGET_SPINE, 8'h01, 32'd0, 32'hFFFF_FFFF, "SCRATCH after the sweep");
+  endtask
+
+  // ==========================================================================
   // Run control
   // ==========================================================================
 
@@ -2451,6 +2644,7 @@ module murre_cluster_tb;
       "tile_sweep":          test_tile_sweep();
       "random":              test_random();
       "revision":            test_revision();
+      "rst_overtake":        test_rst_overtake();
       default:               fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
