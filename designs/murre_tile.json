@@ -75,7 +75,8 @@
       "+test=tile_sweep",
       "+test=random +seed=1",
       "+test=revision",
-      "+test=rst_overtake"
+      "+test=rst_overtake",
+      "+test=pf_go_word"
     ],
     "timescale": "1ns/1ps"
   },

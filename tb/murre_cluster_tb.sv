@@ -2574,6 +2574,345 @@ module murre_cluster_tb;
   endtask
 
   // ==========================================================================
+  // pf_go_word: PF_GO around a two-cycle word that holds a PREFETCH
+  // ==========================================================================
+
+  // The access cycle of a PF_GO is found from the cluster's ports. A block
+  // starts a fixed number of cycles before its AR, and a register write
+  // reaches the tile a number of clk cycles after the first clk edge that
+  // follows the ring edge at which the node takes it. That number depends
+  // on where the ring edge falls in the clk cycle, so it is measured in ten
+  // phase bins, and every request of the sweep is sent in the bin farthest
+  // from a change. Each AR of the sweep checks the timing again.
+
+  localparam int  PF_TILE     = 6;
+  localparam int  PF_WORD     = 6;      // the PREFETCH word, after the loop and five plain words
+  localparam int  PF_BINS     = 10;
+  localparam real PF_MARGIN   = 0.03;   // of a clk cycle, each side of a bin's middle
+  localparam int  PF_ATTEMPTS = 20;
+  localparam int  PF_LENGTH_B = 2;
+  localparam int  PF_LENGTH_C = 3;
+
+  bit [63:0]   pf_watch_word;
+  bit          pf_watch_armed   = 0;
+  bit          pf_watch_sampled = 0;
+  longint      pf_watch_ring;           // ring edge that took the request
+  longint      pf_watch_cycle;          // first clk cycle that follows it
+  longint      pf_ring_count    = 0;
+  longint      pf_cycle         = 0;
+  bit          pf_ar_shown      = 0;
+  longint      pf_ar_cycle [$];
+  bit [27:0]   pf_ar_addr  [$];
+  int          pf_ar_beats [$];
+
+  always @(posedge ring_clk) begin
+    pf_ring_count++;
+    if (pf_watch_armed && ring_in_valid === 1'b1 && ring_in_data === pf_watch_word) begin
+      pf_watch_armed   = 0;
+      pf_watch_sampled = 1;
+      pf_watch_ring    = pf_ring_count;
+    end
+  end
+
+  always @(posedge clk) begin
+    pf_cycle++;
+    if (pf_watch_sampled) begin
+      pf_watch_sampled = 0;
+      pf_watch_cycle   = pf_cycle;
+    end
+    // First cycle of each AR of the tile
+    if (m_axi_arvalid === 1'b1 && !pf_ar_shown && m_axi_arid == 3'(PF_TILE)) begin
+      pf_ar_cycle.push_back(pf_cycle);
+      pf_ar_addr.push_back(m_axi_araddr[31:4]);
+      pf_ar_beats.push_back(int'(m_axi_arlen) + 1);
+    end
+    pf_ar_shown = m_axi_arvalid === 1'b1 && m_axi_arready !== 1'b1;
+  end
+
+  // Phase of the ring edge that takes a request injected at this negedge
+  function automatic real pf_phase();
+    return clock_phase($realtime + 1.5 * RING_PERIOD_NS);
+  endfunction
+
+  function automatic real pf_distance(real a, real b);
+    real d = a - b - $floor(a - b);
+    return (d > 0.5) ? 1.0 - d : d;
+  endfunction
+
+  // Called at a negedge of ring_clk
+  task automatic pf_inject(bit write, bit [7:0] address, bit [31:0] data, output int tag);
+    pf_watch_word  = ring_request(NODE_ID, write, PF_TILE, address, data);
+    pf_watch_armed = 1;
+    u_ring.inject(pf_watch_word, tag);
+  endtask
+
+  task automatic pf_wait_phase(real middle, real margin);
+    do
+      @(negedge ring_clk);
+    while (pf_distance(pf_phase(), middle) > margin);
+  endtask
+
+  task automatic pf_access(bit write, bit [7:0] address, bit [31:0] data, real middle, real margin,
+                           output bit got, output bit error, output longint taken);
+    int        tag;
+    bit [31:0] seen;
+    pf_wait_phase(middle, margin);
+    pf_inject(write, address, data, tag);
+    u_ring.await(tag, got, error, seen);
+    taken = pf_watch_cycle;
+    repeat (u_ring.spacing) @(negedge ring_clk);
+  endtask
+
+  task automatic pf_write(bit [7:0] address, bit [31:0] data, string what);
+    bit        got;
+    bit        error;
+    bit [31:0] seen;
+    reg_raw(1, PF_TILE, address, data, got, error, seen);
+    checks++;
+    if (!got || error)
+      fail($sformatf("%s: write response %0b error %0b", what, got, error));
+  endtask
+
+  function automatic string pf_ar_list(int first);
+    string list = "";
+    for (int i = first; i < pf_ar_cycle.size(); i++)
+      list = {list, $sformatf(" %07h/%0d@%0d", pf_ar_addr[i], pf_ar_beats[i], pf_ar_cycle[i])};
+    return (list == "") ? " none" : list;
+  endfunction
+
+  task automatic pf_wait_idle();
+    int waited = 0;
+    while (!u_mem.idle(PF_TILE) && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    clocks(8);
+  endtask
+
+  // The outcome that every attempt shares: block B has run
+  task automatic pf_ran_b(string what);
+    wait_halted(PF_TILE);
+    reg_read_expect(PF_TILE, 8'h02, 32'h0000_0002, 32'h0000_03FF, {"STATUS after ", what});
+    reg_read_expect(PF_TILE, 8'h04, 32'd33, 32'h0000_003F, {"PC after ", what});
+    reg_read_expect(PF_TILE, 8'h12, 32'h0000_0003, 32'hFFFF_FFFF, {"VALID1 after ", what});
+    reg_read_expect(PF_TILE, 8'h18, 32'h0000_001C, 32'hFFFF_FFFF, {"FWD0 after ", what});
+    reg_read_expect(PF_TILE, 8'h19, 32'h0000_002B, 32'hFFFF_FFFF, {"FWD1 after ", what});
+  endtask
+
+  task automatic test_pf_go_word();
+    int        k = PF_TILE;
+    word_t     words [$];
+    word_t     block [$];
+    ar_setup_t setups[$];
+    bit [27:0] address_b;
+    bit [27:0] address_c;
+    int        latency [PF_BINS];  // first clk cycle after the taking edge to a PF_GO's AR
+    int        bin = -1;
+    real       middle;
+    int        spacing = 0;        // ring cycles from CTRL.run to the PF_GO
+    real       drift   = 1.0;
+    int        go_latency;
+    int        start_latency;      // the same for CTRL.run to B's AR, less the loop
+    int        gap;
+    int        hits [int];
+    int        first;
+    int        loops;
+    int        offset;
+    int        tag;
+    longint    ctrl_cycle;
+    longint    ctrl_ring;
+    longint    go_cycle;
+    bit        got;
+    bit        error;
+    bit [31:0] data;
+    string     what;
+    string     list = "";
+
+    // Blocks B and C leave their own marks in FWD0, FWD1 and PC
+    block.push_back(iw(SEQ_NEXT, pass_imm(DST_NONE, 32'h1B), pass_imm(DST_NONE, 32'h2B)));
+    block.push_back(iw(seq(SQ_HALT), alu(OP_ADD, SRC_FWD0, SRC_IMM, DST_NONE, 1)));
+    address_b = place(block);
+    set_descriptor(k, 1, address_b, PF_LENGTH_B, 1);
+    block.delete();
+    block.push_back(iw(SEQ_NEXT, pass_imm(DST_NONE, 32'h4C), pass_imm(DST_NONE, 32'h5C)));
+    block.push_back(iw(SEQ_NEXT, alu(OP_ADD, SRC_FWD0, SRC_IMM, DST_NONE, 1)));
+    block.push_back(iw(seq(SQ_HALT), alu(OP_ADD, SRC_FWD0, SRC_IMM, DST_NONE, 1)));
+    address_c = place(block);
+    set_descriptor(k, 2, address_c, PF_LENGTH_C, 1);
+
+    // Both loads of word 6 in bank 0, so that it takes two cycles
+    setups.push_back(ar_config(0, 0, 0, 0, 0, 0));
+    setups.push_back(ar_config(1, 0, 4, 0, 4, 4));
+    apply_ar(k, setups);
+    reg_write(k, 8'hA0, 32'd0);
+    for (int i = 0; i < 5; i++)
+      reg_write(k, 8'hA1, 32'h0000_0A00 + i);
+
+    // Word 0 loops on itself LC0 + 1 times, so that LC0 places word 6
+    words.push_back(iw(seq(SQ_LOOP0, 0)));
+    for (int i = 1; i < PF_WORD; i++)
+      words.push_back(iw(SEQ_NEXT, pass_imm(DST_NONE, 32'h60 + i), pass_imm(DST_NONE, 32'h70 + i)));
+    words.push_back(iw(seq(SQ_PREFETCH, 0, 1), ALU_NOP, ALU_NOP, ld(0, 0, dst_a(0)), ld(0, 0, dst_a(0))));
+    words.push_back(iw(setlc(0, 60)));
+    words.push_back(iw(seq(SQ_LOOP0, PF_WORD + 2)));
+    words.push_back(iw(seq(SQ_JUMP, 32)));
+    load_half(k, 0, words);
+
+    // PF_GO to the halted tile in every phase bin
+    for (int b = 0; b < PF_BINS; b++) begin
+      first = pf_ar_cycle.size();
+      pf_access(1, 8'h10, 32'd2, (b + 0.5) / PF_BINS, 0.5 / PF_BINS, got, error, go_cycle);
+      pf_wait_idle();
+      checks++;
+      if (!got || error || pf_ar_cycle.size() != first + 1) begin
+        fail($sformatf("PF_GO to the halted tile: response %0b error %0b, ARs%s", got, error, pf_ar_list(first)));
+        return;
+      end
+      latency[b] = int'(pf_ar_cycle[first] - go_cycle);
+      list = {list, $sformatf(" %0d", latency[b])};
+    end
+    wait_block_closed(k);
+
+    // The bin farthest from a change of latency
+    for (int b = 0, widest = 0; b < PF_BINS; b++) begin
+      int width = 0;
+      while (width < PF_BINS / 2 && latency[(b + width + 1) % PF_BINS] == latency[b] &&
+             latency[(b + PF_BINS - width - 1) % PF_BINS] == latency[b])
+        width++;
+      if (width > widest) begin
+        widest = width;
+        bin    = b;
+      end
+    end
+    $display("NOTE pf_go_word: PF_GO to AR by phase bin:%s", list);
+    if (bin < 0) begin
+      fail("bench: no three phase bins in a row with one PF_GO latency");
+      return;
+    end
+    middle     = (bin + 0.5) / PF_BINS;
+    go_latency = latency[bin];
+
+    // A spacing after which the ring edge is back at nearly the same phase
+    for (int n = 14; n <= 30; n++)
+      if (pf_distance(n * RING_PERIOD_NS / clock_period, 0.0) < drift) begin
+        drift   = pf_distance(n * RING_PERIOD_NS / clock_period, 0.0);
+        spacing = n;
+      end
+    checks++;
+    if (drift > 0.01)
+      fail($sformatf("bench: no ring spacing keeps the phase (%0.3f)", drift));
+
+    // A run with no PF_GO places word 6
+    loops = 100;
+    first = pf_ar_cycle.size();
+    pf_write(8'h05, loops, "LC0");
+    pf_access(1, 8'h01, 32'd1, middle, PF_MARGIN, got, error, ctrl_cycle);
+    pf_ran_b("a run with no PF_GO");
+    pf_wait_idle();
+    expect_equal("ARs of a run with no PF_GO", pf_ar_cycle.size() - first, 1);
+    if (pf_ar_cycle.size() != first + 1)
+      return;
+    // B's AR follows the end of the word's second cycle as a PF_GO's AR
+    // follows its access cycle
+    start_latency = int'(pf_ar_cycle[first] - ctrl_cycle) - go_latency - 1 - loops;
+    $display("NOTE pf_go_word: phase bin %0d, PF_GO to AR %0d cycles, CTRL.run to word %0d %0d cycles and the loop, spacing %0d ring cycles",
+             bin, go_latency, PF_WORD, start_latency, spacing);
+    // The start at the end of the access cycle, word 0 taken LC0 + 1 times,
+    // then words 1 to 5
+    expect_equal("cycles from the CTRL.run access to word 6, less the loop", start_latency, PF_WORD + 1);
+
+    // Each attempt aims at one offset, from the gap seen in the last one
+    gap = int'(spacing * RING_PERIOD_NS / clock_period);
+    for (int attempt = 0; attempt < PF_ATTEMPTS; attempt++) begin
+      int        target = attempt % 5 - 2;
+      bit        accept;
+      bit [27:0] expected_addr  [$];
+      int        expected_beats [$];
+
+      if (attempt >= 10 && hits.exists(target))
+        continue;
+      loops = gap - start_latency - target;
+      pf_write(8'h05, loops, "LC0");
+      first = pf_ar_cycle.size();
+
+      // CTRL.run, then the PF_GO a fixed number of ring cycles later
+      pf_wait_phase(middle, PF_MARGIN);
+      pf_inject(1, 8'h01, 32'd1, tag);
+      u_ring.await(tag, got, error, data);
+      ctrl_cycle = pf_watch_cycle;
+      ctrl_ring  = pf_watch_ring;
+      checks++;
+      if (!got || error)
+        fail($sformatf("CTRL.run in attempt %0d: response %0b error %0b", attempt, got, error));
+      repeat (u_ring.spacing) @(negedge ring_clk);
+      if (pf_ring_count > ctrl_ring + spacing - 2) begin
+        fail($sformatf("bench: CTRL.run answered too late for the PF_GO (ring edge %0d of %0d)",
+                       pf_ring_count - ctrl_ring, spacing));
+        wait_halted(k);
+        continue;
+      end
+      while (pf_ring_count < ctrl_ring + spacing - 2)
+        @(negedge ring_clk);
+      pf_inject(1, 8'h10, 32'd2, tag);
+      u_ring.await(tag, got, error, data);
+      go_cycle = pf_watch_cycle;
+      gap      = int'(go_cycle - ctrl_cycle);
+      offset   = gap - loops - start_latency;
+      hits[offset]++;
+      what = $sformatf("PF_GO at offset %0d of word %0d (attempt %0d)", offset, PF_WORD, attempt);
+      repeat (u_ring.spacing) @(negedge ring_clk);
+      pf_ran_b(what);
+      pf_wait_idle();
+      $display("NOTE pf_go_word attempt %0d: offset %0d, response %0b error %0b, ARs%s", attempt, offset,
+               got, error, pf_ar_list(first));
+
+      // Offsets -2 and -1 come before the word, 0 and 1 are its cycles, 2 follows it
+      accept = offset < 0;
+      checks++;
+      if (!got || error == accept)
+        fail($sformatf("%s: response %0b error %0b, expected error %0b", what, got, error, !accept));
+      if (accept) begin
+        expected_addr.push_back(address_c);
+        expected_beats.push_back(PF_LENGTH_C);
+      end
+      expected_addr.push_back(address_b);
+      expected_beats.push_back(PF_LENGTH_B);
+      expect_equal({what, ": block requests"}, pf_ar_cycle.size() - first, expected_addr.size());
+      for (int i = 0; i < expected_addr.size() && first + i < pf_ar_cycle.size(); i++) begin
+        expect_equal($sformatf("%s: address of request %0d", what, i), pf_ar_addr[first + i], expected_addr[i]);
+        expect_equal($sformatf("%s: length of request %0d", what, i), pf_ar_beats[first + i], expected_beats[i]);
+      end
+
+      // A block started without an error response must not be lost
+      begin
+        bit requested = 0;
+        for (int i = first; i < pf_ar_cycle.size(); i++)
+          requested |= pf_ar_addr[i] == address_c;
+        checks++;
+        if (got && !error && !requested)
+          fail($sformatf("%s: answered without error, but block C was never requested", what));
+      end
+
+      // The timing that placed the attempt, wherever an AR shows it
+      for (int i = first; i < pf_ar_cycle.size(); i++) begin
+        if (pf_ar_addr[i] == address_c)
+          expect_equal({what, ": cycles from the PF_GO to the AR of C"}, pf_ar_cycle[i] - go_cycle, go_latency);
+        if (pf_ar_addr[i] == address_b && i == first)
+          expect_equal({what, ": cycles from CTRL.run to the AR of B"}, pf_ar_cycle[i] - ctrl_cycle,
+                       start_latency + loops + go_latency + 1);
+      end
+    end
+
+    foreach (hits[o])
+      $display("NOTE pf_go_word: offset %0d hit %0d times", o, hits[o]);
+    for (int o = -2; o <= 2; o++) begin
+      checks++;
+      if (!hits.exists(o))
+        fail($sformatf("no PF_GO landed at offset %0d of word %0d", o, PF_WORD));
+    end
+  endtask
+
+  // ==========================================================================
   // Run control
   // ==========================================================================
 
@@ -2645,6 +2984,7 @@ module murre_cluster_tb;
       "random":              test_random();
       "revision":            test_revision();
       "rst_overtake":        test_rst_overtake();
+      "pf_go_word":          test_pf_go_word();
       default:               fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
