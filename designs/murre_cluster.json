@@ -92,7 +92,8 @@
       "+test=random +seed=1",
       "+test=revision",
       "+test=rst_overtake",
-      "+test=pf_go_word"
+      "+test=pf_go_word",
+      "+test=stray_beat"
     ],
     "timescale": "1ns/1ps"
   },

@@ -41,6 +41,14 @@ module axi_mem
   int  stray_id     = 0;
   int  latency_id   [8];   // latency of an ID's next bursts, -1 the common range
   bit  hold_all     = 0;   // no beat starts while set
+  bit  ready_held   = 0;   // ARREADY stays 1, also after a handshake
+
+  // Stray beats on train_id in every cycle until its AR. rvalid follows
+  // arvalid combinationally and falls in the cycle in which the AR appears,
+  // since a registered slave cannot end the train exactly one cycle before.
+  int  train_id     = -1;
+  int  train_last   = -1;  // rlast of the stray beats, -1 random
+  int  train_resp   = -1;  // rresp of the stray beats, -1 random
 
   // ==========================================================================
   // Bursts and counters
@@ -72,6 +80,32 @@ module axi_mem
   longint  cycle;
   prng     random;
 
+  // Stray beat train, as seen at the edges
+  int           train_beats;
+  longint       train_beat_cycle;   // last stray beat taken
+  longint       train_ar_cycle;     // first cycle of the AR that ended the train
+  logic         train_beat_last;
+  logic [1:0]   train_beat_resp;
+
+  // Beats of the bursts and of stray_beats
+  logic         beat_valid;
+  logic [127:0] beat_data;
+  logic [1:0]   beat_resp;
+  logic         beat_last;
+  logic [2:0]   beat_id;
+
+  logic         train_on;
+  logic [127:0] train_data;
+  logic [1:0]   train_rresp;
+  logic         train_rlast;
+
+  assign train_on = train_id >= 0 && !(arvalid === 1'b1 && arid == 3'(train_id));
+  assign rvalid   = train_on || beat_valid;
+  assign rdata    = train_on ? train_data : beat_data;
+  assign rresp    = train_on ? train_rresp : beat_resp;
+  assign rlast    = train_on ? train_rlast : beat_last;
+  assign rid      = train_on ? 3'(train_id) : beat_id;
+
   initial begin
     int seed;
     seed = 1;
@@ -90,11 +124,17 @@ module axi_mem
     beat_stray  = 0;
     cycle       = 0;
     arready     = 0;
-    rvalid      = 0;
-    rdata       = '0;
-    rresp       = 2'b00;
-    rlast       = 0;
-    rid         = 3'd0;
+    beat_valid  = 0;
+    beat_data   = '0;
+    beat_resp   = 2'b00;
+    beat_last   = 0;
+    beat_id     = 3'd0;
+    train_beats = 0;
+    train_data  = '0;
+    train_rresp = 2'b00;
+    train_rlast = 0;
+    train_beat_cycle = -1;
+    train_ar_cycle   = -1;
   end
 
   function automatic bit eligible(int id);
@@ -118,6 +158,19 @@ module axi_mem
     return 1;
   endfunction
 
+  // Called between edges, so that the first beat already has its payload
+  function automatic void start_train(int id, int last, int resp);
+    train_last       = last;
+    train_resp       = resp;
+    train_data       = {random.next(), random.next(), random.next(), random.next()};
+    train_rlast      = (last >= 0) ? 1'(last) : random.chance(50);
+    train_rresp      = (resp >= 0) ? 2'(resp) : 2'(random.range(0, 3));
+    train_beats      = 0;
+    train_beat_cycle = -1;
+    train_ar_cycle   = -1;
+    train_id         = id;
+  endfunction
+
   // Beats taken after a cycle, of bursts accepted before another
   function automatic int beats_after(longint from_cycle, longint accepted_before);
     int count = 0;
@@ -139,9 +192,10 @@ module axi_mem
       current     = -1;
       beat_stray  = 0;
       wait_cycles = 0;
+      train_id    = -1;
       arready    <= 0;
-      rvalid     <= 0;
-      rlast      <= 0;
+      beat_valid <= 0;
+      beat_last  <= 0;
     end else begin
 
       // Address channel
@@ -159,15 +213,33 @@ module axi_mem
       end else if (arvalid) begin
         wait_cycles++;
       end
-      arready <= (wait_cycles >= ready_delay) && !(arvalid && arready);
+      arready <= ready_held || ((wait_cycles >= ready_delay) && !(arvalid && arready));
+
+      // Stray beat train
+      if (train_on && rready) begin
+        train_beats++;
+        total_beats++;
+        train_beat_cycle = cycle;
+        train_beat_last  = train_rlast;
+        train_beat_resp  = train_rresp;
+      end
+      if (train_id >= 0 && arvalid && arid == 3'(train_id)) begin
+        train_ar_cycle = cycle;
+        train_id       = -1;
+      end
+      if (train_id >= 0) begin
+        train_data  <= {random.next(), random.next(), random.next(), random.next()};
+        train_rlast <= (train_last >= 0) ? 1'(train_last) : random.chance(50);
+        train_rresp <= (train_resp >= 0) ? 2'(train_resp) : 2'(random.range(0, 3));
+      end
 
       // Read data channel
-      if (rvalid && rready) begin
+      if (beat_valid && rready && !train_on) begin
         total_beats++;
         if (beat_stray) begin
           beat_stray = 0;
         end else begin
-          automatic int    id = rid;
+          automatic int    id = beat_id;
           beat_t entry;
           entry.id           = id;
           entry.accept_cycle = bursts[id][0].accept_cycle;
@@ -183,16 +255,16 @@ module axi_mem
           end
         end
       end
-      if (!rvalid || rready) begin
+      if ((!beat_valid || rready) && train_id < 0) begin
         automatic int pick = -1;
         if (stray_beats > 0 && idle(stray_id)) begin
           stray_beats--;
-          beat_stray = 1;
-          rvalid    <= 1;
-          rid       <= 3'(stray_id);
-          rdata     <= {4{32'h5742_0000}};
-          rresp     <= 2'b00;
-          rlast     <= 1;
+          beat_stray  = 1;
+          beat_valid <= 1;
+          beat_id    <= 3'(stray_id);
+          beat_data  <= {4{32'h5742_0000}};
+          beat_resp  <= 2'b00;
+          beat_last  <= 1;
         end else begin
           if (!interleave && current >= 0 && eligible(current))
             pick = current;
@@ -204,17 +276,17 @@ module axi_mem
           end
           if (pick >= 0) begin
             automatic bit [27:0] address = bursts[pick][0].address + 28'(bursts[pick][0].sent);
-            current = pick;
-            rvalid <= 1;
-            rid    <= 3'(pick);
-            rdata  <= code_word(address);
-            rresp  <= code_error.exists(address) ? ((address[0]) ? 2'b11 : 2'b10) : 2'b00;
-            rlast  <= (bursts[pick][0].sent + 1 == bursts[pick][0].length);
+            current     = pick;
+            beat_valid <= 1;
+            beat_id    <= 3'(pick);
+            beat_data  <= code_word(address);
+            beat_resp  <= code_error.exists(address) ? ((address[0]) ? 2'b11 : 2'b10) : 2'b00;
+            beat_last  <= (bursts[pick][0].sent + 1 == bursts[pick][0].length);
             // Next beat of this burst cannot be chosen before this one is taken
             next_beat[pick] = cycle + 64'd1000000;
           end else begin
-            rvalid <= 0;
-            rlast  <= 0;
+            beat_valid <= 0;
+            beat_last  <= 0;
           end
         end
       end

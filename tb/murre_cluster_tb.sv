@@ -2913,6 +2913,103 @@ module murre_cluster_tb;
   endtask
 
   // ==========================================================================
+  // stray_beat: R beats on an ID in every cycle up to the one before its AR
+  // ==========================================================================
+
+  localparam int STRAY_TILE   = 5;
+  localparam int STRAY_LENGTH = 12;
+  localparam int STRAY_ROUNDS = 5;
+
+  // FWD0 sums the immediates and FWD1 folds in every sum, so that a word
+  // lost, doubled or moved changes both
+  function automatic void stray_block(ref word_t w[$], input int salt);
+    w.delete();
+    w.push_back(iw(SEQ_NEXT, pass_imm(DST_NONE, salt), pass_imm(DST_NONE, 3 * salt + 1)));
+    for (int i = 1; i < STRAY_LENGTH; i++)
+      w.push_back(iw((i == STRAY_LENGTH - 1) ? seq(SQ_HALT) : SEQ_NEXT,
+                     alu(OP_ADD, SRC_FWD0, SRC_IMM, DST_NONE, salt + 5 * i),
+                     alu(OP_XOR, SRC_FWD1, SRC_FWD0)));
+  endfunction
+
+  task automatic test_stray_beat();
+    // rlast and rresp of every stray beat in a round, -1 random per beat
+    int        train_last [STRAY_ROUNDS] = '{0, 1, 0, 1, -1};
+    int        train_resp [STRAY_ROUNDS] = '{0, 0, 2, 3, -1};
+    int        k = STRAY_TILE;
+    word_t     words [$];
+    bit [31:0] rdrop;
+    bit [31:0] valid;
+    int        strays;
+    int        ars;
+    int        waited;
+    string     round;
+
+    u_mem.ready_held = 1;
+    for (int r = 0; r < STRAY_ROUNDS; r++) begin
+      round = $sformatf("round %0d (rlast %0d, rresp %0d)", r, train_last[r], train_resp[r]);
+      stray_block(words, 16 + 9 * r);
+      set_descriptor(k, 0, place(words), STRAY_LENGTH, 0);
+      checks++;
+      if (!u_mem.idle(k))
+        fail($sformatf("%s: a burst of ID %0d is still outstanding", round, k));
+      reg_read(TARGET_SPINE, 8'h02, rdrop);
+      strays = u_axi_check.strays;
+      ars    = u_mem.ar_count[k];
+
+      // The checker allows stray beats until the AR, then none
+      u_axi_check.stray_expected = strays + 100000;
+      @(negedge clk);
+      u_mem.start_train(k, train_last[r], train_resp[r]);
+      reg_write(k, 8'h10, 0);
+      waited = 0;
+      while (u_mem.train_id >= 0 && waited < 2000) begin
+        @(posedge clk);
+        waited++;
+      end
+      u_axi_check.stray_expected = u_axi_check.strays;
+      if (u_mem.train_id >= 0) begin
+        fail($sformatf("%s: no AR on ID %0d after PF_GO", round, k));
+        u_mem.train_id = -1;
+        continue;
+      end
+      $display("NOTE stray_beat %s: %0d stray beats, the last one cycle %0d with rlast %0b rresp %0d, AR in cycle %0d",
+               round, u_mem.train_beats, u_mem.train_beat_cycle, u_mem.train_beat_last,
+               u_mem.train_beat_resp, u_mem.train_ar_cycle);
+      expect_equal({round, ": cycles from the last stray beat to the AR"},
+                   u_mem.train_ar_cycle - u_mem.train_beat_cycle, 1);
+      expect_equal({round, ": stray beats seen by the checker"}, u_axi_check.strays - strays,
+                   u_mem.train_beats);
+      checks++;
+      if (u_mem.train_beats < 20)
+        fail($sformatf("%s: only %0d stray beats before the AR", round, u_mem.train_beats));
+
+      wait_block_closed(k);
+      while (!u_mem.idle(k) && waited < 4000) begin
+        @(posedge clk);
+        waited++;
+      end
+      expect_equal({round, ": ARs of the block"}, u_mem.ar_count[k] - ars, 1);
+      reg_read_expect(TARGET_SPINE, 8'h02, rdrop + 32'(u_mem.train_beats), 32'h0000_FFFF,
+                      {"RDROP after the stray beats of ", round});
+      reg_read(k, 8'h11, valid);
+      expect_equal({"VALID0 after the block of ", round}, valid, 32'h0000_0FFF);
+      reg_check(k, 8'h02, {"STATUS after the block of ", round});
+
+      // A shifted or short block would run into words that never arrive
+      if (valid != 32'h0000_0FFF)
+        continue;
+      start_tile(k, 0);
+      void'(model.run());
+      wait_halted(k);
+      reg_check(k, 8'h18, {"FWD0 after the block of ", round});
+      reg_check(k, 8'h19, {"FWD1 after the block of ", round});
+      reg_check(k, 8'h04, {"PC after the block of ", round});
+      reg_check(k, 8'h02, {"STATUS after the block of ", round, " ran"});
+    end
+    u_mem.ready_held = 0;
+  endtask
+
+  // ==========================================================================
   // Run control
   // ==========================================================================
 
@@ -2985,6 +3082,7 @@ module murre_cluster_tb;
       "revision":            test_revision();
       "rst_overtake":        test_rst_overtake();
       "pf_go_word":          test_pf_go_word();
+      "stray_beat":          test_stray_beat();
       default:               fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
