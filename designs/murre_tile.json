@@ -66,18 +66,15 @@
       "+test=workload",
       "+test=conflicts",
       "+test=fill_race",
-      "+test=rst_core",
-      "+test=rst_axi",
+      "+test=rst_core,rst_overtake,pf_go_word",
+      "+test=rst_axi,stray_beat",
       "+test=rst_ring",
       "+test=stream_backpressure",
       "+test=errors",
       "+test=links",
       "+test=tile_sweep",
       "+test=random +seed=1",
-      "+test=revision",
-      "+test=rst_overtake",
-      "+test=pf_go_word",
-      "+test=stray_beat"
+      "+test=revision"
     ],
     "timescale": "1ns/1ps"
   },

@@ -187,6 +187,8 @@ module murre_cluster_tb;
 
   cluster_model model;
   string        test_name;
+  string        parts[$];
+  int           name_start;
   int           seed;
   int           bench_errors;
   int           checks;
@@ -3067,24 +3069,35 @@ module murre_cluster_tb;
     initial_reset(test_name == "fill_race");
     ring_clocks(5);
     wait_ring_ready();
-    case (test_name)
-      "workload":            test_workload();
-      "conflicts":           test_conflicts();
-      "fill_race":           test_fill_race();
-      "rst_core":            test_rst_core();
-      "rst_axi":             test_rst_axi();
-      "rst_ring":            test_rst_ring();
-      "stream_backpressure": test_stream_backpressure();
-      "errors":              test_errors();
-      "links":               test_links();
-      "tile_sweep":          test_tile_sweep();
-      "random":              test_random();
-      "revision":            test_revision();
-      "rst_overtake":        test_rst_overtake();
-      "pf_go_word":          test_pf_go_word();
-      "stray_beat":          test_stray_beat();
-      default:               fail($sformatf("unknown test %s", test_name));
-    endcase
+    // A run may chain several tests, named with commas, on one reset
+    name_start = 0;
+    for (int n = 0; n <= test_name.len(); n++) begin
+      if (n == test_name.len() || test_name[n] == ",") begin
+        parts.push_back(test_name.substr(name_start, n - 1));
+        name_start = n + 1;
+      end
+    end
+
+    foreach (parts[p]) begin
+      case (parts[p])
+        "workload":            test_workload();
+        "conflicts":           test_conflicts();
+        "fill_race":           test_fill_race();
+        "rst_core":            test_rst_core();
+        "rst_axi":             test_rst_axi();
+        "rst_ring":            test_rst_ring();
+        "stream_backpressure": test_stream_backpressure();
+        "errors":              test_errors();
+        "links":               test_links();
+        "tile_sweep":          test_tile_sweep();
+        "random":              test_random();
+        "revision":            test_revision();
+        "rst_overtake":        test_rst_overtake();
+        "pf_go_word":          test_pf_go_word();
+        "stray_beat":          test_stray_beat();
+        default:               fail($sformatf("unknown test %s", parts[p]));
+      endcase
+    end
     finish_run();
   end
 
