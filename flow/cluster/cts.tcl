@@ -302,6 +302,50 @@ set_max_transition -clock_path $cts_max_slew [all_clocks]
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $cts_buffers -root_buf $cts_root_buffer \
     -max_skew $cts_max_skew
 
+# The tree builder keeps its buffers out of the row stages' fences, so it
+# stood the row stages' leaves in the gaps between the rows, about 50 um
+# from their flops, and one such leaf routed on M3 to M5 reached 133 ps of
+# slew at TT. A tree buffer whose loads all lie in one fence joins that
+# fence at its loads' centre, leaves first and then the buffers above them.
+proc fence_of {inst} {
+    set group [$inst getGroup]
+    return [expr {$group eq "NULL" ? "" : [$group getName]}]
+}
+
+set joined 1
+set fence_buffers 0
+while {$joined} {
+    set joined 0
+    foreach net [$block getNets] {
+        if {![string match clknet_* [$net getName]]} continue
+        set driver {}
+        set fences {}
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal]} {
+                set driver $inst
+                continue
+            }
+            dict set fences [fence_of $inst] 1
+            set box [$inst getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        if {$driver eq {} || [fence_of $driver] ne "" || ![string match clkbuf_* [$driver getName]]} continue
+        if {[dict size $fences] != 1 || [lindex [dict keys $fences] 0] eq ""} continue
+        set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+        set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+        $driver setLocation $x $y
+        [$block findGroup [lindex [dict keys $fences] 0]] addInst $driver
+        incr fence_buffers
+        set joined 1
+    }
+}
+puts "cts: $fence_buffers tree buffers joined their loads' fence"
+legalize
+
 # The spare flops are sinks of the tree; from here on they keep their size.
 source flow/spares.tcl
 puts "cts: [hold_spare_flops] spare flops held"

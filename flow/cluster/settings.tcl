@@ -261,9 +261,11 @@ set fill_cells         {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
 # A round mends the hold misses that routing leaves, on sign-off's
 # extraction, and a second runs only if an end still misses. Each round
 # routes about 1,100 nets again and costs setup (123 to 34 ps at SS in the
-# first round of release 1.1).
+# first round of release 1.1). Setup is repaired up to the goal of +20 ps,
+# since the row stages' leaves in their fences left the routed cluster at
+# -4.4 ps.
 
-set eco_setup_margin 0.0
+set eco_setup_margin 20.0
 
 # Hold at FF is held to +5 ps at sign-off. With 3 ps in hand the routed
 # cluster of release 1.3 ended at +4.5 ps in the flow's extraction.
