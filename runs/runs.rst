@@ -76,6 +76,14 @@ release_4     8f0c757  both    release      +26.6   0       +6.2     0        0 
 route_7       aefefe5  tile    final        +26.7   0       +6.5     0        0      10,527 (core)
 route_7       aefefe5  cluster ECO stopped  +10.9   n/a     -10.2    0        n/a    113,352 (core)
 signoff_7     aefefe5  tile    sign-off     +29.5   0       +7.1     0        0      10,527 (core)
+route_8 a     c7a9081  tile    final        +29.2   0       +8.4     0        0      10,527 (core)
+route_8 b     c7a9081  cluster final        +58.5   0       +6.1     0        0      113,352 (core)
+route_8 c     938da54  cluster final        +10.9   0       +6.1     0        0      113,352 (core)
+route_8 d     -        cluster final        +4.1    0       +7.8     0        0      113,352 (core)
+route_8 e     9baee90  cluster final        +14.9   0       +7.8     0        0      113,352 (core)
+signoff_8     c7a9081  tile    sign-off     +29.7   0       +8.3     0        0      10,527 (core)
+signoff_8     9baee90  cluster sign-off     +15.1   0       +7.8     0        0      113,352 (core)
+signoff_8     9baee90  flat    flat timing  +10.0   n/a     +7.8     n/a      n/a    n/a
 ============= ======== ======= ============ ======= ======= ======== ======== ====== ===============
 
 The RTL is frozen at commit fd42a01, the RTL of route_2, flat_2 and
@@ -86,5 +94,8 @@ metal revision, and route_5 and every later run carry it. Release 1.0 is commit 
 (``runs/release_2.rst``), release 1.2 is commit 5d84e6c
 (``runs/release_3.rst``), and release 1.3 is commit 8f0c757
 (``runs/release_4.rst``). Commit c7b254f gated the tile's SRAM clocks for
-power, and route_7 and every later run carry the gates. A later RTL change needs a reason from a report,
+power, and route_7 and every later run carry the gates. Commits 7e8d21e,
+5edab80, 8192c6f and c7a9081 mend the ring crossing's reset, the PF_GO
+refusal, the R beat check and the response crossing's margin, each from a
+failing test, and route_8 and every later run carry them. A later RTL change needs a reason from a report,
 a review or a failing test, and its run record names it.
