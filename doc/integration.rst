@@ -49,19 +49,19 @@ M8 straps must run east to west, each net's straps 20 um apart, VDD at y = 10
 + 20k um and VSS 10 um above each VDD strap, which gives 380 VDD and 366 VSS
 feed points. The M7 straps over the east column stop above the keep-out and
 have no feed there. With these feeds the static drop inside the cluster is
-1.06% on both VDD and VSS, within the cluster's share of 2.0% of the 3%
-allowed for each rail, and each tile's own drop (at most 0.64%) comes on
-top.
+0.53% on both VDD and VSS, within the cluster's share of 2.0% of the 3%
+allowed for each rail, and each tile's own drop (at most 0.34%) comes on
+top (run signoff_8).
 
 The power below is that of the bench's sustained workload at TT, with the
 SRAM powers that the specification assumes (3 mW a data bank, 2 mW an IRF
-macro), so it is an estimate.
+macro), so it is an estimate (run signoff_8).
 
 ============================= ========
 Part                          Power mW
 ============================= ========
-One tile, macros included     42.1
-Cluster, eight tiles included 341.7
+One tile, macros included     21.1
+Cluster, eight tiles included 174.2
 ============================= ========
 
 3. Clocks
@@ -81,13 +81,13 @@ runs up the spine to the rows' mid-height, splits into equal branches to
 the rows, and drives the tiles' clock pins and the spine's own trees from
 taps at each row's mid-height. The insertion delay from the ``clk`` pin to
 the registers is listed below, as the mean arrival at the spine's registers
-and the range of the tile copies' registers.
+and the range of the tile copies' registers (run signoff_8).
 
 ============ ============== ============= =============== ===============
 Corner       Spine mean, ps Tile, ps      Spread at flops Port registers
 ============ ============== ============= =============== ===============
-SS           415.1          403 to 424    43.0 ps         15.6 ps
-FF           258.4          253 to 268    39.4 ps         13.9 ps
+SS           444.2          455 to 476    55.6 ps         9.3 ps
+FF           276.1          282 to 302    39.0 ps         1.8 ps
 ============ ============== ============= =============== ===============
 
 The spread is that of every flop of the cluster, tiles included, and the

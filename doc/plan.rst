@@ -1238,6 +1238,14 @@ placement, and the up-bus's first stage keeps its place at y = 20 um
 input's credit counters stood at 143 um and the output's permit register
 at 224 um, and the foot's tree reached them through a 200 um branch.
 
+The tree builder keeps its buffers out of the row stages' fences, so it
+stands a row stage's buffers in the gaps between the rows, about 50 um from
+their flops. After the trees are built, each tree buffer whose loads all
+lie in one fence is moved to the centre of its loads and joins the fence,
+leaves first and then the buffers above them, before the heads are
+balanced. Left in the gaps, one leaf's 100 um net, routed partly on M3 to
+M5, reached 133 ps of slew at TT against the limit of 60 ps (run route_8).
+
 The tile's tree is built once, inside the tile, and its insertion delay is
 published with the tile's timing views as the mean arrival at its flops
 behind the loads of its clock pin (146.5 ps at SS and 85.5 ps at FF). Up to
