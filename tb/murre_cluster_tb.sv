@@ -478,6 +478,17 @@ module murre_cluster_tb;
     data  = call_data;
   endtask
 
+  // A write outside the model that must get a response without error
+  task automatic raw_write_ok(int target, bit [7:0] address, bit [31:0] data, string what);
+    bit        got;
+    bit        error;
+    bit [31:0] seen;
+    reg_raw(1, target, address, data, got, error, seen);
+    checks++;
+    if (!got || error)
+      fail($sformatf("%s: write response %0b error %0b", what, got, error));
+  endtask
+
   // ==========================================================================
   // Tile programming
   // ==========================================================================
@@ -2418,16 +2429,6 @@ module murre_cluster_tb;
     return cycles - $floor(cycles);
   endfunction
 
-  task automatic overtake_write(int target, bit [7:0] address, bit [31:0] data, string what);
-    bit        got;
-    bit        error;
-    bit [31:0] seen;
-    reg_raw(1, target, address, data, got, error, seen);
-    checks++;
-    if (!got || error)
-      fail($sformatf("%s: write response %0b error %0b", what, got, error));
-  endtask
-
   task automatic overtake_read(int target, bit [7:0] address, output bit [31:0] data, input string what);
     bit got;
     bit error;
@@ -2465,7 +2466,7 @@ module murre_cluster_tb;
     what = $sformatf("%s overtaken by rst_n at +%0d cycles, held %0d, phase bin %0d", overtake_name(kind),
                      offset, hold, bin);
     if (dmem)
-      overtake_write(k, 8'hA0, 32'(OVERTAKE_ADDR), {what, ", DMEM_ADDR before"});
+      raw_write_ok(k, 8'hA0, 32'(OVERTAKE_ADDR), {what, ", DMEM_ADDR before"});
     // Foreign words hold the response back until an empty slot
     u_ring.through_percent = dmem ? 40 : 0;
 
@@ -2509,7 +2510,7 @@ module murre_cluster_tb;
         overtake_read(k, 8'h02, seen, what);
         expect_equal({what, ": STATUS after the release"}, seen & 32'h3FF, 0);
         if (seen[0]) begin
-          overtake_write(k, 8'h01, 32'd0, {what, ", stop"});
+          raw_write_ok(k, 8'h01, 32'd0, {what, ", stop"});
           wait_halted(k);
         end
       end
@@ -2527,14 +2528,14 @@ module murre_cluster_tb;
     if (kind == OV_DMEM_READ && got && !error)
       expect_equal({what, ": data of the read answered without error"}, data, overtake_word300);
     if (kind == OV_DMEM_WRITE) begin
-      overtake_write(k, 8'hA0, 32'd0, what);
+      raw_write_ok(k, 8'hA0, 32'd0, what);
       overtake_read(k, 8'hA1, seen, what);
       expect_equal({what, ": DMEM word 0"}, seen, OVERTAKE_WORD0);
       if (seen != OVERTAKE_WORD0) begin
-        overtake_write(k, 8'hA0, 32'd0, what);
-        overtake_write(k, 8'hA1, OVERTAKE_WORD0, what);
+        raw_write_ok(k, 8'hA0, 32'd0, what);
+        raw_write_ok(k, 8'hA1, OVERTAKE_WORD0, what);
       end
-      overtake_write(k, 8'hA0, 32'(OVERTAKE_ADDR), what);
+      raw_write_ok(k, 8'hA0, 32'(OVERTAKE_ADDR), what);
       overtake_read(k, 8'hA1, seen, what);
       checks++;
       if (got && !error && seen != wdata)
@@ -2551,10 +2552,10 @@ module murre_cluster_tb;
     string outcomes [OVERTAKE_KINDS][2];
 
     overtake_word300 = 32'h3003_0300;
-    overtake_write(k, 8'hA0, 32'd0, "DMEM_ADDR");
-    overtake_write(k, 8'hA1, OVERTAKE_WORD0, "DMEM word 0");
-    overtake_write(k, 8'hA0, 32'(OVERTAKE_ADDR), "DMEM_ADDR");
-    overtake_write(k, 8'hA1, overtake_word300, "DMEM word 300");
+    raw_write_ok(k, 8'hA0, 32'd0, "DMEM_ADDR");
+    raw_write_ok(k, 8'hA1, OVERTAKE_WORD0, "DMEM word 0");
+    raw_write_ok(k, 8'hA0, 32'(OVERTAKE_ADDR), "DMEM_ADDR");
+    raw_write_ok(k, 8'hA1, overtake_word300, "DMEM word 300");
 
     // Each offset meets every phase bin over the kinds and holds
     for (int kind = 0; kind < OVERTAKE_KINDS; kind++)
@@ -2663,16 +2664,6 @@ module murre_cluster_tb;
     u_ring.await(tag, got, error, seen);
     taken = pf_watch_cycle;
     repeat (u_ring.spacing) @(negedge ring_clk);
-  endtask
-
-  task automatic pf_write(bit [7:0] address, bit [31:0] data, string what);
-    bit        got;
-    bit        error;
-    bit [31:0] seen;
-    reg_raw(1, PF_TILE, address, data, got, error, seen);
-    checks++;
-    if (!got || error)
-      fail($sformatf("%s: write response %0b error %0b", what, got, error));
   endtask
 
   function automatic string pf_ar_list(int first);
@@ -2807,7 +2798,7 @@ module murre_cluster_tb;
     // A run with no PF_GO places word 6
     loops = 100;
     first = pf_ar_cycle.size();
-    pf_write(8'h05, loops, "LC0");
+    raw_write_ok(PF_TILE, 8'h05, loops, "LC0");
     pf_access(1, 8'h01, 32'd1, middle, PF_MARGIN, got, error, ctrl_cycle);
     pf_ran_b("a run with no PF_GO");
     pf_wait_idle();
@@ -2834,7 +2825,7 @@ module murre_cluster_tb;
       if (attempt >= 10 && hits.exists(target))
         continue;
       loops = gap - start_latency - target;
-      pf_write(8'h05, loops, "LC0");
+      raw_write_ok(PF_TILE, 8'h05, loops, "LC0");
       first = pf_ar_cycle.size();
 
       // CTRL.run, then the PF_GO a fixed number of ring cycles later
