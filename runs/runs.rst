@@ -84,6 +84,7 @@ route_8 e     9baee90  cluster final        +14.9   0       +7.8     0        0 
 signoff_8     c7a9081  tile    sign-off     +29.7   0       +8.3     0        0      10,527 (core)
 signoff_8     9baee90  cluster sign-off     +15.1   0       +7.8     0        0      113,352 (core)
 signoff_8     9baee90  flat    flat timing  +10.0   n/a     +7.8     n/a      n/a    n/a
+release_5     11577a4  both    clean clone  +15.1   0       +7.8     0        0      113,352 (core)
 ============= ======== ======= ============ ======= ======= ======== ======== ====== ===============
 
 The RTL is frozen at commit fd42a01, the RTL of route_2, flat_2 and
