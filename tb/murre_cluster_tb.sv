@@ -489,6 +489,16 @@ module murre_cluster_tb;
       fail($sformatf("%s: write response %0b error %0b", what, got, error));
   endtask
 
+  // A read outside the model that must get a response without error
+  task automatic raw_read_ok(int target, bit [7:0] address, output bit [31:0] data, input string what);
+    bit got;
+    bit error;
+    reg_raw(0, target, address, 0, got, error, data);
+    checks++;
+    if (!got || error)
+      fail($sformatf("%s: read response %0b error %0b", what, got, error));
+  endtask
+
   // ==========================================================================
   // Tile programming
   // ==========================================================================
@@ -2429,15 +2439,6 @@ module murre_cluster_tb;
     return cycles - $floor(cycles);
   endfunction
 
-  task automatic overtake_read(int target, bit [7:0] address, output bit [31:0] data, input string what);
-    bit got;
-    bit error;
-    reg_raw(0, target, address, 0, got, error, data);
-    checks++;
-    if (!got || error)
-      fail($sformatf("%s: read response %0b error %0b", what, got, error));
-  endtask
-
   // One request, and rst_n falls in the clk cycle that starts `offset`
   // cycles after the request reaches ring_in. The ring edge that drives it
   // is chosen at phase (2 * bin + 1) / 6 of a clk cycle.
@@ -2480,10 +2481,9 @@ module murre_cluster_tb;
       begin
         @(posedge ring_clk);
         #(offset * clock_period);
-        @(negedge clk);
-        rst_n = 1'b0;
-        repeat (hold) @(negedge clk);
-        rst_n = 1'b1;
+        core_reset(0);
+        repeat (hold - 1) @(negedge clk);
+        core_reset(1);
       end
     join
     u_ring.await(tag, got, error, data);
@@ -2503,11 +2503,11 @@ module murre_cluster_tb;
 
     case (kind)
       OV_SCRATCH: begin
-        overtake_read(TARGET_SPINE, 8'h01, seen, what);
+        raw_read_ok(TARGET_SPINE, 8'h01, seen, what);
         expect_equal({what, ": SCRATCH after the release"}, seen, 0);
       end
       OV_CTRL: begin
-        overtake_read(k, 8'h02, seen, what);
+        raw_read_ok(k, 8'h02, seen, what);
         expect_equal({what, ": STATUS after the release"}, seen & 32'h3FF, 0);
         if (seen[0]) begin
           raw_write_ok(k, 8'h01, 32'd0, {what, ", stop"});
@@ -2515,11 +2515,11 @@ module murre_cluster_tb;
         end
       end
       OV_START_PC: begin
-        overtake_read(k, 8'h03, seen, what);
+        raw_read_ok(k, 8'h03, seen, what);
         expect_equal({what, ": START_PC after the release"}, seen, 0);
       end
       default: begin
-        overtake_read(k, 8'hA0, seen, what);
+        raw_read_ok(k, 8'hA0, seen, what);
         expect_equal({what, ": DMEM_ADDR after the release"}, seen, 0);
       end
     endcase
@@ -2529,14 +2529,14 @@ module murre_cluster_tb;
       expect_equal({what, ": data of the read answered without error"}, data, overtake_word300);
     if (kind == OV_DMEM_WRITE) begin
       raw_write_ok(k, 8'hA0, 32'd0, what);
-      overtake_read(k, 8'hA1, seen, what);
+      raw_read_ok(k, 8'hA1, seen, what);
       expect_equal({what, ": DMEM word 0"}, seen, OVERTAKE_WORD0);
       if (seen != OVERTAKE_WORD0) begin
         raw_write_ok(k, 8'hA0, 32'd0, what);
         raw_write_ok(k, 8'hA1, OVERTAKE_WORD0, what);
       end
       raw_write_ok(k, 8'hA0, 32'(OVERTAKE_ADDR), what);
-      overtake_read(k, 8'hA1, seen, what);
+      raw_read_ok(k, 8'hA1, seen, what);
       checks++;
       if (got && !error && seen != wdata)
         fail($sformatf("%s: answered without error, but DMEM word %0d holds %08h", what, OVERTAKE_ADDR, seen));
