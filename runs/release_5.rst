@@ -38,6 +38,15 @@ it::
     PASS  record       20 of 20 items passed, 0 s
     SIGNOFF PASS cluster: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
+.. image:: img/tile_route_8.png
+   :width: 240px
+
+.. image:: img/cluster_route_8.png
+   :width: 240px
+
+The pictures are of the signed-off layouts, the tile of route_8a and the
+cluster of route_8e, drawn by ``scripts/layout_picture.tcl``.
+
 1. Project checks
 =================
 

@@ -24,6 +24,15 @@ already had them. The first whole run of the cluster, on run route_8b,
 failed only its clock slew at TT (133 ps against 60, ``runs/route_8.rst``
 section 4).
 
+.. image:: img/tile_route_8.png
+   :width: 240px
+
+.. image:: img/cluster_route_8.png
+   :width: 240px
+
+The pictures are of the signed-off layouts, the tile of route_8a and the
+cluster of route_8e, drawn by ``scripts/layout_picture.tcl``.
+
 1. Figures
 ==========
 
