@@ -905,13 +905,13 @@ Plan, section 4.6, has an example.
 =================
 
 Every register is 32 bits. Registers marked H can be accessed only while the
-tile is halted (STATUS.running = 0; a tile that drains is still running). An
-access to them while it runs, an access to an unmapped address (0x07, 0x13, 0x15 to
-0x17, 0x1C to 0x1F, 0x94 to 0x9F, 0xA2 to 0xFF) and a write to a read-only
-register give an error response and have no effect. A read of the
-write-only PF_GO is no error. The Reset column gives the value after
-``rst_n``; "none" marks state without a reset value (section 6.1). Only
-DMEM_DATA has a side effect on a read.
+tile is halted (STATUS.running = 0 in the cycle before the access cycle; a
+tile that drains is still running). An access to them while it runs, an
+access to an unmapped address (0x07, 0x13, 0x15 to 0x17, 0x1C to 0x1F, 0x94
+to 0x9F, 0xA2 to 0xFF) and a write to a read-only register give an error
+response and have no effect. A read of the write-only PF_GO is no error.
+The Reset column gives the value after ``rst_n``; "none" marks state without
+a reset value (section 6.1). Only DMEM_DATA has a side effect on a read.
 
 ======= ============== ==== ========== ===================================================
 Address Name           Type Reset      Description
