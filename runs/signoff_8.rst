@@ -113,6 +113,15 @@ corner of both levels::
     Result: PASS. No arc of a view is earlier than the layout by more than
     0.1 ps at any corner, no check is smaller, no early arc is later, and
 
+While the views were written, the full timer moved only the cluster's
+``ring_rst_n`` setup tables by more than 0.01 ps, by 29.17 ps at FF,
+35.33 ps at TT and up to 46.60 ps at SS. The lines below are from the
+cluster's SS view and then the tile's (``build/*/logs/handoff/``)::
+
+    view-bound: ring_rst_n setup, fall against rise ring_clk: view -2.07 ps, timer 44.52 ps, table moved +46.60 ps
+    view-bound: tables 1802, timed 1802, moved 4, largest move 46.60 ps
+    view-bound: tables 2076, timed 2076, moved 3, largest move 0.01 ps
+
 ``make hold-count`` gives 935 hold buffers in the tile and 2,471 in the
 cluster's own logic, 9,951 with the eight copies, against the goal of
 9,700 (7,473 in release 1.3). 1,320 of the cluster's stand on port paths
