@@ -16,8 +16,9 @@ Every signal pin lies on the south edge at the spine's foot. The ports,
 registers and their behaviour are given in the Murre-KPC Interface, and the
 floorplan, clocking and budgets in the Murre-KPC Plan. This note lists what
 the chip must provide and respect. The figures come from the routed layouts
-of run route_5 and their sign-off runs and flat timing of record
-signoff_5, on the layouts of release 1.2 (commit 5d84e6c).
+of run route_8, the tile built at commit c7a9081 and the cluster at commit
+9baee90, from their sign-off runs and flat timing of record signoff_8, and
+from the hand-off views built on them.
 
 1. Outline and pins
 ===================
@@ -51,11 +52,11 @@ feed points. The M7 straps over the east column stop above the keep-out and
 have no feed there. With these feeds the static drop inside the cluster is
 0.53% on both VDD and VSS, within the cluster's share of 2.0% of the 3%
 allowed for each rail, and each tile's own drop (at most 0.34%) comes on
-top (run signoff_8).
+top.
 
 The power below is that of the bench's sustained workload at TT, with the
 SRAM powers that the specification assumes (3 mW a data bank, 2 mW an IRF
-macro), so it is an estimate (run signoff_8).
+macro), so it is an estimate.
 
 ============================= ========
 Part                          Power mW
@@ -81,7 +82,7 @@ runs up the spine to the rows' mid-height, splits into equal branches to
 the rows, and drives the tiles' clock pins and the spine's own trees from
 taps at each row's mid-height. The insertion delay from the ``clk`` pin to
 the registers is listed below, as the mean arrival at the spine's registers
-and the range of the tile copies' registers (run signoff_8).
+and the range of the tile copies' registers.
 
 ============ ============== ============= =============== ===============
 Corner       Spine mean, ps Tile, ps      Spread at flops Port registers
@@ -93,7 +94,7 @@ FF           276.1          282 to 302    39.0 ps         1.8 ps
 The spread is that of every flop of the cluster, tiles included, and the
 port registers' column gives their largest distance from the mean, which
 the port budgets count from (section 5). ``ring_clk`` drives only the ring
-node and its side of the crossing, through a tree of about 63 ps at SS. The
+node and its side of the crossing, through a tree of about 64 ps at SS. The
 chip balances its own trees against these delays, which the cluster's
 timing views give. Every crossing between the two clocks lies inside the
 spine and passes a two-stage synchronizer.
@@ -202,16 +203,15 @@ timed again by the full timer at the tables' first entries, with no clock
 uncertainty and, for the arcs, no derate. A table that is optimistic by more
 than 0.005 ps is moved as a whole by the difference, rounded up to 0.01 ps,
 and a check or arc that the layout times but the view lacks stops the stage.
-On the layouts of release 1.3 this raises the setup check of ``m_axis_tready`` by
-5.96 ps, that of the tile's ``south_in_valid`` by up to 6.19 ps and that of
-``ring_rst_n`` by up to 46.53 ps. Every other table moves by 0.02 ps at most.
+This raises the setup check of ``ring_rst_n`` by 29.17 ps at FF, 35.33 ps
+at TT and up to 46.60 ps at SS. Every other table moves by 0.01 ps at most.
 
 9. Metal-only changes
 =====================
 
 Both levels carry spare cell groups and a metal revision field, so that a
 logic fix after tape-out can be made in metal alone (Murre-KPC Plan,
-section 9.4). The spare inventory of release 1.2 is given below by region.
+section 9.4). The spare inventory is given below by region.
 Each group holds 19 cells: three inverters, two each of NAND2, NOR2, AND2
 and OR2, one each of AO21, OA21, AO22, XOR2 and BUFx4f, two flip-flops
 clocked by ``clk`` and a tie-low cell.
